@@ -1,0 +1,374 @@
+Overfall-RIE interface
+======================
+
+Overfall-RIE takes composed page tiles from the printer controller's FPGA over a 16-bit input link, and returns the
+skew-corrected sheet swath over a 16-bit output link. An 8-bit APB slave holds the swath settings. This document gives
+what is seen at the pins. The arithmetic that turns input words into output words is in the specification, under
+"Pixel arithmetic", and the reference model computes it.
+
+Pins
+----
+
+Every signal pin has a pad cell. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``jtag_tdo``
+``sg13g2_IOPadTriOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     -
+     - Core and link reset, active low
+   * - ``li_clk``
+     - in
+     -
+     - Input link clock, 100 MHz, forwarded by the FPGA
+   * - ``li_valid``, ``li_data[15:0]``
+     - in
+     - ``li_clk``
+     - Input link word and its valid
+   * - ``li_ready``
+     - out
+     - ``li_clk``
+     - Input link ready
+   * - ``lo_clk``
+     - out
+     -
+     - Output link clock, ``li_clk`` forwarded
+   * - ``lo_valid``, ``lo_data[15:0]``
+     - out
+     - ``lo_clk``
+     - Output link word and its valid
+   * - ``lo_ready``
+     - in
+     - ``lo_clk``
+     - Output link ready
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     -
+     - APB clock (25 MHz) and reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[7:0]``, ``apb_pwdata[7:0]``
+     - in
+     - ``apb_pclk``
+     - APB request
+   * - ``apb_prdata[7:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_pclk``
+     - APB response
+   * - ``irq``
+     - out
+     - ``apb_pclk``
+     - Interrupt, active high
+   * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - in
+     - ``jtag_tck``
+     - IEEE 1149.1 test access port
+   * - ``jtag_tdo``
+     - out
+     - ``jtag_tck``
+     - Test data out, changes on the falling edge, high impedance outside Shift-DR and Shift-IR
+   * - ``test_clk``
+     - in
+     -
+     - Scan test clock, 100 MHz
+   * - ``test_mode``
+     - in
+     -
+     - Scan mode, static
+   * - ``test_se``
+     - in
+     - ``test_clk``
+     - Scan shift enable
+
+In scan mode (``test_mode`` high) ``li_data[k]`` is the scan input and ``lo_data[k]`` the scan output of chain k.
+
+Input link
+----------
+
+A word moves on a rising edge of ``li_clk`` at which ``li_valid`` and ``li_ready`` are both high. ``li_ready`` is
+registered, and the chip takes every word offered while it is high. ``li_ready`` is low while ``rst_n`` is low and
+until the chip can take words after the reset.
+
+Each swath is one committed settings set (see "Settings commit") and ``BANDS`` bands on the link, with no word between
+swaths. A band is:
+
+#. one band word, the column base of the band (16 bits, two's complement);
+#. four tile positions, in the order 0, 1, 2, 3 when ``CONTROL.DIRECTION`` is 0, and 3, 2, 1, 0 when it is 1.
+
+Position t of a band covers band columns 32t to 32t+31 and the band's 32 rows. A position is a position word and then
+its page tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - Position
+     - [1:0]
+     - Page tiles that follow, 0 to 2. The value 3 is read as 2.
+   * - Tile word 0
+     - [3:0]
+     - First pixel pair of the clip, page columns 2p and 2p+1
+   * -
+     - [7:4]
+     - Last pixel pair of the clip
+   * -
+     - [9:8]
+     - Clockwise quarter turns from the page frame to the sheet frame
+   * -
+     - [11:10]
+     - Merge rule
+   * - Tile word 1
+     - [4:0]
+     - First row of the clip, in the page frame
+   * -
+     - [9:5]
+     - Last row of the clip
+   * - Pixel words
+     - [7:0], [15:8]
+     - Page pixels of columns 2p and 2p+1, row by row across the clip, first row first
+
+Bits not named are ignored. A page tile carries (last row - first row + 1) x (last pair - first pair + 1) pixel words.
+A clip whose first pair is past its last, or whose first row is past its last, is empty: the tile carries no pixel
+word and changes nothing.
+
+The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - Page pixel for sheet (r, c)
+   * - 0
+     - (r, c)
+   * - 1
+     - (31 - c, r)
+   * - 2
+     - (31 - r, 31 - c)
+   * - 3
+     - (c, 31 - r)
+
+The position starts as ``BACKGROUND`` in every pixel. Each page tile then changes, in its order on the link, the
+pixels inside its clip: the pixel becomes rule(old, new).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Result
+   * - 0
+     - new
+   * - 1
+     - max(old, new)
+   * - 2
+     - min(old, new)
+   * - 3
+     - (old + new + 1) / 2, rounded down
+
+Output link
+-----------
+
+A word moves on a rising edge of ``lo_clk`` at which ``lo_valid`` and ``lo_ready`` are both high. ``lo_data`` and
+``lo_valid`` change only after such an edge or while ``lo_valid`` is low. A swath of ``BANDS`` bands gives
+32 x ``BANDS`` output rows. Each row is 64 words, word i holding output columns 2i (bits [7:0]) and 2i+1 (bits [15:8]).
+Rows and swaths follow one another with no other word. ``lo_valid`` is low while ``rst_n`` is low.
+
+Registers
+---------
+
+APB transfers take no wait state, except a write to ``COMMIT`` (see below). A read or write of an address that is not
+listed, a write to a read-only register and a rejected commit complete with ``apb_pslverr`` high and change nothing.
+Multi-byte settings are little-endian, lowest address first. Settings registers are read as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4F
+     - Chip identifier
+   * - 0x01
+     - ``REVISION``
+     - RO
+     - 0x01
+     - Design revision
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x04
+     - [0] ``BUSY`` swath active, [1] ``PENDING`` committed set waiting, [2] ``CORE_RESET`` core in reset,
+       [3] ``BIST`` memory BIST holds the core
+   * - 0x03
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x00
+     - [0] ``SWATH_DONE`` a swath's last output word has left, [1] ``REJECT`` a commit was rejected
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00
+     - [1:0], one bit for each ``IRQ_STATUS`` bit
+   * - 0x05
+     - ``COMMIT``
+     - WO
+     -
+     - Writing a 1 to bit 0 commits the settings. Reads give 0.
+   * - 0x06
+     - ``CONTROL``
+     - RW
+     - 0x00
+     - [0] ``DIRECTION`` order of positions in a band
+   * - 0x07
+     - ``BACKGROUND``
+     - RW
+     - 0x00
+     - Background pixel value
+   * - 0x08, 0x09
+     - ``BANDS``
+     - RW
+     - 0
+     - Bands in the swath, 10 bits ([1:0] of 0x09 are bits 9:8)
+   * - 0x10 to 0x14
+     - ``ROW1_OFFSET``
+     - RW
+     - 0
+     - Row shear 1 shift of swath row 0, signed, 16 integer and 24 fraction bits
+   * - 0x18 to 0x1B
+     - ``ROW1_STEP``
+     - RW
+     - 0
+     - Row shear 1 shift added for each row, signed, 8 integer and 24 fraction bits
+   * - 0x20 to 0x24
+     - ``COLUMN_OFFSET``
+     - RW
+     - 0
+     - Column shear shift of column 0, as ``ROW1_OFFSET``
+   * - 0x28 to 0x2B
+     - ``COLUMN_STEP``
+     - RW
+     - 0
+     - Column shear shift added for each column, as ``ROW1_STEP``
+   * - 0x30 to 0x34
+     - ``ROW2_OFFSET``
+     - RW
+     - 0
+     - Row shear 2 shift of output row 0, as ``ROW1_OFFSET``
+   * - 0x38 to 0x3B
+     - ``ROW2_STEP``
+     - RW
+     - 0
+     - Row shear 2 shift added for each row, as ``ROW1_STEP``
+
+``irq`` is high while any ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit are both set. Writing a 1 clears an
+``IRQ_STATUS`` bit. When a set bit is cleared in the same cycle as its event sets it again, it stays set.
+
+Settings commit
+---------------
+
+The settings registers are plain storage that the core never reads directly. A write of 1 to ``COMMIT`` copies all of
+them, as one set, to the core:
+
+- If the core is idle (``BUSY`` low) the set becomes active at once, ``BUSY`` rises and the core reads the swath's
+  first band word from the link.
+- If a swath is active and no set is pending, the set is held as pending (``PENDING`` high). It becomes active when
+  the active swath's last output word has left, so the next swath's first band word is not read before then.
+- If a set is already pending, the core is in reset (``CORE_RESET``) or memory BIST holds the core (``BIST``), the
+  commit is rejected: ``apb_pslverr`` is high, ``IRQ_STATUS.REJECT`` is set and nothing else changes.
+
+The commit write holds ``apb_pready`` low until the core has answered, at most 12 ``apb_pclk`` cycles. Register writes
+after a commit do not affect the committed set. A swath of 0 bands reads nothing from the link and finishes at once.
+
+When the last output word of a swath has left on the link, ``BUSY`` falls (or the pending set becomes active) and
+``IRQ_STATUS.SWATH_DONE`` is set.
+
+Resets
+------
+
+Each reset is asynchronous on assertion and released in step with its own clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - Core, both link sides, their FIFOs, the active and pending sets, memory BIST
+     - 200 ns, with ``clk_core`` and ``li_clk`` running
+   * - ``apb_presetn``
+     - Registers to their reset values, ``irq`` low, the APB side of the commit handshake
+     - 200 ns, with ``apb_pclk`` running
+   * - ``jtag_trst_n``
+     - TAP controller to Test-Logic-Reset, instruction to ``IDCODE``, ends memory BIST
+     - 200 ns
+
+The minimum covers five ``apb_pclk`` cycles, the slowest clock that a reset's handshakes cross, so that each side
+sees the other's reset. A reset of one domain alone does the following.
+
+- ``rst_n`` alone: any swath in flight is abandoned and its words are lost on both links. ``li_ready`` and
+  ``lo_valid`` are low from the assertion until 4 ``li_clk`` cycles after the release. The registers keep their
+  values, but the core holds no set: no swath starts until the next commit, so the controller writes ``COMMIT`` again
+  (the settings need not be rewritten). A commit while the core is in reset is rejected. ``STATUS.CORE_RESET`` is
+  high from the assertion until the core's release has reached the APB side.
+- ``apb_presetn`` alone: the active swath and any pending set go on unchanged. A commit handshake in flight is
+  either completed by the core with the set as it was before the reset, or not taken.
+- ``jtag_trst_n`` alone: the TAP returns to Test-Logic-Reset. A BIST run in progress ends through the quiet
+  sequence described in the specification, and the core is then idle.
+
+No port takes a transfer while the logic behind it is in reset: ``li_ready`` is low and ``lo_valid`` is low during
+``rst_n``, and APB transfers during ``apb_presetn`` are not answered (``apb_pready`` is low).
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``EXTEST``
+     - 0000
+     - Boundary-scan register, drives the output pads
+   * - ``SAMPLE/PRELOAD``
+     - 0001
+     - Boundary-scan register
+   * - ``IDCODE``
+     - 0010
+     - 32-bit identification, 0x1A5E_A04F (version 1, part 0xA5EA, manufacturer 0x027, bit 0 set)
+   * - ``MBIST_CONTROL``
+     - 1000
+     - 13 bits: [0] run, [12:1] fail injection for memories 0 to 11
+   * - ``MBIST_STATUS``
+     - 1001
+     - 14 bits: [0] done, [1] running, [13:2] fail flags for memories 0 to 11
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+``IDCODE`` is loaded on Test-Logic-Reset. The boundary-scan register holds one cell for each signal pad but the
+clocks (``clk_core``, ``li_clk``, ``apb_pclk``, ``test_clk``), ``test_mode`` and the five TAP pins. Its order, from
+``jtag_tdi`` to ``jtag_tdo``, is given in the specification.
+
+Memory BIST starts when ``MBIST_CONTROL.run`` is updated to 1 and ends when it is updated to 0 or the TAP is reset.
+It waits until no swath is active, then holds the core (``STATUS.BIST``) and runs March C- on every port of every
+SRAM. ``MBIST_STATUS.done`` rises when every memory has finished. A fail flag is set when a read differs from the
+expected word, or, for a memory whose injection bit is set, at its first read. The memory numbers are: 0 and 1 the
+transposer RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the line-buffer banks 0 to 7.

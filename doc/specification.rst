@@ -1,0 +1,285 @@
+Overfall-RIE specification
+==========================
+
+Overfall-RIE rotates and imposes one colorant plane of a printer's sheet. The controller FPGA sends 8-bit contone
+pages as 32x32 tiles. The chip turns each page tile by its quarter turn, composites the pages into the sheet frame,
+corrects the sheet's skew with a row, column, row shear rotation and streams 128-pixel sheet swath rows back. It is one
+flat chip on IHP SG13G2 at 115 MHz: the pad ring, the core logic and twelve SRAMs in one sign-off level, ``overfall``.
+The pins, registers and link framing are in the interface document. This document gives the design behind them.
+
+Data flow
+---------
+
+Every stream between units is valid/ready with two pixels a beat, and each unit registers its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+     - Job
+   * - Link receive
+     - ``ovf_link_rx``
+     - ``li_clk`` to ``clk_core``
+     -
+     - Captures the link beside the pads, asynchronous FIFO into the core
+   * - Sequencer
+     - ``ovf_seq``
+     - ``clk_core``
+     -
+     - Settings commit, link framing, tile descriptors, swath status
+   * - Transposer
+     - ``ovf_xpose``
+     - ``clk_core``
+     - ``u_xp_ram0``, ``u_xp_ram1``
+     - Writes each page tile's clip into one RAM, reads the other back in the sheet frame
+   * - Compositor
+     - ``ovf_comp``
+     - ``clk_core``
+     - ``u_sw_ram0``, ``u_sw_ram1``
+     - Background fill and merge of a position's page tiles, streams the last merged position
+   * - Rotation
+     - ``ovf_rotate``
+     - ``clk_core``
+     - ``u_lb_bank0`` to ``u_lb_bank7``
+     - Row shear 1 (``u_rs1``), column shear (``u_colshear``), row shear 2 (``u_rs2``)
+   * - Link transmit
+     - ``ovf_link_tx``
+     - ``clk_core`` to ``li_clk``
+     -
+     - Asynchronous FIFO out, ``lo_clk`` forwarded from ``li_clk``
+   * - Registers
+     - ``ovf_regs``
+     - ``apb_pclk``
+     -
+     - APB slave and the commit handshake
+   * - TAP
+     - ``ovf_tap``
+     - ``jtag_tck``
+     -
+     - IEEE 1149.1 controller, boundary-scan register, BIST instructions
+   * - Memory BIST
+     - ``ovf_mbist``
+     - ``clk_core``
+     - all twelve
+     - March C- through the BIST ports
+   * - Test clocking
+     - ``ovf_dft``
+     - ``test_clk``
+     -
+     - Phase counter, clock muxes, twelve group clock gates, registered scan enables
+
+We composite before we rotate. The skew is one angle for the whole sheet, and in the sheet frame before the skew a page
+rectangle is a true rectangle, so one rotation context covers a whole sheet swath. Two tile RAMs cannot hold the four
+tiles that a 128-pixel row crosses, so tiles flow in tile order as 32-pixel row segments. Row shear 1 carries each
+row's boundary pixel from the neighbouring position already seen, and the line buffer reassembles raster rows. The
+column shear and row shear 2 work on raster rows.
+
+Pixel arithmetic
+----------------
+
+This section defines every output bit. The reference model in ``model/`` follows it, and the bench compares the RTL
+with the model's vectors word for word.
+
+Numbers
+~~~~~~~
+
+Shifts and steps are fixed point with 24 fraction bits. Offsets and every accumulated shift are 40-bit two's
+complement (16 integer bits), and steps are 32-bit two's complement (8 integer bits), sign-extended before they are
+added. All sums wrap at 40 bits. For a 40-bit value v, floor(v) is v shifted right arithmetically by 24, and frac(v)
+is its low 24 bits.
+
+A tap phase is phase(g) = (g + 2^17) >> 18 for a 24-bit fraction g, which lies in 0 to 64. Two taps a and b give
+
+    interp(a, b, g) = (a x (64 - phase(g)) + b x phase(g) + 32) >> 6
+
+So phase 0 gives a and phase 64 gives b. We keep 24 fraction bits because a 1/64 step cannot express a normal skew.
+At 0.5 degrees the row step is 0.28/64 pixel, and at 45 degrees a step of 26.51/64 stored as 27/64 drifts by almost a
+pixel over 128 rows. Over 8,192 rows the 24-bit step drifts by at most 8,192 x 2^-25, under 0.0003 pixel.
+
+Sheet band
+~~~~~~~~~~
+
+Band b of a swath holds swath rows 32b to 32b+31. Its link words give its column base B (16 bits, signed) and the
+composed band S, 32 rows by 128 columns, as the interface document describes. S(y, i) is pixel i of swath row y, and
+is ``BACKGROUND`` for i outside 0 to 127. H = 32 x ``BANDS`` is the swath's height.
+
+Row shear 1
+~~~~~~~~~~~
+
+Row y's shift is s1(y) = ``ROW1_OFFSET`` + y x ``ROW1_STEP``, formed by adding the step once a row. Row shear 1 gives
+row y of the intermediate image at the 128 sheet columns X from L(y) to L(y) + 127, where
+
+- L(y) = B + floor(s1(y)) when ``DIRECTION`` is 0,
+- L(y) = B + floor(s1(y)) + 1 when ``DIRECTION`` is 1 and frac(s1(y)) is not 0, else B + floor(s1(y)).
+
+For such an X let u = (X - B) x 2^24 - s1(y) and p = floor(u). Then
+
+    I(y, X) = interp(S(y, p), S(y, p + 1), frac(u))
+
+With ``DIRECTION`` 0 output column j = X - L(y) needs band pixels j - 1 and j, so the position that holds column j
+needs the last pixel of the position to its left, which has passed already. With ``DIRECTION`` 1 it needs j and j + 1,
+and the position to the right has passed. Either way each position gives exactly 32 output columns of each row.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds 128 rows of 128 pixels. I(y, X) is stored at row y mod 128 and column X mod 128:
+bank = {row[0], column[3:2]}, word address = {row[6:1], column[6:4]}, byte = column[1:0]. For a swath row R and a
+sheet column X, the line buffer reads
+
+- ``BACKGROUND`` when R < 0 or R >= H,
+- else I(R, X') for the one X' from L(R) to L(R) + 127 with X' = X mod 128.
+
+The line buffer does not check that X' equals X. Where they differ the output is not the sheet's, and the seam-free
+width below keeps such columns out of the printed sheet.
+
+Column shear
+~~~~~~~~~~~~
+
+Output row Y's row-shear-2 shift is s3(Y) = ``ROW2_OFFSET`` + Y x ``ROW2_STEP``, and its window starts at the even
+column M(Y) = floor(-s3(Y)) with bit 0 cleared. The column pass gives the 128 columns X from M(Y) to M(Y) + 127 of
+row Y, in pairs (X, X + 1) with X even, so a pair never straddles two words. Column X's shift is
+t(X) = ``COLUMN_OFFSET`` + X x ``COLUMN_STEP`` (40 bits, wrapping). With u = Y x 2^24 - t(X) and R = floor(u),
+
+    J(Y, X) = interp(LB(R, X), LB(R + 1, X), frac(u))
+
+where LB is the line buffer read above.
+
+Row shear 2
+~~~~~~~~~~~
+
+Output pixel x of row Y, for x from 0 to 127, is
+
+    O(Y, x) = interp(J'(Y, p), J'(Y, p + 1), frac(u)), with u = x x 2^24 - s3(Y) and p = floor(u)
+
+where J'(Y, X) is J(Y, X) for X from M(Y) to M(Y) + 127, else ``BACKGROUND``. Output row Y leaves as 64 words of
+O(Y, 0) to O(Y, 127).
+
+Rounding and the shear rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rotation by angle a is the three shears with ``ROW1_STEP`` = ``ROW2_STEP`` = -tan(a/2) and ``COLUMN_STEP`` =
+sin(a), each rounded to 24 fraction bits by the controller. The model's ``settings_for_swath`` gives the offsets and
+the column bases for a swath at a given sheet column, and is the reference for the controller's software.
+
+Seam-free width
+~~~~~~~~~~~~~~~
+
+Each stage keeps 128 columns, so some output columns take background or another column's pixel from a window's edge:
+
+- row shear 2 loses its last column to the right-hand tap, and one more when floor(-s3) is odd, so at most 126
+  columns of a swath are correct at any nonzero skew;
+- row shear 1 loses one column at the band's edge to its outer tap;
+- the line buffer holds 128 columns of each row, while the columns that the column pass reads from one row span
+  128 / cos(a), and that span drifts against the band's fixed column base by up to 32 x (tan(a/2) + tan(a/2) / cos(a))
+  columns within a band.
+
+The controller therefore steps the sheet swaths by the seam-free width W(a), the number of leading output columns that
+equal a whole-sheet rotation for every row. The model derives it (``seam_free_width``) and its test reassembles
+adjacent swaths against one whole-sheet rotation. The figures are in the table below, from the model's run recorded
+in runs/.
+
+.. include:: seam_free_width.rst
+
+Units
+-----
+
+Sequencer
+~~~~~~~~~
+
+``ovf_seq`` takes the committed set through a four-phase request and acknowledge handshake from ``ovf_regs`` and
+copies the set from the APB registers while the request is high, so the data crosses stable. It parses the link words
+of each band into page tile descriptors (``ovf_pkg::tile_t``) and pixel words. An empty position becomes one
+descriptor with ``empty`` set. It counts the output words of the swath and ends the swath after 64 x H of them.
+
+Transposer
+~~~~~~~~~~
+
+Each 2P 256x32 RAM holds one 32x32 page tile, four page pixels a word, address = row x 8 + column / 4. Page tiles
+alternate between the RAMs. The writing RAM takes each pixel word through one port with a byte mask. The reading RAM
+uses both ports, since two pixels of a turned row lie in two page rows. The transposer gives each page tile to the
+compositor as 512 beats, sheet rows 0 to 31 and pairs 0 to 15, with an inside flag per pixel from the clip and the
+turn. An empty position passes as one beat.
+
+Compositor
+~~~~~~~~~~
+
+Each 1P 512x32 RAM holds one sheet tile position, four pixels a word. While one RAM merges position n the other streams
+position n - 1 to row shear 1. The first page tile of a position writes rule(``BACKGROUND``, new) inside its clip and
+``BACKGROUND`` outside, at two pixels a cycle with the byte mask. A later page tile reads a word and writes it back in
+alternate cycles, which is still two pixels a cycle. An empty position writes nothing and streams ``BACKGROUND``.
+Positions leave as 512 beats, tile rows 0 to 31, with the band's column base and marks.
+
+Rotation
+~~~~~~~~
+
+``ovf_rotate`` holds row shear 1 (``u_rs1``), the column shear (``u_colshear``) and row shear 2 (``u_rs2``), the
+last two instances of one ``ovf_rowshear`` module. Row shear 1 turns each position's 32 row segments into line-buffer
+writes of 32 columns, two pixels a cycle. The write mask comes from four pixel-lane enables, since a segment whose
+column is not a multiple of four shares its end words with the next segment.
+
+The column pass issues one output pair a cycle. Its address-and-conflict loop steps the two row offsets, finds the
+colliding banks and issues or stalls in one cycle, and its outputs drive all sixteen bank ports. A pair needs rows R
+and R + 1 of column X and rows R' and R' + 1 of column X + 1, with R' within one of R, so it needs three rows when R'
+differs from R. Two of those rows have one parity and sit in one bank at two addresses, which takes both of that bank's
+ports, and a line-buffer write to that bank then blocks the read. Writes go first, and the loop stalls.
+
+A read issued by the loop reaches row shear 2 within seven cycles: issue, SRAM access, the output flop at the bank, tap
+select, multiply, round, row shear 2's input. The loop issues only against credits for every pair in flight, so
+nothing after the issue stalls.
+
+The column pass reads a line-buffer word only after row shear 1 has written it, and row shear 1 overwrites a word only
+after its last read. Within a band, positions run against the column shear's slope: right to left (``DIRECTION`` 1)
+when ``COLUMN_STEP`` is positive.
+
+Throughput
+----------
+
+The links carry two pixels every 10 ns, 1.74 pixels a core cycle. At the worst angle bank conflicts may hold the column
+pass to 1.6 pixels a cycle, so an output row leaves at most every 80 cycles. The bench's workload prints
+``FIGURE row_cycles N``, the longest interval between consecutive output rows of a swath once the line buffer has
+filled, and ``FIGURE pixels_per_clock 2``. The goal is row_cycles x P at most 160 at both signs of the worst angle.
+
+A swath's first band word is read only when the swath before it has left the chip. At 45 degrees that drain is about
+90 rows, some 7,200 core cycles, about 1% of an 8,192-row swath.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size
+     - BIST ports
+     - Number
+   * - ``u_xp_ram0``, ``u_xp_ram1``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.8 x 137.0 um
+     - 0, 1 and 2, 3
+     - 0, 1
+   * - ``u_sw_ram0``, ``u_sw_ram1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.6 x 191.3 um
+     - 4 and 5
+     - 2, 3
+   * - ``u_lb_bank0`` to ``u_lb_bank7``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.5 x 219.8 um
+     - 6 + 2k (port A) and 7 + 2k (port B) for bank k
+     - 4 to 11
+
+- Each macro sits in a wrapper (``ovf_sram_2p_512x32``, ``ovf_sram_2p_256x32``, ``ovf_sram_1p_512x32``), which ties
+  ``A_DLY`` and ``B_DLY`` high and joins the BIST clock to the functional clock.
+- In scan mode the wrapper holds every ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low, so random fill cannot access a
+  macro or switch its BIST mux.
+- ``BIST_EN`` comes from a ``clk_core`` flop in ``ovf_mbist``. It changes only while the sequencer is idle, with every
+  ``MEN`` and ``BIST_MEN`` low for at least one cycle before and after the change, as the SRAM datasheet asks. No
+  Liberty arc or model checks this, so a bench assertion does. ``rst_n`` clears the memory enables at once and
+  ``BIST_EN`` two ``clk_core`` edges later, so a reset keeps the quiet cycles too.
+- Slow-corner read clock-to-output is 6.56 ns (2P 512x32), 6.38 ns (1P 512x32) and 5.25 ns (2P 256x32) against
+  8.695 ns. Every ``DOUT`` bit goes straight into a flop at the macro's edge.

@@ -1,0 +1,101 @@
+Overfall-RIE verification plan
+==============================
+
+We check the RTL with one self-checking bench of ``overfall``, ``tests/overfall_tb.sv``, written from the interface
+document and this specification. Its pixel runs are bit-exact against vectors that the reference model writes. The
+bench has at most twelve runs, all under 40 s together on the RTL, and a watchdog in each.
+
+Reference model
+---------------
+
+``model/`` is Python. It computes the pixel arithmetic of the specification, writes the link words and expected output
+words of each case into ``tests/cases/`` (committed, with ``model/make_cases.py`` as their generator), and has its own
+tests in ``model/test_model.py``:
+
+- the shear step drift over 8,192 rows at 0.5 and 45 degrees, against the exact rational shift (design review DR1);
+- adjacent swaths stepped by the seam-free width and reassembled, against one whole-sheet rotation (DR3).
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` of plain ``$readmemh`` files, one hexadecimal word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Words
+   * - ``counts.hex``
+     - Three lines: the number of lines in ``settings.hex``, ``input.hex`` and ``output.hex``
+   * - ``settings.hex``
+     - APB writes in order, {address, data} as 16 bits. A write of 0x01 to 0x05 is a commit, and a case with several
+       swaths has a commit for each.
+   * - ``input.hex``
+     - Input link words of all swaths in order, 16 bits
+   * - ``output.hex``
+     - Expected output link words of all swaths in order, 16 bits
+
+The bench writes the settings of the first swath and commits, then offers the input words. It writes each later
+swath's settings and commit as soon as the commit before has been taken, so a pending set is always exercised.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``workload_pos45``
+     - +45 degrees, 8 bands, two pages meeting inside tiles (complementary clips), both other rules, links at full rate
+   * - ``workload_neg45``
+     - The same at -45 degrees
+   * - ``turns``
+     - All four quarter turns at a 0.3 degree skew, 4 bands
+   * - ``residues``
+     - Row shear 1 integer offsets of every residue modulo 4, with a nonzero column base that changes every band,
+       4 bands
+   * - ``small``
+     - Two short swaths (2 bands each) at 2 degrees, for link back-pressure, starved input and resets
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - ``workload_pos45`` bit-exact, prints ``FIGURE row_cycles N`` (longest interval, in ``clk_core`` cycles,
+       between consecutive output rows from the swath's first output row on) and ``FIGURE pixels_per_clock 2``;
+       the activity for power
+   * - ``+test=workload_negative``
+     - ``workload_neg45`` bit-exact, with its row_cycles
+   * - ``+test=turns``
+     - ``turns`` bit-exact
+   * - ``+test=residues``
+     - ``residues`` bit-exact
+   * - ``+test=backpressure``
+     - ``small`` bit-exact with random ``lo_ready`` and gaps in ``li_valid``
+   * - ``+test=registers``
+     - Every register's reset value, access type and width, unmapped addresses, the error response, commits
+       rejected while pending and in core reset, ``irq``
+   * - ``+test=resets +seed=1`` and ``+seed=2``
+     - Each reset alone in mid-traffic, an access in the first cycle after each reset ends, resets at their minimum
+       length alone and together from a random state, and in each cycle of a transfer between clocks
+   * - ``+test=tap``
+     - IDCODE, BYPASS, SAMPLE/PRELOAD and EXTEST through the boundary-scan register
+   * - ``+test=mbist``
+     - All twelve memories pass, an injected fail is caught for each, BIST requested mid-swath, ``jtag_trst_n``
+       asserted mid-BIST
+   * - ``+test=shift_power``
+     - ``test_mode`` and ``test_se`` high, random fill on the sixteen scan inputs at 100 MHz
+
+Assertions
+----------
+
+- A column-shear read reaches row shear 2 within seven cycles, with no stall after the issue.
+- Every ``MEN`` and ``BIST_MEN`` is low in the cycle before and the cycle after each change of ``BIST_EN``.
+
+Both are concurrent assertions in the RTL of the unit that owns the signals.
