@@ -283,3 +283,15 @@ Memories
   ``BIST_EN`` two ``clk_core`` edges later, so a reset keeps the quiet cycles too.
 - Slow-corner read clock-to-output is 6.56 ns (2P 512x32), 6.38 ns (1P 512x32) and 5.25 ns (2P 256x32) against
   8.695 ns. Every ``DOUT`` bit goes straight into a flop at the macro's edge.
+
+Scan and shift power
+--------------------
+
+Scan, test clocking and memory BIST are described in the test document. Two rules bind the layout's sign-off.
+
+- Each scan group's ``test_se`` is registered by that group's own gated clock, so the group's scan enable changes just
+  after its own edge. The shift and capture constraints time the ``test_se`` pad into these registers and from them
+  to the scan flops, with ``test_se`` free.
+- A scan group is a compact region clocked for 10 ns in every 40 ns, so its local current during its phase is about
+  four times the average over the shift workload. Shift IR drop is therefore judged once for each group, with the
+  power of that group's phase, against the same 1.6% as the functional load.

@@ -99,3 +99,11 @@ Assertions
 - Every ``MEN`` and ``BIST_MEN`` is low in the cycle before and the cycle after each change of ``BIST_EN``.
 
 Both are concurrent assertions in the RTL of the unit that owns the signals.
+
+Layout checks of our own
+------------------------
+
+Besides sign-off, the project's own scripts run on the layout: a scan shift simulation through every chain on the
+final netlist with a capture in each group, a four-state simulation in which no control output is unknown after
+reset, the hold-buffer share of cell area (under 8%), utilization over the notched core, chain lengths (within 2%),
+the notch keep-out, and shift IR drop for each scan group with the power of its own phase (at most 1.6%).

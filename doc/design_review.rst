@@ -1,0 +1,149 @@
+Overfall-RIE design review
+==========================
+
+The architecture was reviewed before design work by engineers who had no part in it, working concrete cases through
+it. A second reading of the plan against the requirements added findings DR13 to DR18. Each finding below holds its
+failing case, its severity, the fix and the test or run that covers it. "Not run yet" marks a covering test or run
+that does not exist yet or has not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At 0.5 degrees the row step is 0.28/64 pixel, which a 1/64 step stores as 0, so the chip shears instead of
+       rotating. At 45 degrees 26.51/64 stored as 27/64 drifts 0.97 pixel by row 127.
+     - High
+     - Steps and offset accumulators carry 24 fraction bits. Only the tap phase is rounded to 1/64.
+     - Model test of the drift over 8,192 rows, and bench runs ``turns`` (0.3 degrees), ``workload`` and
+       ``workload_negative`` (45 degrees) bit-exact against the model. Not run yet.
+   * - DR2
+     - Row shear 1 integer offset 5 puts columns 36 to 39 in one word. Whole-word writes from two tiles leave one
+       to three wrong pixels at three places in every such row.
+     - High
+     - The line-buffer write mask comes from four pixel-lane enables. Transposer and compositor RAMs keep whole-word
+       writes.
+     - Bench run ``residues`` (offsets of every residue modulo 4, changing column base), bit-exact. Not run yet.
+   * - DR3
+     - At 1.79 degrees output row y shifts by about y/32 pixels, so fixed 128-pixel windows lose columns from both
+       neighbouring swaths, and from row 4,096 on the whole row is background.
+     - High
+     - Each band carries a column base, the shears work in sheet columns modulo 128 and the FPGA cuts each band at
+       its base. The specification derives the seam-free width and the controller steps swaths by it.
+     - Model test reassembling adjacent swaths against a whole-sheet rotation, and bench run ``residues`` with a
+       changing base. Not run yet.
+   * - DR4
+     - Two pages meeting inside a swath at 45 degrees. Rotated one after the other, page B's first output row comes
+       about 7,070 cycles after page A, when 96 seam rows have left with background where B belongs.
+     - High
+     - The compositor sits between the transposer and row shear 1 and merges the page tiles of each position in the
+       sheet frame, before the sheet is rotated. Page tiles carry only their clipped pixels.
+     - Bench run ``workload`` (two pages meeting inside tiles, links at full rate), bit-exact, with its row_cycles.
+       Not run yet.
+   * - DR5
+     - At +45 degrees with positions left to right, column 127 needs the band's last tile while the first must wait
+       for old rows to be read. The column pass idles about 700 cycles a band, and row_cycles x P is about 1,350.
+     - High
+     - Positions of a band run against the column slope, set by ``CONTROL.DIRECTION``. Row shear 1 carries the
+       boundary pixel from the position already seen.
+     - Bench runs ``workload`` and ``workload_negative``, each with row_cycles x P at most 160. Not run yet.
+   * - DR6
+     - After a random-fill load, one capture pulse through all twelve group gates clocks four times the flops of a
+       shift edge, which the tester supply cannot take.
+     - High
+     - Capture uses the same staggered group clocks as shift, one group a test clock edge.
+     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off, and the scan simulation's capture check in
+       each group. Not run yet.
+   * - DR7
+     - The TAP loads the MBIST instruction mid-swath. ``BIST_EN`` changes while the loop holds ``MEN`` high, and
+       March C- data leaves on ``lo_data``.
+     - Medium
+     - ``BIST_EN`` comes from a ``clk_core`` flop and changes only while the sequencer is idle, with every ``MEN``
+       and ``BIST_MEN`` low a cycle either side. ``jtag_trst_n`` ends BIST the same way.
+     - RTL assertion on the quiet cycles, bench run ``mbist`` (BIST requested mid-swath, ``jtag_trst_n`` mid-BIST).
+       Not run yet.
+   * - DR8
+     - 3 pF and 10 pF board loads against the output pads' 2.1 pF limit fail every output, and a buf_4 driving the
+       input pad gives a 4 ns edge and -4.1 ns on ``lo_ready``.
+     - High
+     - The loads stay. The pads' outside pins are listed as board-loaded and held to their tables. Inputs are
+       modelled by a 0.5 ns edge at the pad.
+     - Sign-off electrical, sdc and slack checks in func. Not run yet.
+   * - DR9
+     - With one link tree balanced across the die, ``li_ready`` takes 5.38 ns against 5.2, and ``li_data`` misses
+       hold by 0.56 ns.
+     - High
+     - Two link trees that are not balanced: west for receive and ``li_ready``, east for transmit and ``lo_clk``,
+       with no ``li_clk`` path between them. One delay cell per link input for hold.
+     - Sign-off slack and port budget checks on ``li_ready`` and ``li_data`` at both corners. Not run yet.
+   * - DR10
+     - A clock lead sized at the fast corner gives 0.64 ns at the slow corner, and 964 SRAM inputs miss their
+       0.85 ns hold by 0.12 ns.
+     - High
+     - The SRAM clock lead is sized at the slow corner, at least 0.85 ns, and paths into the SRAMs are budgeted at
+       about 7.1 ns.
+     - Sign-off hold slack at both corners, and the hold-buffer area script. Not run yet.
+   * - DR11
+     - With a 1.0 x 1.0 mm notch the east pad row beside usable core has 18 slots for 19 link pads and 4 supply pads.
+     - Medium
+     - The notch is about 1.3 mm east-west by 0.8 mm north-south, its long side on the south edge. The east edge
+       keeps about 20 slots beside usable core.
+     - Floorplan check script (pad sides, pads beside usable core, notch keep-out) and the floorplan picture.
+       Not run yet.
+   * - DR12
+     - Two banks side by side are 1,371 um, so a 1.4 mm array leaves a 29 um gap for the loop.
+     - Medium
+     - The array's two columns stand 100 um apart and the loop sits in that gap.
+     - Placed timing of the loop at the slow corner within 5% of the period, and the floorplan picture. Not run yet.
+   * - DR13
+     - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
+       with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,
+       so its path is never timed.
+     - High
+     - ``test_se`` is registered once for each group, by that group's own gated clock, so each group's scan enable
+       changes just after its edge and its fan-out has nearly 40 ns. The pad and these paths are timed in shift and
+       capture with ``test_se`` free.
+     - Shift and capture SDCs with ``test_se`` free, timed by sign-off. Not run yet.
+   * - DR14
+     - At 0.5 degrees an output column next to a window edge takes half its value from background, in row shear 1
+       and again in row shear 2, so 128 seam-free columns cannot be had at any nonzero skew.
+     - High
+     - The specification derives the seam-free width with each window's losses (at most 126 at nonzero skew) and
+       the controller steps swaths by it.
+     - Model test reassembling adjacent swaths stepped by the seam-free width, and failing with a wider step.
+       Not run yet.
+   * - DR15
+     - The controller writes the next swath's offsets while 90 rows are still draining, and a 40-bit offset takes
+       five 8-bit writes, so the core could shear with a half-written or early value.
+     - High
+     - Settings take effect only through ``COMMIT``, as one set. A set committed during a swath waits as pending
+       until that swath has left, and the next swath's first band word is read only then. A commit while a set is
+       pending is rejected.
+     - Bench run ``backpressure`` (two swaths, the second committed during the first) and ``registers`` (a commit
+       while pending is rejected). Not run yet.
+   * - DR16
+     - Shift current is concentrated in one compact group for its 10 ns phase. The averaged shift IR run gives that
+       region a quarter of its current, so a 6% local drop reads as 1.5%.
+     - High
+     - Shift IR is run once for each group, with the power of that group's phase, and each run is held to 1.6%.
+     - Per-group shift IR runs. Not built yet.
+   * - DR17
+     - ``rst_n`` alone clears the core's copy of the settings while the registers still read back the programmed
+       angle, so the next swath is printed without skew correction.
+     - High
+     - After ``rst_n`` the core holds no set and no swath starts until the next commit, which resends every
+       register. A commit during the core reset is rejected with an error.
+     - Bench runs ``resets`` (each reset alone, re-commit, a swath after it bit-exact) and ``registers``.
+       Not run yet.
+   * - DR18
+     - Random fill in scan toggles ``BIST_EN`` and ``MEN`` with the test clock running, and ``rst_n`` mid-BIST
+       clears ``BIST_EN`` asynchronously, both without quiet cycles.
+     - Medium
+     - The SRAM wrappers hold every ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low in scan mode. ``rst_n`` clears the
+       memory enables at once and ``BIST_EN`` two ``clk_core`` edges later, synchronously.
+     - RTL assertion on the quiet cycles, bench runs ``mbist`` and ``shift_power``. Not run yet.
