@@ -26,7 +26,7 @@ Each case is a folder ``tests/cases/NAME/`` of plain ``$readmemh`` files, one he
    * - File
      - Words
    * - ``counts.hex``
-     - Three lines: the number of lines in ``settings.hex``, ``input.hex`` and ``output.hex``
+     - Three lines, 32-bit words: the number of lines in ``settings.hex``, ``input.hex`` and ``output.hex``
    * - ``settings.hex``
      - APB writes in order, {address, data} as 16 bits. A write of 0x01 to 0x05 is a commit, and a case with several
        swaths has a commit for each.

@@ -1,0 +1,229 @@
+Reference model
+===============
+
+``model/ovf_model.py`` computes, bit for bit, the output link words that the chip gives for a series of APB writes
+and input link words. It follows the specification's "Pixel arithmetic" and the interface document's link framing,
+compositing and quarter turns. It also holds the functions that stand for the controller's software. It is Python 3.11
+with the standard library only.
+
+Model
+-----
+
+``run(writes, input_words)`` returns the output words. It takes the same steps as the chip:
+
+- A write of 0x01 to ``COMMIT`` copies the settings registers as one swath's set.
+- Each swath reads ``BANDS`` bands: the band word, then four positions in the order that ``DIRECTION`` gives. A
+  position starts as ``BACKGROUND``, and each page tile merges its clipped pixels, turned, by its rule.
+- Row shear 1 writes every row into a 128-row line buffer at column X mod 128.
+- The column shear reads the line buffer at X mod 128 without checking the column, and row shear 2 gives 128 pixels
+  a row, which leave as 64 words.
+
+Every sum is wrapped at 40 bits and steps are sign-extended from 32 bits. Offsets are accumulated once a row, as the
+chip does. The model has no notion of time, so stalls, back-pressure and resets are left to the bench.
+
+We read the text as follows where it leaves a choice:
+
+- The width of a sheet column X (in L(y), M(Y) + i and t(X)) is not given. We take X as a plain integer and use X
+  mod 128 in the line buffer. It only matters when X leaves the 16-bit range, which no case does.
+- (X - B) x 2^24 - s1(y), Y x 2^24 - t(X) and x x 2^24 - s3(Y) wrap at 40 bits like every other sum.
+- The seam-free width section counts a lost column for each outer tap. A tap with phase 0 or 64 has no weight, so
+  the model counts that column as correct, and some rows keep 127 columns.
+
+Controller functions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - ``shear_steps(angle)``
+     - ``ROW1_STEP`` = ``ROW2_STEP`` = -tan(a/2) and ``COLUMN_STEP`` = sin(a), rounded half up to 24 fraction bits
+   * - ``settings_for_swath(angle, column, bands, background, centre)``
+     - The settings of the swath whose output column 0 is sheet column ``column``, and each band's column base
+   * - ``seam_free_width(angle)``
+     - W, the step between sheet swaths
+   * - ``Sheet``, ``Page``, ``pack_swath(sheet, settings, bases)``
+     - The input link words of one swath
+   * - ``rotate_sheet(raster, settings, width)``
+     - The whole-sheet rotation, with no 128-column window, for comparison
+
+The sheet is turned about a centre point (cx, cy) in sheet pixels. ``ROW1_OFFSET`` is -``ROW1_STEP`` x cy,
+``COLUMN_OFFSET`` is -``COLUMN_STEP`` x cx and ``ROW2_OFFSET`` is ``ROW1_OFFSET`` less the swath's column, each
+rounded to 24 fraction bits. Only ``ROW2_OFFSET`` changes from swath to swath, and by whole columns, so output column
+x of the swath at column c is column c + x of one whole-sheet rotation. ``DIRECTION`` is 1 when ``COLUMN_STEP`` is
+positive.
+
+A band's column base is chosen so that every row's window starts at or just left of the first column that the column
+pass reads from that row with a nonzero weight. These first reads come from output column 0, and for rows that
+column 0 never reaches, from the first and last output rows. The base is the smallest of these columns less the row's
+window start (floor(s1), plus one for ``DIRECTION`` 1 with a nonzero fraction, plus one more where row shear 1's
+left outer tap has weight). A band from which nothing is read takes its nearest neighbour's base.
+
+The packer gives each sheet tile position the page tiles of the pages that cover it, in page order. More than two
+pages in one position is an error. A clip edge at an odd page column is widened to the whole pair, and the extra pixel
+carries the position's present value there (``BACKGROUND`` or the earlier page's result), which every merge rule
+keeps.
+
+Seam-free width
+---------------
+
+``seam_free_width`` traces indices, not pixel values. For each output pixel it follows the taps with weight back
+through row shear 2's window and the line buffer window of each row that the column pass reads. A pixel is wrong
+where a tap leaves a window, and a row's width is its number of leading correct columns. W is the smallest width over
+every row of an 8,192-row swath, at twelve swath columns (0 to 4,411 in steps of 401, both parities) of a 4,800-column
+sheet turned about its centre. ``python3 model/ovf_model.py doc/seam_free_width.rst`` writes the specification's table
+in about two minutes. W came out the same at +a and -a for every angle in it.
+
+W is a minimum over these samples, not a bound proven for every centre and column. We ran the same search once more at
+two random centres and eight random swath columns each, at 0.3, 1.79, 3, 10, 30, 45, -10 and -45 degrees, and got the
+same W at every angle. The table gives W only at its own angles. For a skew in between, the controller should take
+the W of the next larger angle, and we have not checked angles in between.
+
+The narrowest rows are rare at small skew. In the swath at sheet column 0 at 0.3 degrees, 76 of the 8,192 rows keep
+124 columns and most keep 126, so a short sheet can reassemble at W + 2. The reassembly test therefore uses 1,024 rows at 0.3 degrees.
+
+Cases
+-----
+
+``python3 model/make_cases.py`` writes ``tests/cases/`` in about 5 s, from fixed seeds. ``counts.hex`` holds 32-bit
+words, the other files 16-bit words. Each swath's settings are 31 writes in address order, one for each byte of
+``CONTROL``, ``BACKGROUND``, ``BANDS`` and the six shear registers, then the commit 0x0501. Output words cover all
+128 columns, including those past W, where the specification's line buffer returns another column's pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Angle
+     - Bands
+     - Content
+     - Input words
+     - Output words
+   * - ``workload_pos45``
+     - +45
+     - 8
+     - Four pages across a 512-column sheet, turns 0 to 3 and rules 0 to 3 from left to right. The first two meet at
+       column 171 with complementary clips, the first placed wider than it shows. ``BACKGROUND`` 0x40.
+     - 16,672
+     - 16,384
+   * - ``workload_neg45``
+     - -45
+     - 8
+     - The same pages, with ``DIRECTION`` 0
+     - 16,558
+     - 16,384
+   * - ``turns``
+     - +0.3
+     - 4
+     - Four pages, one for each turn, with partial rows, an empty position, and a rule 3 page that overlaps the
+       turn 2 page
+     - 7,128
+     - 8,192
+   * - ``residues``
+     - -7
+     - 4
+     - Column bases 303, 299, 295 and 292. L(y) mod 4 takes all four values, which ``make_cases.py`` checks.
+     - 9,076
+     - 8,192
+   * - ``small``
+     - +2
+     - 2 and 2
+     - Two adjacent swaths at sheet columns 0 and 124 (W at 2 degrees)
+     - 8,152
+     - 8,192
+
+Tests
+-----
+
+``python3 model/test_model.py`` and ``python3 -m pytest -q model`` both run the 16 tests, in about 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+   * - ``Arithmetic``
+     - Wrapping, floor and frac, phase rounding at its boundaries (2^17 - 1 gives 0, 2^17 gives 1, 2^24 - 2^17
+       gives 64), interp at phases 0, 32 and 64 and between its taps, the four merge rules
+   * - ``Framing``
+     - Settings writes in address order with one commit, read back; the four turns against the interface document's
+       table and their clockwise corners; empty clips and a count of 3; the packer's words read back equal the
+       composed sheet at +3 and -3 degrees
+   * - ``Rotation``
+     - No skew gives the bands back; the line buffer returns another column's pixel outside its window; row shear 1's
+       window for both ``DIRECTION`` values
+   * - ``Drift``
+     - Shear step drift over 8,192 rows (design review DR1)
+   * - ``Seams``
+     - Three adjacent swaths at W against one whole-sheet rotation, and at W + 2 (design review DR3)
+   * - ``Cases``
+     - The model reproduces every committed case word for word, with its counts and settings order
+
+The drift test accumulates each rounded step 8,192 times in the 40-bit sum and compares it with the count times the
+exact step. The bound is 8,192 x 2^-25 = 2^-12 pixel. The same check with steps rounded to 1/64 pixel must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Angle
+     - Step
+     - Drift, 24 bits
+     - Drift, 1/64 pixel
+   * - 0.5
+     - Row
+     - 0.000059
+     - 35.7
+   * - 0.5
+     - Column
+     - 0.000014
+     - 56.5
+   * - 45
+     - Row
+     - 0.000198
+     - 62.8
+   * - 45
+     - Column
+     - 0.000099
+     - 32.6
+
+The seam test fills a sheet three swaths wide with one random page, packs each swath's bands into link words, runs the
+model and joins the first W columns of each swath. The joined image must equal the whole-sheet rotation in every
+pixel, and the join at W + 2 must not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Angle
+     - Rows
+     - W
+     - Wrong pixels at W
+     - Wrong pixels at W + 2
+   * - 0.3
+     - 1,024
+     - 124
+     - 0
+     - 69
+   * - 1.79
+     - 256
+     - 124
+     - 0
+     - 224
+   * - 10
+     - 256
+     - 118
+     - 0
+     - 88
+   * - 45
+     - 256
+     - 66
+     - 0
+     - 30
+   * - -45
+     - 256
+     - 66
+     - 0
+     - 40
+
+Each check was also seen to fail outside its ``assertRaises``: the drift check with 1/64-pixel steps, the join at
+W + 2, and the case test on a copy of ``turns`` with one output bit flipped.

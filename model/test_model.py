@@ -1,0 +1,277 @@
+import functools
+import math
+import random
+import sys
+import unittest
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import ovf_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+DRIFT_ROWS = 8192
+DRIFT_BOUND = Fraction(DRIFT_ROWS, 1 << 25)   # 8,192 steps, each rounded to within 2^-25
+SEAM_BANDS = {0.3: 32, 1.79: 8, 10: 8, 45: 8, -45: 8}
+SEAM_SWATHS = 3
+
+
+@functools.lru_cache(maxsize=None)
+def seam_free_width(angle):
+    return model.seam_free_width(angle)
+
+
+# CHECKS
+
+def check_drift(angle, fraction_bits=model.FRACTION):
+    radians = math.radians(angle)
+    for name, exact in (("row", Fraction(-math.tan(radians / 2))), ("column", Fraction(math.sin(radians)))):
+        step = model.round_half_up(exact * (1 << fraction_bits)) << (model.FRACTION - fraction_bits)
+        shift = 0
+        worst = 0
+        for count in range(1, DRIFT_ROWS + 1):
+            shift = model.wrap(shift + model.wrap(step, model.STEP_BITS))
+            worst = max(worst, abs(Fraction(shift, model.ONE) - count * exact))
+        assert worst < DRIFT_BOUND, (
+            f"{name} step at {angle} degrees with {fraction_bits} fraction bits drifts {float(worst):.6f} pixel "
+            f"over {DRIFT_ROWS} rows, bound {float(DRIFT_BOUND):.6f}")
+
+
+def check_reassembly(angle, step, bands, swaths=SEAM_SWATHS, seed=1):
+    generator = random.Random(seed)
+    height = model.TILE * bands
+    width = swaths * step
+    background = 0x5A
+    page = model.Page([[generator.randrange(256) for _ in range(width + 64)] for _ in range(height)], 0, -32)
+    sheet = model.Sheet(height, width, background, [page])
+    centre = (width / 2, height / 2)
+
+    first, _ = model.settings_for_swath(angle, 0, bands, background, centre)
+    whole = model.rotate_sheet(sheet.compose(), first, width)
+
+    joined = [[] for _ in range(height)]
+    for swath in range(swaths):
+        settings, bases = model.settings_for_swath(angle, swath * step, bands, background, centre)
+        words = model.pack_swath(sheet, settings, bases)
+        rows = model.rotate_swath(settings, model.take_swath(iter(words), settings))
+        for y in range(height):
+            joined[y] += rows[y][:step]
+
+    wrong = [(y, x) for y in range(height) for x in range(width) if joined[y][x] != whole[y][x]]
+    assert not wrong, (
+        f"{len(wrong)} pixels differ from the whole-sheet rotation at {angle} degrees with swaths {step} apart, "
+        f"first at row {wrong[0][0]}, column {wrong[0][1]}")
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+# ARITHMETIC
+
+class Arithmetic(unittest.TestCase):
+
+    def test_wrap_and_parts(self):
+        self.assertEqual(model.wrap(1 << 39), -(1 << 39))
+        self.assertEqual(model.wrap((1 << 40) + 5), 5)
+        self.assertEqual(model.integer_part(-1), -1)
+        self.assertEqual(model.fraction_part(-1), model.ONE - 1)
+        self.assertEqual(model.integer_part(5 * model.ONE + 7), 5)
+
+    def test_phase_rounding(self):
+        half_step = 1 << 17
+        self.assertEqual(model.phase(0), 0)
+        self.assertEqual(model.phase(half_step - 1), 0)
+        self.assertEqual(model.phase(half_step), 1)
+        self.assertEqual(model.phase(model.ONE // 2), 32)
+        self.assertEqual(model.phase(model.ONE - half_step - 1), 63)
+        self.assertEqual(model.phase(model.ONE - half_step), 64)
+        self.assertEqual(model.phase(model.ONE - 1), 64)
+
+    def test_interp(self):
+        self.assertEqual(model.interp(17, 200, 0), 17)
+        self.assertEqual(model.interp(17, 200, model.ONE - 1), 200)
+        self.assertEqual(model.interp(0, 255, model.ONE // 2), 128)
+        self.assertEqual(model.interp(255, 0, 1 << 18), 251)
+        self.assertEqual(model.interp(1, 2, model.ONE // 2), 2)
+        for a in range(0, 256, 15):
+            for b in range(0, 256, 17):
+                for fraction in range(0, model.ONE, model.ONE // 9):
+                    self.assertTrue(min(a, b) <= model.interp(a, b, fraction) <= max(a, b))
+
+    def test_merge_rules(self):
+        self.assertEqual(model.merge(0, 90, 10), 10)
+        self.assertEqual(model.merge(1, 90, 10), 90)
+        self.assertEqual(model.merge(2, 90, 10), 10)
+        self.assertEqual(model.merge(3, 90, 10), 50)
+        self.assertEqual(model.merge(3, 1, 2), 2)
+        self.assertEqual(model.merge(3, 0, 255), 128)
+
+
+# LINK FRAMING
+
+class Framing(unittest.TestCase):
+
+    def test_settings_writes(self):
+        settings, _ = model.settings_for_swath(-12.5, 700, 37, 0x33, centre=(1000.5, 300.25))
+        writes = model.settings_writes(settings)
+        addresses = [word >> 8 for word in writes[:-1]]
+        self.assertEqual(len(writes), 32)
+        self.assertEqual(writes[-1], model.COMMIT_WRITE)
+        self.assertEqual(addresses, sorted(set(addresses)))
+        self.assertEqual(model.committed_settings(writes), [settings])
+
+    def test_four_turns(self):
+        page = [[(7 * row + 3 * column) & 0xFF for column in range(32)] for row in range(32)]
+        words = [w for row in page for w in (row[2 * p] | (row[2 * p + 1] << 8) for p in range(16))]
+        tiles = {}
+        for turn in range(4):
+            stream = iter([1, 0xF0 | (turn << 8), 31 << 5] + words)
+            tiles[turn] = model.take_position(stream, 0)
+            for row in range(32):
+                for column in range(32):
+                    source = model.turn_source(turn, row, column)
+                    self.assertEqual(tiles[turn][row][column], page[source[0]][source[1]])
+
+        # Clockwise: the page's first pixel goes to the top right, bottom right and bottom left.
+        corner = page[0][0]
+        self.assertEqual(tiles[1][0][31], corner)
+        self.assertEqual(tiles[2][31][31], corner)
+        self.assertEqual(tiles[3][31][0], corner)
+        once = tiles[1]
+        twice = [[once[31 - column][row] for column in range(32)] for row in range(32)]
+        self.assertEqual(twice, tiles[2])
+
+    def test_clips_and_counts(self):
+        background = 0x21
+        empty = [3, 0x01F, 31 << 5, 0x0F0, 4 | (1 << 5)]
+        stream = iter(empty + [0x5555])
+        tile = model.take_position(stream, background)
+        self.assertEqual(tile, [[background] * 32 for _ in range(32)])
+        self.assertEqual(next(stream), 0x5555)
+
+        pixels = [0x0201, 0x0403]
+        for rule, low in ((0, 1), (1, background)):
+            stream = iter([1, 0x033 | (rule << 10), 2 | (3 << 5)] + pixels)
+            tile = model.take_position(stream, background)
+            self.assertEqual(next(stream, None), None)
+            expected = [[background] * 32 for _ in range(32)]
+            expected[2][6:8] = [low, max(2, low)]
+            expected[3][6:8] = [max(3, low), max(4, low)]
+            self.assertEqual(tile, expected)
+
+    def test_packer_matches_composition(self):
+        generator = random.Random(5)
+        sheet = model.Sheet(96, 300, 0x44)
+        for index, (top, left, rows, columns, turn, rule) in enumerate(
+                [(3, 11, 70, 41, 0, 0), (0, 52, 96, 45, 1, 1), (17, 97, 61, 37, 2, 2), (9, 120, 80, 57, 3, 3)]):
+            size = (rows, columns) if turn % 2 == 0 else (columns, rows)
+            pixels = [[generator.randrange(256) for _ in range(size[1])] for _ in range(size[0])]
+            sheet.pages.append(model.Page(pixels, top, left, turn, rule))
+        sheet.pages[3].clip = (2, 45, 1, 75)
+        raster = sheet.compose()
+        for angle in (3.0, -3.0):
+            settings, bases = model.settings_for_swath(angle, 20, 3, sheet.background, centre=(150, 48))
+            bands = model.take_swath(iter(model.pack_swath(sheet, settings, bases)), settings)
+            for band, (base, rows) in enumerate(bands):
+                self.assertEqual(base, bases[band])
+                for row in range(32):
+                    expected = [raster[32 * band + row][column] if 0 <= column < sheet.width else sheet.background
+                                for column in range(base, base + 128)]
+                    self.assertEqual(rows[row], expected)
+
+
+# ROTATION
+
+class Rotation(unittest.TestCase):
+
+    def band_rows(self, bands, seed):
+        generator = random.Random(seed)
+        return [(0, [[generator.randrange(256) for _ in range(128)] for _ in range(32)]) for _ in range(bands)]
+
+    def test_no_skew(self):
+        bands = self.band_rows(2, 6)
+        settings = model.Settings(bands=2, background=9)
+        rows = model.rotate_swath(settings, bands)
+        self.assertEqual(rows, [line for _, band in bands for line in band])
+
+    def test_line_buffer_ignores_column(self):
+        # Row shear 2 asks for columns 130 to 257 while the line buffer holds 0 to 127, so it returns columns
+        # 2 to 127 and 0 to 1 of the band.
+        bands = self.band_rows(1, 7)
+        settings = model.Settings(row2_offset=-130 << model.FRACTION, bands=1, background=9)
+        rows = model.rotate_swath(settings, bands)
+        for y in range(32):
+            line = bands[0][1][y]
+            self.assertEqual(rows[y], line[2:] + line[:2])
+
+    def test_row_shear_window(self):
+        # A half-pixel shift right needs the outer tap on the left with DIRECTION 0 and on the right with 1.
+        bands = self.band_rows(1, 8)
+        line = bands[0][1][0]
+        for direction in (0, 1):
+            settings = model.Settings(row1_offset=model.ONE // 2, bands=1, background=9, direction=direction)
+            buffer = model.row_shear_one(settings, bands)
+            low = 1 if direction else 0
+            stored = [buffer[0][column % 128] for column in range(low, low + 128)]
+            padded = [9] + line + [9]
+            expected = [(padded[low + j] + padded[low + j + 1] + 1) >> 1 for j in range(128)]
+            self.assertEqual(stored, expected)
+
+
+# SHEAR DRIFT
+
+class Drift(unittest.TestCase):
+
+    def test_drift_24_bits(self):
+        for angle in (0.5, 45):
+            check_drift(angle)
+
+    def test_drift_64th_pixel_fails(self):
+        for angle in (0.5, 45):
+            with self.assertRaises(AssertionError):
+                check_drift(angle, fraction_bits=6)
+
+
+# SEAM-FREE SWATHS
+
+class Seams(unittest.TestCase):
+
+    def test_reassembly(self):
+        for angle, bands in SEAM_BANDS.items():
+            with self.subTest(angle=angle):
+                check_reassembly(angle, seam_free_width(angle), bands)
+
+    def test_wider_step_fails(self):
+        for angle, bands in SEAM_BANDS.items():
+            with self.subTest(angle=angle):
+                with self.assertRaises(AssertionError):
+                    check_reassembly(angle, seam_free_width(angle) + 2, bands)
+
+
+# CASE FILES
+
+class Cases(unittest.TestCase):
+
+    def test_cases_match_model(self):
+        names = ["workload_pos45", "workload_neg45", "turns", "residues", "small"]
+        for name in names:
+            with self.subTest(case=name):
+                folder = CASES / name
+                writes = read_hex(folder / "settings.hex")
+                inputs = read_hex(folder / "input.hex")
+                outputs = read_hex(folder / "output.hex")
+                self.assertEqual(read_hex(folder / "counts.hex"), [len(writes), len(inputs), len(outputs)])
+                self.assertEqual(model.run(writes, inputs), outputs)
+
+                swaths = [writes[start:start + 32] for start in range(0, len(writes), 32)]
+                self.assertEqual(len(swaths), 2 if name == "small" else 1)
+                for swath in swaths:
+                    self.assertEqual(swath[-1], model.COMMIT_WRITE)
+                    addresses = [word >> 8 for word in swath[:-1]]
+                    self.assertEqual(addresses, sorted(set(addresses)))
+
+
+if __name__ == "__main__":
+    unittest.main()
