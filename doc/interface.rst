@@ -139,7 +139,9 @@ its page tiles:
 
 Bits not named are ignored. A page tile carries (last row - first row + 1) x (last pair - first pair + 1) pixel words.
 A clip whose first pair is past its last, or whose first row is past its last, is empty: the tile carries no pixel
-word and changes nothing.
+word and changes nothing. A page edge at an odd column is sent by widening the clip to the whole pair and sending,
+for the extra pixel, the value that the position already holds there (``BACKGROUND`` or the earlier page tile's
+pixel), which every merge rule leaves unchanged.
 
 The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as follows.
 
