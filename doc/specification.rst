@@ -204,6 +204,11 @@ uses both ports, since two pixels of a turned row lie in two page rows. The tran
 compositor as 512 beats, sheet rows 0 to 31 and pairs 0 to 15, with an inside flag per pixel from the clip and the
 turn. An empty position passes as one beat.
 
+Up to four descriptors wait in order. A page tile takes a RAM when its descriptor is accepted and frees it when its
+last read is issued. An empty position takes no RAM, but waits for the RAM that the next page tile would take. Reads
+are issued only against a place in a four-beat output buffer, so the three-cycle read path never stalls. A page tile
+with an empty clip gives 512 beats of whatever the RAM holds, with every inside flag low.
+
 Compositor
 ~~~~~~~~~~
 
@@ -212,6 +217,12 @@ position n - 1 to row shear 1. The first page tile of a position writes rule(``B
 ``BACKGROUND`` outside, at two pixels a cycle with the byte mask. A later page tile reads a word and writes it back in
 alternate cycles, which is still two pixels a cycle. An empty position writes nothing and streams ``BACKGROUND``.
 Positions leave as 512 beats, tile rows 0 to 31, with the band's column base and marks.
+
+Each RAM uses words 0 to 255 (row x 8 + column / 4). A later page tile reads a word with its odd beat and writes it
+back three cycles later. An odd beat waits a cycle when an earlier write-back holds the port, and the compositor takes
+no beat for three cycles after a two-tile position while its last write-backs finish. The output descriptor keeps
+``empty`` as received, sets ``position_first`` and ``position_last``, copies the position, base and band and swath
+marks, and sends rule, turn and clip as zero.
 
 Rotation
 ~~~~~~~~
