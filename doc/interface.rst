@@ -276,6 +276,10 @@ Multi-byte settings are little-endian, lowest address first. Settings registers 
      - 0
      - Row shear 2 shift added for each row, as ``ROW1_STEP``
 
+A transfer whose setup phase starts in the first two ``apb_pclk`` cycles after ``apb_presetn`` rises is answered
+with up to two wait states. ``STATUS`` bits are the core's levels seen through a two-flop synchronizer, and follow it
+by two or three ``apb_pclk`` cycles.
+
 ``irq`` is high while any ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit are both set. Writing a 1 clears an
 ``IRQ_STATUS`` bit. When a set bit is cleared in the same cycle as its event sets it again, it stays set.
 
@@ -289,7 +293,8 @@ them, as one set, to the core:
   first band word from the link.
 - If a swath is active and no set is pending, the set is held as pending (``PENDING`` high). It becomes active when
   the active swath's last output word has left, so the next swath's first band word is not read before then.
-- If a set is already pending, the core is in reset (``CORE_RESET``) or memory BIST holds the core (``BIST``), the
+- If a set is already pending when the core sees the request, the core is in reset at any time during the
+  commit (``CORE_RESET``) or memory BIST holds the core (``BIST``), the
   commit is rejected: ``apb_pslverr`` is high, ``IRQ_STATUS.REJECT`` is set and nothing else changes.
 
 The commit write holds ``apb_pready`` low until the core has answered, at most 12 ``apb_pclk`` cycles. Register writes
@@ -323,7 +328,8 @@ The minimum covers five ``apb_pclk`` cycles, the slowest clock that a reset's ha
 sees the other's reset. A reset of one domain alone does the following.
 
 - ``rst_n`` alone: any swath in flight is abandoned and its words are lost on both links. ``li_ready`` and
-  ``lo_valid`` are low from the assertion until 4 ``li_clk`` cycles after the release. The registers keep their
+  ``lo_valid`` are low from the assertion and for at least 4 ``li_clk`` cycles after the release, and ``li_ready``
+  is high again within 8 ``li_clk`` cycles of the release. The registers keep their
   values, but the core holds no set: no swath starts until the next commit, so the controller writes ``COMMIT`` again
   (the settings need not be rewritten). A commit while the core is in reset is rejected. ``STATUS.CORE_RESET`` is
   high from the assertion until the core's release has reached the APB side.
