@@ -20,6 +20,7 @@
     "rtl/ovf_colshear.sv",
     "rtl/ovf_rotate.sv",
     "rtl/ovf_tap.sv",
+    "rtl/ovf_mbist_memory.sv",
     "rtl/ovf_mbist.sv",
     "rtl/ovf_dft.sv",
     "rtl/ovf_core.sv",
@@ -27,22 +28,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "li_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "apb_pclk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "jtag_tck", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "li_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false},
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "overfall_tb",
-    "files": ["tests/overfall_tb.sv"],
+    "files": [
+      "tests/overfall_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -69,8 +106,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "row_cycles_x_p", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "row_cycles_x_p",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

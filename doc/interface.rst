@@ -373,10 +373,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
 
 ``IDCODE`` is loaded on Test-Logic-Reset. The boundary-scan register holds one cell for each signal pad but the
 clocks (``clk_core``, ``li_clk``, ``apb_pclk``, ``test_clk``), ``test_mode`` and the five TAP pins. Its order, from
-``jtag_tdi`` to ``jtag_tdo``, is given in the specification.
+``jtag_tdi`` to ``jtag_tdo``, is given in the test document under "Boundary-scan register".
 
 Memory BIST starts when ``MBIST_CONTROL.run`` is updated to 1 and ends when it is updated to 0 or the TAP is reset.
 It waits until no swath is active, then holds the core (``STATUS.BIST``) and runs March C- on every port of every
-SRAM. ``MBIST_STATUS.done`` rises when every memory has finished. A fail flag is set when a read differs from the
+SRAM. A run starts on a 0-to-1 update of ``run``. ``rst_n`` ends a run, and it does not start again until ``run``
+is cleared and set. The running bit is high while BIST holds the core. ``MBIST_STATUS.done`` rises when every memory has finished. A fail flag is set when a read differs from the
 expected word, or, for a memory whose injection bit is set, at its first read. The memory numbers are: 0 and 1 the
 transposer RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the line-buffer banks 0 to 7.
