@@ -89,6 +89,7 @@ Every signal pin has a pad cell. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2
      - Scan shift enable
 
 In scan mode (``test_mode`` high) ``li_data[k]`` is the scan input and ``lo_data[k]`` the scan output of chain k.
+In operation the board holds ``test_mode``, ``test_se`` and ``test_clk`` low.
 
 Input link
 ----------

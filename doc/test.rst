@@ -54,6 +54,9 @@ Scan groups
 -----------
 
 Chain k scans in on ``li_data[k]`` (the pad's ``p2c`` net) and out on ``lo_data[k]``, and belongs to group k / 4.
+Through scan test the tester holds ``jtag_trst_n`` and ``jtag_tck`` low, so the TAP stays in Test-Logic-Reset and is
+not timed in shift or capture. The link receive flop of ``li_data[k]`` must be in group k / 4, since the pad feeds
+both the chain and that flop.
 
 .. list-table::
    :header-rows: 1
