@@ -16,7 +16,10 @@
     "rtl/ovf_seq.sv",
     "rtl/ovf_xpose.sv",
     "rtl/ovf_comp.sv",
+    "rtl/ovf_colshear_pkg.sv",
     "rtl/ovf_rowshear.sv",
+    "rtl/ovf_colshear_pairs.sv",
+    "rtl/ovf_colshear_space.sv",
     "rtl/ovf_colshear.sv",
     "rtl/ovf_rotate.sv",
     "rtl/ovf_tap.sv",
