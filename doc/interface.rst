@@ -332,8 +332,9 @@ sees the other's reset. A reset of one domain alone does the following.
   ``lo_valid`` are low from the assertion and for at least 4 ``li_clk`` cycles after the release, and ``li_ready``
   is high again within 8 ``li_clk`` cycles of the release. The registers keep their
   values, but the core holds no set: no swath starts until the next commit, so the controller writes ``COMMIT`` again
-  (the settings need not be rewritten). A commit while the core is in reset is rejected. ``STATUS.CORE_RESET`` is
-  high from the assertion until the core's release has reached the APB side.
+  (the settings need not be rewritten). A commit while the core is in reset is rejected. ``STATUS.CORE_RESET`` rises
+  within three ``apb_pclk`` cycles of the assertion and stays high until the core's release has reached the APB
+  side.
 - ``apb_presetn`` alone: the active swath and any pending set go on unchanged. A commit handshake in flight is
   either completed by the core with the set as it was before the reset, or not taken.
 - ``jtag_trst_n`` alone: the TAP returns to Test-Logic-Reset. A BIST run in progress ends through the quiet
