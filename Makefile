@@ -1,0 +1,99 @@
+include flow/config.mk
+
+PYTHON ?= python3
+DESIGN_FIELD = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+
+export DESIGN_TOP ?= $(call DESIGN_FIELD,["top"])
+export SYNTH_FILES ?= $(call DESIGN_FIELD,["files"])
+export SDC ?= $(firstword $(call DESIGN_FIELD,["flow"]["sdc"]))
+export FLOW_BUILD ?= build/flow
+export SYNTH_DIR = $(FLOW_BUILD)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export TMPDIR ?= /tmp
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF = signoff run signoff/overfall.toml
+
+# SETTINGS BY STAGE
+KIT_SETTINGS = FLOW_BUILD TECH_LEF STDCELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS SLOW_STDCELL_LIB SLOW_IO_LIB \
+	SLOW_MACRO_LIBS DONT_USE_CELLS
+SYNTH_SETTINGS = DESIGN_TOP SYNTH_FILES LATCH_MAP ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CELL_GROWTH NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN IO_OFFSET IO_FILLERS \
+	SUPPLY_PAD_GAP MACRO_HALO EDGE_CHANNEL BANK_COLUMN_GAP BANK_CHANNEL BANK_BACK_GAP RAM_CHANNEL RAM_GAP \
+	PADS_WEST PADS_NORTH PADS_SOUTH_CORE PADS_SOUTH_NOTCH PADS_EAST_NOTCH PADS_EAST_CORE
+PDN_SETTINGS = MACROS RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH TOP1_STRAP_WIDTH TOP1_STRAP_PITCH \
+	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+SCAN_SETTINGS = SCAN_FLOP SCAN_EXCLUDE SCAN_ENABLE_PIN
+PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
+
+# A stage reruns only when the content of its input files or the values of its settings change. Each stage's
+# inputs include the stamp of the stage before it.
+# $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@hash=$$( (cat $(2); echo '$(foreach name,$(KIT_SETTINGS) $(3),$(name)=$($(name)))') | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(FLOW_BUILD)/$(1).stamp ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1).stamp; \
+	  start=$$(date +%s); \
+	  echo "$(1): running, log $(FLOW_BUILD)/logs/$(1).log"; \
+	  if ! $(4) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; \
+	    echo "$(1): FAILED"; \
+	    exit 1; \
+	  fi; \
+	  echo "$$hash" > $(FLOW_BUILD)/$(1).stamp; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all synth floorplan pdn scan place picture early check-flow check-floorplan ci clean
+
+all: place
+
+# STAGES
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	$(call stage,synth,$(filter %.sv %.v %.svh,$(SYNTH_FILES)) flow/synth.tcl flow/abc.script,$(SYNTH_SETTINGS),yosys -c flow/synth.tcl)
+	@cat $(SYNTH_DIR)/cells.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_BUILD)/synth.stamp flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl,$(FLOORPLAN_SETTINGS),$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(FLOW_BUILD)/floorplan.stamp flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS),$(OPENROAD) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,scan,$(FLOW_BUILD)/pdn.stamp flow/setup.tcl flow/scan.tcl,$(SCAN_SETTINGS),$(OPENROAD) flow/scan.tcl)
+
+place: scan
+	$(call stage,place,$(FLOW_BUILD)/scan.stamp flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC),$(PLACE_SETTINGS),$(OPENROAD) flow/place.tcl)
+	@cat $(FLOW_BUILD)/reports/place_summary.txt
+
+picture: place
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_BUILD)/place.def -rd picture=$(FLOW_BUILD)/place.png
+
+# CHECKS
+check-flow: place
+	$(OPENROAD) flow/check_flow.tcl
+
+check-floorplan: place
+	$(OPENROAD) flow/check_floorplan.tcl
+
+early: place
+	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
+# Every part runs, and the target fails at the end if any part failed.
+ci:
+	@status=0; \
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci || status=1; \
+	if [ -f model/test_model.py ]; then $(PYTHON) model/test_model.py || status=1; \
+	else echo "model/test_model.py: not written yet"; fi; \
+	$(MAKE) --no-print-directory check-flow || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(FLOW_BUILD) build/signoff/ci build/signoff/early

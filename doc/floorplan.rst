@@ -1,0 +1,220 @@
+Overfall-RIE floorplan and power grid
+=====================================
+
+Overfall-RIE is one flat level on IHP SG13G2: a ring of 98 pads, a core with twelve SRAMs, and a notch in the core's
+south-east corner that stays empty for the next revision's temperature sensor. The line buffer takes the north-west
+corner, the transposer and compositor RAMs the south-west, and the logic fills the band between them and the east
+side. The flow in ``flow/`` builds all of it from the netlist by query, and ``make check-floorplan`` holds the placed
+design to the figures below.
+
+Die and core
+------------
+
+We size the core from the cell area, so that cells and macros fill 53% of the core rectangle less the notch:
+
+    side = sqrt((cells x growth + macros) / (0.53 x (1 - 0.57 x 0.351)))
+
+The notch is 0.57 of the side east-west and 0.351 north-south, one fifth of the rectangle, with its long side on the
+south edge. The macros take 1,557,174 um2. The netlist grows by scan flops (``sg13g2_dfrbpq_1`` at 49.0 um2 becomes
+``sg13g2_sdfrbpq_1`` at 63.5 um2) and by the buffers of ``repair_design``, and ``growth`` = 1.21 allows for both. On
+the first run of the RTL (r02) the floorplan predicted 52.7% and the placed design measured 53.1%.
+
+The east edge sets a lower bound. Its 19 link pads stand above the notch in 81 um slots (80 um pads and a filler), so
+the pad row there, side x (1 - 0.351) + 60 um long, must reach 19 x 81 um, which gives a side of at least 2,279 um.
+The RTL of the recorded runs needs 2,275 to 2,304 um, so the two bounds nearly meet. The flow takes the larger and
+rounds it up to 10 um. Other pad groups need less (the north edge 2,067 um).
+
+Outside the core, each side carries the seal ring and bond pads (140 um), the pad row (180 um) and a 60 um margin for
+the core ring (two 20 um rings, 5 um apart and 5 um from the core), so the die is the core side plus 760 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run r07)
+   * - Die
+     - 3,060 x 3,060 um
+   * - Core rectangle
+     - 2,300 x 2,298 um, from (380.16, 381.78)
+   * - Notch
+     - 1,311 x 805 um, from (1369.44, 381.78), 0.200 of the rectangle
+   * - Usable core
+     - 4.231 mm2
+   * - Utilization over the notched core
+     - 53.0% placed, target 53 +- 2%
+
+The core outline is a polygon, so ``initialize_floorplan`` makes no rows in the notch. Cells stay out because there
+are no rows, and the grid stays out because it is built with a blockage on the top metals there.
+
+Pads
+----
+
+Pads are listed in ``flow/config.mk`` in edge order and spread at equal pitch over their span of the pad row, so that
+every pad keeps an I/O filler on each side. Some of the kit's supply pads break its rules where they abut another pad,
+and the equal pitch avoids that without a special case. Each edge's order follows the data flow: link receive beside
+the south-west block, link transmit beside row shear 2, APB above the line buffer and the registers. The slots beside
+the notch hold supply pads and slow pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Pads, from south or west
+     - Pitch
+   * - West
+     - whole row
+     - ``li_data[0:7]``, ``li_clk``, ``li_valid``, ``li_data[8:15]``, ``li_ready``, ``rst_n``, ``clk_core``, VSS,
+       VDD, IOVSS, IOVDD
+     - 97 um
+   * - North
+     - whole row
+     - VDD, VSS, IOVDD, IOVSS, ``apb_paddr[7:0]``, ``apb_pwdata[7:0]``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``, ``apb_presetn``, ``apb_pclk``, ``apb_pready``, ``apb_pslverr``
+     - 90 um
+   * - South
+     - west of the notch
+     - ``jtag_trst_n``, ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, VDD, VSS, ``test_clk``,
+       ``test_mode``, ``test_se``
+     - 104 um
+   * - South
+     - beside the notch
+     - IOVDD, IOVSS, ``apb_prdata[7:0]``, ``irq``, VDD, VSS
+     - 105 um
+   * - East
+     - beside the notch
+     - IOVSS, IOVDD, VSS, VDD
+     - 217 um
+   * - East
+     - beside usable core
+     - ``lo_data[0:7]``, ``lo_clk``, ``lo_valid``, ``lo_data[8:15]``, ``lo_ready``
+     - 82 um
+
+Every edge holds a core supply pair, and two pairs stand beside the notch (south and east). The east row above the
+notch has 19 slots, exactly the link's 19 pads.
+
+Macros
+------
+
+Every RAM has its pins on its bottom edge in R0, so R0 faces them down and MX faces them up. The flow finds the RAMs
+by master and orders each kind by name. Each keeps a 15 um halo without rows.
+
+Banks k and k+4 hold the two row parities of one column group and are read together, so they form a pair. In a pair
+the even bank sits on top facing down and the odd bank below it facing up, across a 100 um channel that holds both
+banks' read flops. The pairs form a 2 x 2 array 40 um in from the north and west core edges. Its two columns stand
+100 um apart, a gap that was meant for the address-and-conflict loop (see below). Pairs stand back to
+back 22 um apart. The array is 1,471 x 1,104 um. The banks block Metal1 to Metal4, so only Metal5 crosses it.
+
+The address-and-conflict loop drives all sixteen bank ports in one cycle. Left to the placer, its queue sits in
+the channel of banks 3 and 7 and its port registers in the two upper channels (run r07). A hard region that held its
+356 registers to the gap between the columns (run r06) left the loop 0.6 ns short and the interpolator 2.3 ns short,
+and raised the placer's congestion estimate from 1.10 to 1.46, so the flow sets no region. The gap stays, since
+nets to the far channels cross the array there below Metal5.
+
+The transposer RAMs sit on the south edge of the south-west block, ``u_xp_ram1`` below ``u_xp_ram0``, and the two
+compositor RAMs side by side above them, all facing up with 80 um channels above them for their flops. The two
+compositor RAMs stand 30 um apart, which is two halos, so no rows are left between them. The block ends 70 um short
+of the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAMs
+     - Size
+     - Lower left corner (run r07)
+     - Faces
+   * - ``u_lb_bank0``, ``u_lb_bank1``
+     - 685.5 x 219.8 um
+     - x 420 and 1,206, y 2,419
+     - down
+   * - ``u_lb_bank4``, ``u_lb_bank5``
+     - 685.5 x 219.8 um
+     - x 420 and 1,206, y 2,098
+     - up
+   * - ``u_lb_bank2``, ``u_lb_bank3``
+     - 685.5 x 219.8 um
+     - x 420 and 1,206, y 1,856
+     - down
+   * - ``u_lb_bank6``, ``u_lb_bank7``
+     - 685.5 x 219.8 um
+     - x 420 and 1,206, y 1,535
+     - up
+   * - ``u_xp_ram1``, ``u_xp_ram0``
+     - 702.8 x 137.0 um
+     - x 421, y 423 and 643
+     - up
+   * - ``u_sw_ram0``, ``u_sw_ram1``
+     - 416.6 x 191.3 um
+     - x 421 and 868, y 862
+     - up
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width
+     - Pitch or order
+   * - Rails
+     - Metal1
+     - 0.44 um
+     - every row
+   * - Straps
+     - TopMetal1, vertical
+     - 10 um
+     - 150 um
+   * - Straps
+     - TopMetal2, horizontal
+     - 10 um
+     - 150 um
+   * - RAM straps
+     - Metal5, horizontal, over each RAM
+     - 5 um
+     - 40 um
+   * - Core ring
+     - TopMetal1 (sides), TopMetal2 (top and bottom)
+     - 20 um, 5 um apart
+     - VSS inside, VDD outside
+   * - Notch edges
+     - TopMetal2 along the north edge, TopMetal1 along the west edge
+     - 20 um, 5 um apart
+     - one pair each
+
+The straps cross the RAMs too. The Metal5 straps cross the RAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and join the TopMetal1 straps above, since the core grid alone does not reach them. A pair of ring-wide
+straps runs along each inner edge of the notch and meets the core ring at both ends, so that the pads beside the notch
+feed the grid from the ring, and every strap that the notch cuts ends on them.
+
+The ring is joined to the ten core supply pads by 60 um bars from each pad's rail to its ring. We do not use
+``add_pdn_ring -connect_to_pads``, because its bars join every pad and cut back every strap that meets one of them,
+short of the ring. In r01 that left 9 of 16 VDD TopMetal2 straps and the notch's TopMetal2 VDD strap off the ring.
+
+The limit is 2% of static drop at 1.25 times the higher load, so 1.6% at each load, 19.2 mV on a 1.2 V rail. The
+load is about 36 mW of flop clock power (OpenSTA at the typical corner with its default activity), 24 mW of RAM
+access (36 pJ a read and 42 pJ a write at the typical corner, about six accesses a cycle) and 25 mW of logic and
+clock tree, 85 mW in all, or 89 mA at 1.25 times. We round that up to 100 mA for the estimate.
+
+- Mesh. The straps form a sheet of 0.021 x 150 / 10 = 0.32 ohm a square upward and 0.0145 x 150 / 10 = 0.22 ohm
+  across. A square sheet loaded evenly and fed at its edges drops 0.074 x I x R at its centre, 1.9 mV here.
+- Ring. A 20 um ring is 0.73 ohm/mm on TopMetal2 and 1.05 ohm/mm on TopMetal1. A pad beside the notch reaches the
+  grid through about 1.2 mm of ring either way, 0.46 ohm, and the pads away from the notch through about 0.06 ohm.
+  The pads share the current by those resistances, so the ring adds about 100 mA x 0.018 ohm = 1.8 mV.
+- Rails and vias. A rail fed every 150 um by each net carries about 9 uA, and its own drop and that of the via
+  stack stay under 0.1 mV.
+
+That is under 4 mV a rail, a fifth of the limit. We keep the straps at this size until the IR runs give the real
+figure, because the shift load is not yet known and the pad cells' own resistance is not in the estimate.
+
+Not done yet
+------------
+
+- The loop does not sit in the gap between the bank columns (see Macros).
+- The static IR runs (functional and shift) have not been made, so the grid widths above rest on the estimate alone.
+- The pad connection bars leave a few TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
+  (``PDN-0110``). The bars still join their rings, through the straps' vias, and ``check_power_grid`` finds both
+  nets connected. DRC has not been run on the pad ring.
+- The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router will reach them off the
+  track grid.

@@ -1,0 +1,87 @@
+# KIT
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+export BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+export SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_IO_LIB = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export SLOW_MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export THREADS ?= 4
+
+# SYNTHESIS
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+	sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf*
+export LATCH_MAP = $(PLATFORM_DIR)/cells_latch.v
+export ABC_SCRIPT = flow/abc.script
+export ABC_PERIOD_PS = 8695
+export ABC_DRIVER_CELL = sg13g2_buf_4
+export ABC_LOAD_FF = 6
+
+# FLOORPLAN
+# The core is sized so that cells and macros fill 53% of the core rectangle less the notch. The netlist grows by
+# scan flops and repair buffers before placement, which CELL_GROWTH allows for.
+export CORE_UTILIZATION = 53
+export CELL_GROWTH = 1.21
+export NOTCH_WIDTH = 0.57                 # of the core side, on the south edge
+export NOTCH_HEIGHT = 0.351               # of the core side, on the east edge
+export CORE_MARGIN = 60                   # pad row to core, holds the core ring
+export IO_OFFSET = 140                    # seal ring and bond pads outside the pad row
+export IO_FILLERS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
+	sg13g2_Filler400 sg13g2_Filler200
+export SUPPLY_PAD_GAP = 1                 # filler beside every supply pad
+export MACRO_HALO = 15
+export EDGE_CHANNEL = 40                  # rows between macros and the core edge
+export BANK_COLUMN_GAP = 100              # between the two line-buffer columns
+export BANK_CHANNEL = 100                 # between the facing banks of a pair
+export BANK_BACK_GAP = 20                 # between the backs of two pairs
+export RAM_CHANNEL = 80                   # above each south-west RAM row
+export RAM_GAP = 30                       # two halos, so no rows between the compositor RAMs
+
+# Pads are listed from west to east on the north and south edges, and from south to north on the east and west
+# edges.
+export PADS_WEST = $(addprefix li_data_,0 1 2 3 4 5 6 7) li_clk li_valid \
+	$(addprefix li_data_,8 9 10 11 12 13 14 15) li_ready rst_n clk_core \
+	vss_west0 vdd_west0 iovss_west0 iovdd_west0
+export PADS_NORTH = vdd_north0 vss_north0 iovdd_north0 iovss_north0 \
+	$(addprefix apb_paddr_,7 6 5 4 3 2 1 0) $(addprefix apb_pwdata_,7 6 5 4 3 2 1 0) \
+	apb_pwrite apb_penable apb_psel apb_presetn apb_pclk apb_pready apb_pslverr
+export PADS_SOUTH_CORE = jtag_trst_n jtag_tck jtag_tms jtag_tdi jtag_tdo vdd_south0 vss_south0 \
+	test_clk test_mode test_se
+export PADS_SOUTH_NOTCH = iovdd_south0 iovss_south0 $(addprefix apb_prdata_,7 6 5 4 3 2 1 0) irq \
+	vdd_south1 vss_south1
+export PADS_EAST_NOTCH = iovss_east0 iovdd_east0 vss_east0 vdd_east0
+export PADS_EAST_CORE = $(addprefix lo_data_,0 1 2 3 4 5 6 7) lo_clk lo_valid \
+	$(addprefix lo_data_,8 9 10 11 12 13 14 15) lo_ready
+
+# POWER GRID
+export RING_WIDTH = 20
+export RING_SPACING = 5
+export RING_OFFSET = 5
+export RAIL_WIDTH = 0.44
+export TOP1_STRAP_WIDTH = 10
+export TOP1_STRAP_PITCH = 150
+export TOP2_STRAP_WIDTH = 10
+export TOP2_STRAP_PITCH = 150
+export MACRO_STRAP_WIDTH = 5
+export MACRO_STRAP_PITCH = 40
+
+# SCAN
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+export SCAN_EXCLUDE = u_core.u_tap.* u_core.u_dft.phase* u_core.u_dft.shift_enable*
+export SCAN_ENABLE_PIN = u_core.u_dft.u_scan_enable_and0/X
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SIGNAL_LAYERS = Metal2-Metal5
+export TOP_SIGNAL_LAYER = Metal5
+export TOP_SUPPLY_LAYER = TopMetal2
+export TIMING_DERATE = 0.05
+export TIMING_CLASSES = loop:*u_colshear.port_?_* loop:*u_colshear.credits* loop:*u_colshear.queue* \
+	loop:*u_colshear.store_* loop:*u_colshear.read_pair* interpolator:*u_rs1.* interpolator:*u_rs2.* \
+	interpolator:*u_colshear.tap_* interpolator:*u_colshear.product_* interpolator:*u_colshear.interpolate* \
+	link:*u_link_* link:li_clk link:lo_clk apb:*u_regs.* apb:apb_pclk
+export UTILIZATION_TOLERANCE = 2          # points either side of CORE_UTILIZATION

@@ -1,0 +1,105 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage floorplan
+set block [ord::get_db_block]
+lassign [[odb::dbStringProperty_find $block notch] getValue] notch_left notch_bottom notch_right notch_top
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# NOTCH KEEP-OUT
+# The straps must stop at the notch. pdngen cuts its shapes at obstructions, so the notch is blocked on the top
+# metals while the grid is built, and the blockage is removed again afterwards.
+set keep_out {}
+foreach layer {TopMetal1 TopMetal2} {
+  lappend keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [dbu $notch_left] [dbu $notch_bottom] [dbu $notch_right] [dbu $notch_top]]
+}
+
+# CORE RING AND RAILS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(RING_WIDTH) -spacings $::env(RING_SPACING) \
+  -core_offsets $::env(RING_OFFSET)
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins -extend_to_core_ring
+
+# NOTCH EDGES
+# A pair of ring-wide straps runs along each inner edge of the notch and meets the core ring at both ends. The
+# pads beside the notch feed the grid through them, and every strap that the notch cuts ends on them. They are
+# added before the straps, which give way where the two would overlap. Offsets are to a strap's centre line.
+set pair [expr {2 * $::env(RING_WIDTH) + $::env(RING_SPACING)}]
+set half [expr {$::env(RING_WIDTH) / 2.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(RING_WIDTH) -spacing $::env(RING_SPACING) \
+  -offset [expr {$notch_top + $::env(RING_OFFSET) + $half - $core_bottom}] -pitch [expr {2 * $pair}] \
+  -number_of_straps 1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(RING_WIDTH) -spacing $::env(RING_SPACING) \
+  -offset [expr {$notch_left - $::env(RING_OFFSET) - $pair + $half - $core_left}] -pitch [expr {2 * $pair}] \
+  -number_of_straps 1 -extend_to_core_ring
+
+# CORE STRAPS
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP1_STRAP_WIDTH) -pitch $::env(TOP1_STRAP_PITCH) \
+  -offset [expr {$::env(TOP1_STRAP_PITCH) / 4.0}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP2_STRAP_WIDTH) -pitch $::env(TOP2_STRAP_PITCH) \
+  -offset [expr {$::env(TOP2_STRAP_PITCH) / 4.0}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# RAM GRID
+# The RAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 across their whole height. Metal5 straps cross them and
+# reach the TopMetal1 straps above.
+define_pdn_grid -name rams -macro -cells $::env(MACROS) -halo $::env(MACRO_HALO) -grid_over_boundary
+add_pdn_stripe -grid rams -layer Metal5 -width $::env(MACRO_STRAP_WIDTH) -pitch $::env(MACRO_STRAP_PITCH) \
+  -offset [expr {$::env(MACRO_STRAP_PITCH) / 4.0}]
+add_pdn_connect -grid rams -layers {Metal4 Metal5}
+add_pdn_connect -grid rams -layers {Metal5 TopMetal1}
+
+pdngen
+
+# PAD CONNECTIONS
+# pdngen's own pad connections cut short every strap that meets one of their bars, so the ring is joined to the
+# core supply pads by bars of our own instead, and a second pass puts in their vias. Each bar starts on the pad's
+# rail of its net and ends on the far edge of its ring (VDD outer, VSS inner). A VSS bar on the north or south edge
+# runs on TopMetal1 to cross the VDD ring's TopMetal2 side.
+set tech [ord::get_db_tech]
+set ring_inner [dbu $::env(RING_OFFSET)]
+set ring_outer [dbu [expr {$::env(RING_OFFSET) + $::env(RING_WIDTH) + $::env(RING_SPACING)}]]
+set bar_half [dbu 30]
+
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { set net VDD; set reach $ring_outer; set rail [dbu 40] }
+    sg13g2_IOPadVss { set net VSS; set reach $ring_inner; set rail [dbu 20] }
+    default { continue }
+  }
+  set pad [$inst getBBox]
+  set x [expr {([$pad xMin] + [$pad xMax]) / 2}]
+  set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
+  set layer TopMetal2
+  if {[$pad xMax] <= [$core xMin]} {
+    set bar [list [expr {[$pad xMax] - $rail}] [expr {$y - $bar_half}] [expr {[$core xMin] - $reach}] [expr {$y + $bar_half}]]
+  } elseif {[$pad xMin] >= [$core xMax]} {
+    set bar [list [expr {[$core xMax] + $reach}] [expr {$y - $bar_half}] [expr {[$pad xMin] + $rail}] [expr {$y + $bar_half}]]
+  } elseif {[$pad yMax] <= [$core yMin]} {
+    set bar [list [expr {$x - $bar_half}] [expr {[$pad yMax] - $rail}] [expr {$x + $bar_half}] [expr {[$core yMin] - $reach}]]
+    if {$net eq "VSS"} { set layer TopMetal1 }
+  } else {
+    set bar [list [expr {$x - $bar_half}] [expr {[$core yMax] + $reach}] [expr {$x + $bar_half}] [expr {[$pad yMin] + $rail}]]
+    if {$net eq "VSS"} { set layer TopMetal1 }
+  }
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bar STRIPE
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name pads -existing
+add_pdn_connect -grid pads -layers {TopMetal1 TopMetal2}
+pdngen
+
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
+
+save_stage pdn

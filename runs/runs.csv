@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,notes
+r01,2026-12-24,uncommitted,place,-11.278,-2255.045,-0.455,1.134 (placer estimate),not run,364219,46.2,stand-in top for the flow; pad nets and grid pad connections decided
+r02,2026-12-24,uncommitted,place,-4.502,-2946.964,-0.601,1.115 (placer estimate),not run,650266,53.1,first RTL; 36746 cells after synthesis; long settings paths sent back to the RTL
+r03,2026-12-24,uncommitted,place,-4.122,-325.656,-0.611,1.113 (placer estimate),not run,659716,53.3,early sign-off passes; flow check made to accept set_max_delay resets and idle registers
+r04,2026-12-24,uncommitted,check,,,,,,,,flow and floorplan checks fail on spoiled database and settings
+r05,2026-12-24,uncommitted,place,-0.415,-13.589,-0.608,1.105 (placer estimate),not run,685103,53.0,RTL copy 01:24; 35312 cells after synthesis; within the -0.43 ns goal
+r06,2026-12-24,uncommitted,place,-2.295,-18.477,-0.546,1.457 (placer estimate),not run,721298,53.9,loop held to the bank column gap by a region; region dropped
+r07,2026-12-24,uncommitted,place,-0.488,-0.550,-0.597,1.097 (placer estimate),not run,684883,53.0,current flow; clk_core +0.159 ns; worst is lo_data against ideal lo_clk
+r08,2026-12-24,uncommitted,ci,,,,,,,,bash .ci/run on a clean copy: 5 min 19 s with 8 threads; flow and checks pass; bench and model fail
