@@ -15,8 +15,8 @@ Model
 - Each swath reads ``BANDS`` bands: the band word, then four positions in the order that ``DIRECTION`` gives. A
   position starts as ``BACKGROUND``, and each page tile merges its clipped pixels, turned, by its rule.
 - Row shear 1 writes every row into a 128-row line buffer at column X mod 128.
-- The column shear reads the line buffer at X mod 128 without checking the column, and row shear 2 gives 128 pixels
-  a row, which leave as 64 words.
+- The column shear reads the line buffer at X mod 128, and takes ``BACKGROUND`` where (X - L(R)) mod 512 is 128 or
+  more. Row shear 2 gives 128 pixels a row, which leave as 64 words.
 
 Every sum is wrapped at 40 bits and steps are sign-extended from 32 bits. Offsets are accumulated once a row, as the
 chip does. The model has no notion of time, so stalls, back-pressure and resets are left to the bench.
@@ -24,7 +24,8 @@ chip does. The model has no notion of time, so stalls, back-pressure and resets 
 We read the text as follows where it leaves a choice:
 
 - The width of a sheet column X (in L(y), M(Y) + i and t(X)) is not given. We take X as a plain integer and use X
-  mod 128 in the line buffer. It only matters when X leaves the 16-bit range, which no case does.
+  mod 128 and X - L(R) mod 512 in the line buffer. It only matters when X leaves the 16-bit range, which no case
+  does.
 - (X - B) x 2^24 - s1(y), Y x 2^24 - t(X) and x x 2^24 - s3(Y) wrap at 40 bits like every other sum.
 - The seam-free width section counts a lost column for each outer tap. A tap with phase 0 or 64 has no weight, so
   the model counts that column as correct, and some rows keep 127 columns.
@@ -89,7 +90,7 @@ Cases
 ``python3 model/make_cases.py`` writes ``tests/cases/`` in about 5 s, from fixed seeds. ``counts.hex`` holds 32-bit
 words, the other files 16-bit words. Each swath's settings are 31 writes in address order, one for each byte of
 ``CONTROL``, ``BACKGROUND``, ``BANDS`` and the six shear registers, then the commit 0x0501. Output words cover all
-128 columns, including those past W, where the specification's line buffer returns another column's pixel.
+128 columns, including those past W, where many pixels come from the line buffer's ``BACKGROUND``.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,7 @@ words, the other files 16-bit words. Each swath's settings are 31 writes in addr
 Tests
 -----
 
-``python3 model/test_model.py`` and ``python3 -m pytest -q model`` both run the 16 tests, in about 30 s.
+``python3 model/test_model.py`` runs the 18 tests in about 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +152,9 @@ Tests
        table and their clockwise corners; empty clips and a count of 3; the packer's words read back equal the
        composed sheet at +3 and -3 degrees
    * - ``Rotation``
-     - No skew gives the bands back; the line buffer returns another column's pixel outside its window; row shear 1's
-       window for both ``DIRECTION`` values
+     - No skew gives the bands back; the line buffer's window with its 512 modulus; row shear 1's window for both
+       ``DIRECTION`` values; every read with weight lies between -384 and 511 columns from its window start at both
+       signs of 0.3, 10, 30 and 45 degrees (it lies between -2 and 213), and a band base moved 400 columns fails
    * - ``Drift``
      - Shear step drift over 8,192 rows (design review DR1)
    * - ``Seams``
@@ -203,27 +205,28 @@ pixel, and the join at W + 2 must not.
      - 1,024
      - 124
      - 0
-     - 69
+     - 67
    * - 1.79
      - 256
      - 124
      - 0
-     - 224
+     - 223
    * - 10
      - 256
      - 118
      - 0
-     - 88
+     - 82
    * - 45
      - 256
      - 66
      - 0
-     - 30
+     - 25
    * - -45
      - 256
      - 66
      - 0
-     - 40
+     - 29
 
 Each check was also seen to fail outside its ``assertRaises``: the drift check with 1/64-pixel steps, the join at
-W + 2, and the case test on a copy of ``turns`` with one output bit flipped.
+W + 2, the window distance with a base moved 400 columns, and the case test on a copy of ``turns`` with one output
+bit flipped.

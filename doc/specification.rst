@@ -131,10 +131,15 @@ bank = {row[0], column[3:2]}, word address = {row[6:1], column[6:4]}, byte = col
 sheet column X, the line buffer reads
 
 - ``BACKGROUND`` when R < 0 or R >= H,
+- ``BACKGROUND`` when (X - L(R)) mod 512 is 128 or more,
 - else I(R, X') for the one X' from L(R) to L(R) + 127 with X' = X mod 128.
 
-The line buffer does not check that X' equals X. Where they differ the output is not the sheet's, and the seam-free
-width below keeps such columns out of the printed sheet.
+The compare takes nine bits of each column. It equals the window test L(R) <= X <= L(R) + 127 whenever X - L(R) lies
+between -384 and 511. The columns that the column pass reads from one row span 128 / cos(a), 181 at 45 degrees, and a
+row's window start drifts against its band's base by up to 32 x (tan(a/2) + tan(a/2) / cos(a)), 32 at 45 degrees. With
+the column bases of the model's ``settings_for_swath`` every read with weight therefore lies between -2 and 213
+columns from its window start, which the model's test checks at both signs of 0.3, 10, 30 and 45 degrees. Nine bits
+rather than eight leave room for a band whose window is placed out of every read's reach (see "Throughput").
 
 Column shear
 ~~~~~~~~~~~~
@@ -168,7 +173,7 @@ the column bases for a swath at a given sheet column, and is the reference for t
 Seam-free width
 ~~~~~~~~~~~~~~~
 
-Each stage keeps 128 columns, so some output columns take background or another column's pixel from a window's edge:
+Each stage keeps 128 columns, so some output columns take the background at a window's edge:
 
 - row shear 2 loses its last column to the right-hand tap, and one more when floor(-s3) is odd, so at most 126
   columns of a swath are correct at any nonzero skew;
@@ -243,16 +248,124 @@ select, multiply, round, row shear 2's input. The loop issues only against credi
 nothing after the issue stalls.
 
 The column pass reads a line-buffer word only after row shear 1 has written it, and row shear 1 overwrites a word only
-after its last read. Within a band, positions run against the column shear's slope: right to left (``DIRECTION`` 1)
-when ``COLUMN_STEP`` is positive.
+after its last read inside the row's window. Within a band, positions run against the column shear's slope: right to
+left (``DIRECTION`` 1) when ``COLUMN_STEP`` is positive.
+
+Window test
+^^^^^^^^^^^
+
+The pair generator tests each tap against its row's window before the pair is read or waits. A tap outside the window,
+like a tap of weight 0 or a row outside the swath, is neither read nor waited for and takes ``BACKGROUND``.
+
+- Row shear 1 gives each band's base at the band's first beat, before any of its writes. The column shear keeps the
+  low nine bits of the last eight bases in a table.
+- The rest of L(R) is bits 32:24 of s1(R), plus 1 - 2^-24 for ``DIRECTION`` 1. The pair generator keeps the low 33
+  bits of that sum for the pair's lowest row and steps it by zero, one or two ``ROW1_STEP`` a pair, since the lowest
+  row moves by at most two rows a pair. Rows low + 1 and low + 2 add one and two steps to it.
+- Each output row starts from a walk that steps one row a cycle from the first row of the row before, a few rows at
+  most, while the row before streams. The first row of a swath walks from row 0, one cycle a row.
+- Every sum is at most 24 bits wide, and the 9-bit integer part takes the fraction's carry one step late.
+- A tap in a band whose base has not come yet waits as if it were unwritten, and is tested again when the base comes.
+
+Line-buffer overwrite
+^^^^^^^^^^^^^^^^^^^^^
+
+Row y is written over row y - 128. Row shear 1 asks for each 32-column segment before its first beat. While a segment
+streams it asks for the next one (the next row, or the next position's first row within a band), and keeps a
+clearance that comes early. The column shear clears a segment once no read still to come takes, from row y - 128 or
+below, a column that row y - 128 holds in its window.
+
+- The check works from a snapshot of the column pass (output row and pairs issued), which only lags the column pass.
+- The window of row y - 128 starts at its band's base plus the floor of s1(y) - 128 x ``ROW1_STEP``.
+- For each line-buffer column of the segment, the column that row y - 128 holds is the one now in the column pass's
+  window, or one 128 columns away that the window reaches later, or one the window has left for good. Only the first
+  two need a bound.
+- A column that the window reaches later enters at its leading edge, no sooner than two output rows for each column
+  of window movement when ``ROW2_STEP`` is at most 1/2, one when it is at most 1.
+- The bound on the lowest row still read is linear along the segment between the segment's end pairs, the window
+  edges, the edge of row y - 128's window and the last pair issued, so those pairs are evaluated, one a cycle. A
+  clearance takes ten to fifteen cycles after the request settles.
+
+Start and operating range
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The column pass starts once row shear 1 is held back by the overwrite rule or has written the whole swath. At 45
+degrees that is after four bands.
+
+The chip gives the specification's output for settings within the range below. Every rotation within 45 degrees, with
+the model's column bases, lies inside it. Outside it the output is not specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Because
+   * - ``COLUMN_STEP``
+     - -1 to 1
+     - A pair reads at most three rows, and its lowest row moves by at most two rows a pair
+   * - ``ROW2_STEP``
+     - -1 to 1
+     - The overwrite rule's entry bound and the walk between output rows
+   * - X - L(R) of a read with weight
+     - -384 to 511
+     - The nine-bit window compare
+   * - L(y - 128) less the column pass's window start M
+     - -255 to 255
+     - The overwrite rule tells the held column's place from nine bits
+
+The last row is argued rather than proven. A read inside row y - 128's window lies within 127 columns of its L and of
+the M of the output row that makes it, and the snapshot that the check uses is no further back than the reads of row
+y - 129, a few output rows at most, over which M moves by one column a row or less.
 
 Throughput
 ----------
 
 The links carry two pixels every 10 ns, 1.74 pixels a core cycle. At the worst angle bank conflicts may hold the column
 pass to 1.6 pixels a cycle, so an output row leaves at most every 80 cycles. The bench's workload prints
-``FIGURE row_cycles N``, the longest interval between consecutive output rows of a swath once the line buffer has
-filled, and ``FIGURE pixels_per_clock 2``. The goal is row_cycles x P at most 160 at both signs of the worst angle.
+``FIGURE row_cycles N``, the longest interval between consecutive output rows of a swath from its first output row on,
+and ``FIGURE pixels_per_clock 2``. The goal is row_cycles x P at most 160 at both signs of the worst angle.
+
+- The output link carries a row of 64 words in 640 ns, 73.6 core cycles, so the chip's figure is never below 74.
+- The column pass takes 64 cycles a row and a few more for bank conflicts.
+- The compositor takes 1,024 cycles for a position with two page tiles, against 589 for the link to bring one full
+  tile, so a band of the workload takes 2,560 to 3,072 cycles to arrive.
+- At 45 degrees a band of 32 rows gives 45 output rows, 3,300 cycles at the link's pace.
+
+The bands' column bases decide how far ahead row shear 1 can write. At +45 degrees with ``DIRECTION`` 1, reads move
+right along a row's window as output rows go down. The model places each band's window from the leftmost column that it
+reads, so a band's late reads stay inside its window and hold back the band 128 rows below. The bases of the top bands
+come from every column of the first output row. Bands 0 and 1 are then read inside their windows up to output rows 53
+and 90, band 0 only for output columns beyond W and band 1 so after output row 38. Bands 4 and 5 wait for those reads,
+and arrive too late for output rows 62 and 108. At -45 degrees the bases turn at band 5, and output row 166 reads band 6
+up to row 192, again for output columns beyond W only. The table gives the figures with the model's bases and with a
+trial rule in which each band's window is placed as far left as the reads that serve output columns 0 to W - 1 allow,
+and a band that serves none of them has its window moved 300 columns out of every read's reach. W stays 66 at both signs
+with the trial rule, and three swaths stepped by W still reassemble. The trial rule is not in the model.
+
+.. list-table:: Workload row_cycles
+   :header-rows: 1
+
+   * - Bases
+     - Bench
+     - +45 degrees
+     - -45 degrees
+   * - Model
+     - Unit, links' rate
+     - 286
+     - 70
+   * - Model
+     - Top level
+     - 680
+     - 265
+   * - Trial rule
+     - Unit, links' rate
+     - 68
+     - 67
+   * - Trial rule
+     - Top level
+     - 74
+     - 74
 
 A swath's first band word is read only when the swath before it has left the chip. At 45 degrees that drain is about
 90 rows, some 7,200 core cycles, about 1% of an 8,192-row swath.

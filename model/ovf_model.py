@@ -15,6 +15,7 @@ TILE = 32
 POSITIONS = 4
 WIDTH = TILE * POSITIONS
 COMMIT_WRITE = 0x0501
+WINDOW_MODULUS = 512             # the line buffer compares columns modulo 2^9
 
 
 def wrap(value, bits=OFFSET_BITS):
@@ -220,6 +221,7 @@ def row_shear_one(settings, bands):
     step = wrap(settings.row1_step, STEP_BITS)
     shift = wrap(settings.row1_offset)
     buffer = []
+    lows = []
     for y in range(settings.height):
         base, rows = bands[y // TILE]
         padded = [background] + rows[y % TILE] + [background]
@@ -235,18 +237,26 @@ def row_shear_one(settings, bands):
                 raise ValueError("row shear 1 tap outside the band")
             line[column % WIDTH] = interp(padded[p + 1], padded[p + 2], u & FRACTION_MASK)
         buffer.append(line)
+        lows.append(low)
         shift = wrap(shift + step)
-    return buffer
+    return buffer, lows
 
 
-def column_and_row_shear_two(settings, buffer):
+def line_buffer(settings, buffer, lows, row, column):
+    if not 0 <= row < settings.height:
+        return settings.background
+    if (column - lows[row]) % WINDOW_MODULUS >= WIDTH:
+        return settings.background
+    return buffer[row][column % WIDTH]
+
+
+def column_and_row_shear_two(settings, buffer, lows):
     background = settings.background
-    height = settings.height
     column_step = wrap(settings.column_step, STEP_BITS)
     row_step = wrap(settings.row2_step, STEP_BITS)
     shift = wrap(settings.row2_offset)
     output = []
-    for y in range(height):
+    for y in range(settings.height):
         start = (wrap(-shift) >> FRACTION) & ~1
 
         sheared = []
@@ -254,8 +264,8 @@ def column_and_row_shear_two(settings, buffer):
             t = wrap(settings.column_offset + column * column_step)
             u = wrap((y << FRACTION) - t)
             row = u >> FRACTION
-            a = buffer[row][column % WIDTH] if 0 <= row < height else background
-            b = buffer[row + 1][column % WIDTH] if 0 <= row + 1 < height else background
+            a = line_buffer(settings, buffer, lows, row, column)
+            b = line_buffer(settings, buffer, lows, row + 1, column)
             sheared.append(interp(a, b, u & FRACTION_MASK))
 
         line = []
@@ -271,7 +281,7 @@ def column_and_row_shear_two(settings, buffer):
 
 
 def rotate_swath(settings, bands):
-    return column_and_row_shear_two(settings, row_shear_one(settings, bands))
+    return column_and_row_shear_two(settings, *row_shear_one(settings, bands))
 
 
 # OUTPUT LINK

@@ -64,6 +64,23 @@ def check_reassembly(angle, step, bands, swaths=SEAM_SWATHS, seed=1):
         f"first at row {wrong[0][0]}, column {wrong[0][1]}")
 
 
+def check_window_distance(angle, shift=0, bands=8):
+    # Every weighted read of column X from row R must have X - L(R) within -384 to 511, where the chip's 9-bit
+    # column compare equals the window test.
+    for column in (0, 401):
+        settings, bases = model.settings_for_swath(angle, column, bands, centre=(column + 256, 16 * bands))
+        lows = [bases[row // model.TILE] + shift + low for row, (low, _, _) in enumerate(model.edge_taps(settings))]
+        for y in range(settings.height):
+            _, _, start = model.output_taps(settings, y)
+            for x in range(start, start + model.WIDTH):
+                for row in model.column_rows(settings, y, x):
+                    if 0 <= row < settings.height:
+                        distance = x - lows[row]
+                        assert -384 <= distance <= 511, (
+                            f"read of column {x} from row {row} lies {distance} columns from its window at "
+                            f"{angle} degrees")
+
+
 def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
@@ -196,15 +213,17 @@ class Rotation(unittest.TestCase):
         rows = model.rotate_swath(settings, bands)
         self.assertEqual(rows, [line for _, band in bands for line in band])
 
-    def test_line_buffer_ignores_column(self):
-        # Row shear 2 asks for columns 130 to 257 while the line buffer holds 0 to 127, so it returns columns
-        # 2 to 127 and 0 to 1 of the band.
+    def test_line_buffer_window(self):
+        # The line buffer holds columns 0 to 127. Row shear 2 asking for columns 64 to 191 gets the band's right
+        # half and then the background, and so do columns 320 to 447. Columns are compared modulo 512, so columns
+        # 512 to 639 read as 0 to 127.
         bands = self.band_rows(1, 7)
-        settings = model.Settings(row2_offset=-130 << model.FRACTION, bands=1, background=9)
-        rows = model.rotate_swath(settings, bands)
-        for y in range(32):
-            line = bands[0][1][y]
-            self.assertEqual(rows[y], line[2:] + line[:2])
+        for shift, expected in ((-64, lambda line: line[64:] + [9] * 64), (-320, lambda line: [9] * 128),
+                                (-512, lambda line: line)):
+            settings = model.Settings(row2_offset=shift << model.FRACTION, bands=1, background=9)
+            rows = model.rotate_swath(settings, bands)
+            for y in range(32):
+                self.assertEqual(rows[y], expected(bands[0][1][y]))
 
     def test_row_shear_window(self):
         # A half-pixel shift right needs the outer tap on the left with DIRECTION 0 and on the right with 1.
@@ -212,12 +231,23 @@ class Rotation(unittest.TestCase):
         line = bands[0][1][0]
         for direction in (0, 1):
             settings = model.Settings(row1_offset=model.ONE // 2, bands=1, background=9, direction=direction)
-            buffer = model.row_shear_one(settings, bands)
+            buffer, lows = model.row_shear_one(settings, bands)
             low = 1 if direction else 0
+            self.assertEqual(lows, [low] * 32)
             stored = [buffer[0][column % 128] for column in range(low, low + 128)]
             padded = [9] + line + [9]
             expected = [(padded[low + j] + padded[low + j + 1] + 1) >> 1 for j in range(128)]
             self.assertEqual(stored, expected)
+
+
+    def test_window_distance(self):
+        for angle in (0.3, -0.3, 10, -10, 30, -30, 45, -45):
+            with self.subTest(angle=angle):
+                check_window_distance(angle)
+
+    def test_window_distance_fails_off_base(self):
+        with self.assertRaises(AssertionError):
+            check_window_distance(45, shift=400)
 
 
 # SHEAR DRIFT

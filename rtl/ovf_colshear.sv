@@ -9,8 +9,11 @@ module ovf_colshear (
   input  logic                         write_valid,
   input  logic [14:0]                  check_row,       // row shear 1 segment to clear
   input  logic [6:0]                   check_column,
+  input  logic [32:0]                  check_shift,
   input  logic                         check_valid,
   output logic                         check_allowed,
+  input  logic [8:0]                   band_base,       // row shear 1 band start
+  input  logic                         band_valid,
   output logic [15:0]                  out_data,        // vertical pairs for row shear 2
   output logic                         out_valid,
   input  logic                         out_ready,
@@ -68,19 +71,21 @@ module ovf_colshear (
   logic [1:0]         segment_rank;
   logic [9:0]         segment_band;
   logic [31:0][6:0]   row_low;             // line-buffer column of band column 0, rows of the band being written
+  logic [7:0][8:0]    base_table;          // column base of band b at entry b modulo 8
+  logic [9:0]         bands_begun;
 
   // PAIR GENERATOR AND CLEARANCE
   pair_t              pair;
   logic               pair_valid;
   logic               pair_ready;
   logic [14:0]        pairs_row;
-  logic [6:0]         pairs_start;
+  logic [8:0]         pairs_start;
   logic signed [39:0] pairs_negated;
   logic               pairs_loaded;
   logic               pairs_done;
   logic               space_blocked;
   logic [14:0]        read_row;            // output row the loop issues
-  logic [6:0]         read_start;
+  logic [8:0]         read_start;
   logic signed [39:0] read_negated;
   logic [5:0]         read_pair;           // its pairs already issued
 
@@ -306,6 +311,21 @@ module ovf_colshear (
     end
   end
 
+  // BAND BASES
+  // Row shear 1 gives each band's base at the band's first beat, before any of its writes. Eight entries cover
+  // the four bands the line buffer holds and the one being written.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      base_table <= '0;
+      bands_begun <= '0;
+    end else if (clear) begin
+      bands_begun <= '0;
+    end else if (band_valid) begin
+      base_table[bands_begun[2:0]] <= band_base;
+      bands_begun <= bands_begun + 10'd1;
+    end
+  end
+
   // PAIRS AND CLEARANCE
   ovf_colshear_pairs u_pairs (
     .clock           (clock),
@@ -318,6 +338,8 @@ module ovf_colshear (
     .written_row     (segment_row),
     .written_columns (segment_columns),
     .row_low         (row_low),
+    .base_table      (base_table),
+    .bands_begun     (bands_begun),
     .pair            (pair),
     .pair_valid      (pair_valid),
     .pair_ready      (pair_ready),
@@ -342,6 +364,8 @@ module ovf_colshear (
     .closed        (active && writes_done),
     .check_row     (check_row),
     .check_column  (check_column),
+    .check_shift   (check_shift),
+    .base_table    (base_table),
     .check_valid   (check_valid),
     .check_allowed (check_allowed),
     .check_blocked (space_blocked)
@@ -475,7 +499,7 @@ module ovf_colshear (
   end
 
   // ISSUED ROW
-  // The generator runs at most six pairs ahead of the loop, so when the loop issues a row's first pair the
+  // The generator runs at most eight pairs ahead of the loop, so when the loop issues a row's first pair the
   // generator still holds that row.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -24,9 +24,12 @@ module ovf_rotate (
   logic [6:0]  shear1_column;
   logic [14:0] check_row;
   logic [6:0]  check_column;
+  logic [32:0] check_shift;
   logic        check_valid;
   logic        check_allowed;
   logic        shear1_busy;
+  logic [8:0]  band_base;
+  logic        band_valid;
 
   // COLUMN SHEAR TO ROW SHEAR 2
   logic [15:0] column_data;
@@ -54,8 +57,11 @@ module ovf_rotate (
     .out_column    (shear1_column),
     .check_row     (check_row),
     .check_column  (check_column),
+    .check_shift   (check_shift),
     .check_valid   (check_valid),
     .check_allowed (check_allowed),
+    .band_base     (band_base),
+    .band_valid    (band_valid),
     .busy          (shear1_busy)
   );
 
@@ -69,8 +75,11 @@ module ovf_rotate (
     .write_valid   (shear1_valid),
     .check_row     (check_row),
     .check_column  (check_column),
+    .check_shift   (check_shift),
     .check_valid   (check_valid),
     .check_allowed (check_allowed),
+    .band_base     (band_base),
+    .band_valid    (band_valid),
     .out_data      (column_data),
     .out_valid     (column_valid),
     .out_ready     (column_ready),
@@ -98,8 +107,11 @@ module ovf_rotate (
     .out_column    (),
     .check_row     (),
     .check_column  (),
+    .check_shift   (),
     .check_valid   (),
     .check_allowed (1'b0),
+    .band_base     (),
+    .band_valid    (),
     .busy          (shear2_busy)
   );
 

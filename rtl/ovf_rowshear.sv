@@ -18,8 +18,11 @@ module ovf_rowshear #(
   output logic [6:0]         out_column,       // line-buffer column of a segment pair's left pixel
   output logic [14:0]        check_row,        // next segment to be cleared against the column pass
   output logic [6:0]         check_column,
+  output logic [32:0]        check_shift,      // row shear 1 shift of that row, low 33 bits
   output logic               check_valid,
   input  logic               check_allowed,
+  output logic [8:0]         band_base,        // column base of a band, low 9 bits, at its first beat
+  output logic               band_valid,
   output logic               busy
 );
 
@@ -182,7 +185,10 @@ module ovf_rowshear #(
     assign framing_busy = active || flush;
     assign check_row = '0;
     assign check_column = '0;
+    assign check_shift = '0;
     assign check_valid = 1'b0;
+    assign band_base = '0;
+    assign band_valid = 1'b0;
 
   end else begin : segments
 
@@ -218,6 +224,11 @@ module ovf_rowshear #(
     logic [6:0]         position_offset;
     logic [1:0]         position_next;
     logic               cleared;           // the head row's segment is clear
+    logic               head_cleared;      // cleared while the segment before was written
+    logic               ahead;             // the next segment is clear
+    logic               ahead_cleared;
+    logic [14:0]        next_row;
+    logic [6:0]         next_column;
     logic [7:0]         edge_pixel [32];   // boundary pixel of each row from the position already seen
     logic               edge_write;        // written a cycle after its beat
     logic [4:0]         edge_row;
@@ -287,34 +298,61 @@ module ovf_rowshear #(
     assign position_next = direction ? position - 2'd1 : position + 2'd1;
 
     // SEGMENT CLEARANCE
-    // A row's first beat waits until the column pass has finished with the line-buffer row it overwrites.
-    // The next row is cleared while the current one streams, and so is the next position's first row within
-    // a band. A new band's base is not known before its first beat. The request is registered, so a clearance
+    // A row's first beat waits until the column pass has finished with the line-buffer row it overwrites. Once
+    // the head segment is clear, the next one is asked for: the next row, or the next position's first row
+    // within a band. A new band's base is not known before its first beat. A clearance found for the next
+    // segment is kept for it, since the column pass only moves on. The request is registered, so a clearance
     // always answers the segment asked for one cycle before.
+    assign next_row = (row != 5'd31) ? head_row + 15'd1 : {band, 5'd0};
+    assign next_column = (row != 5'd31) ? next_low + position_offset : band_low + {position_next, 5'd0};
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         check_row <= '0;
         check_column <= '0;
+        check_shift <= '0;
         check_valid <= 1'b0;
-      end else if (beat == 4'd0) begin
+      end else if ((beat == 4'd0) && !head_cleared) begin
         check_row <= head_row;
         check_column <= head_low + position_offset;
+        check_shift <= shift_row[32:0];
         check_valid <= in_valid;
-      end else if (row != 5'd31) begin
-        check_row <= head_row + 15'd1;
-        check_column <= next_low + position_offset;
-        check_valid <= 1'b1;
       end else begin
-        check_row <= {band, 5'd0};
-        check_column <= band_low + {position_next, 5'd0};
-        check_valid <= !in_tile.band_last;
+        check_row <= next_row;
+        check_column <= next_column;
+        check_shift <= (row != 5'd31) ? shift_next[32:0] : shift_band[32:0];
+        check_valid <= (row != 5'd31) || !in_tile.band_last;
       end
     end
 
     assign cleared = check_allowed && (check_row == head_row) && (check_column == head_low + position_offset);
+    assign ahead = check_allowed && (check_row == next_row) && (check_column == next_column);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        head_cleared <= 1'b0;
+        ahead_cleared <= 1'b0;
+      end else if (take && (beat == 4'd15)) begin
+        head_cleared <= ahead_cleared || ahead;
+        ahead_cleared <= 1'b0;
+      end else if (ahead && ((beat != 4'd0) || head_cleared)) begin
+        ahead_cleared <= 1'b1;
+      end
+    end
+
+    // BAND BASES
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        band_base <= '0;
+        band_valid <= 1'b0;
+      end else begin
+        band_base <= in_tile.base[8:0];
+        band_valid <= take && in_tile.band_first && (row == 5'd0) && (beat == 4'd0);
+      end
+    end
 
     assign advance = 1'b1;
-    assign in_ready = (beat != 4'd0) || cleared;
+    assign in_ready = (beat != 4'd0) || head_cleared || cleared;
     assign take = in_valid && in_ready;
     assign left_edge = (position == 2'd0) ? background : edge_pixel[row];
 

@@ -3,8 +3,9 @@
 # the word check and the read-latency assertion both stop a run on a bad input. Run from the repository's root.
 set -u
 
-BUILD=build/rotate/unit
-CASES=build/rotate/cases
+FOLDER=${ROTATE_BUILD:-build/rotate}
+BUILD=$FOLDER/unit
+CASES=$FOLDER/cases
 JOBS=2
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -59,11 +60,13 @@ goal negative45
 run small +case=$CASES/small +rate=87
 run residues +case=$CASES/residues +rate=100
 run two +case=$CASES/two +rate=100
+run far +case=$CASES/far +rate=87
 run backpressure +case=$CASES/two +rate=60 +ready=40 +seed=7
 
 # CHECKS ON A BAD INPUT
-# One expected word changed must fail the word check, and a copy of the column shear with four credits too
-# many must trip the read-latency assertion once row shear 2 is held back.
+# One expected word changed must fail the word check, a copy of the column shear with four credits too many
+# must trip the read-latency assertion once row shear 2 is held back, and a copy of the pair generator that
+# takes every tap as held by its row's window must fail the word check.
 expect_failure() {
   if grep -q "$2" $BUILD/$1.log && ! grep -q "^BENCH PASS" $BUILD/$1.log; then
     echo "$1: failed as it should"
@@ -90,6 +93,17 @@ build $BUILD/broken_obj ${RTL/rtl\/ovf_colshear.sv/$BUILD/broken/ovf_colshear.sv
   || { echo "build failed, see $BUILD/broken_obj.log"; exit 1; }
 $BUILD/broken_obj/rotate_tb +case=$CASES/two +rate=100 +ready=20 +seed=3 > $BUILD/broken_credits.log 2>&1
 expect_failure broken_credits "Assertion failed"
+
+sed "s/result\[i\] = (offset\[8:7\] == 2'b00) || !known\[next\];/result[i] = 1'b1;/" \
+  rtl/ovf_colshear_pairs.sv > $BUILD/broken/ovf_colshear_pairs.sv
+if cmp -s rtl/ovf_colshear_pairs.sv $BUILD/broken/ovf_colshear_pairs.sv; then
+  echo "broken copy equals the source"
+  exit 1
+fi
+build $BUILD/window_obj ${RTL/rtl\/ovf_colshear_pairs.sv/$BUILD/broken/ovf_colshear_pairs.sv} $MODELS tests/unit/rotate_tb.sv \
+  || { echo "build failed, see $BUILD/window_obj.log"; exit 1; }
+$BUILD/window_obj/rotate_tb +case=$CASES/far +rate=87 > $BUILD/broken_window.log 2>&1
+expect_failure broken_window "expected"
 
 if [ $failed -ne 0 ]; then
   echo "ROTATE UNIT FAILED"
