@@ -40,8 +40,11 @@ Controller functions
      - Result
    * - ``shear_steps(angle)``
      - ``ROW1_STEP`` = ``ROW2_STEP`` = -tan(a/2) and ``COLUMN_STEP`` = sin(a), rounded half up to 24 fraction bits
-   * - ``settings_for_swath(angle, column, bands, background, centre)``
-     - The settings of the swath whose output column 0 is sheet column ``column``, and each band's column base
+   * - ``settings_for_swath(angle, column, bands, background, centre, width)``
+     - The settings of the swath whose output column 0 is sheet column ``column``, and each band's column base for
+       output columns 0 to ``width`` - 1 (W when ``width`` is not given)
+   * - ``band_bases(settings, width)``
+     - The column bases by the specification's rule in "Throughput"
    * - ``seam_free_width(angle)``
      - W, the step between sheet swaths
    * - ``Sheet``, ``Page``, ``pack_swath(sheet, settings, bases)``
@@ -55,11 +58,16 @@ rounded to 24 fraction bits. Only ``ROW2_OFFSET`` changes from swath to swath, a
 x of the swath at column c is column c + x of one whole-sheet rotation. ``DIRECTION`` is 1 when ``COLUMN_STEP`` is
 positive.
 
-A band's column base is chosen so that every row's window starts at or just left of the first column that the column
-pass reads from that row with a nonzero weight. These first reads come from output column 0, and for rows that
-column 0 never reaches, from the first and last output rows. The base is the smallest of these columns less the row's
-window start (floor(s1), plus one for ``DIRECTION`` 1 with a nonzero fraction, plus one more where row shear 1's
-left outer tap has weight). A band from which nothing is read takes its nearest neighbour's base.
+The column bases follow the rule in the specification's "Throughput" section. ``served_reads`` finds, for each
+row, the leftmost and rightmost column that the column pass reads from it with weight for output columns 0 to W - 1.
+The output rows that read one column form a run, since both edges of that range move one way down the swath, so the
+function works per column and fills rows by slices. It takes about 25 ms for an 8,192-row swath.
+
+``band_bases`` places each band with such reads at the rightmost of these columns less the row's last usable window
+column (the row's window start plus 127, or 126 where row shear 1's right outer tap has weight), maximized over the
+band's rows. Where that base would lose a leftmost read, the reads do not fit one window and the band takes the base
+of its leftmost read instead. This never happens at W, since W is found as the width at which every band fits. A band
+with no such read takes its nearest served band's base less 200 (``FAR``).
 
 The packer gives each sheet tile position the page tiles of the pages that cover it, in page order. More than two
 pages in one position is an error. A clip edge at an odd page column is widened to the whole pair, and the extra pixel
@@ -73,7 +81,9 @@ Seam-free width
 through row shear 2's window and the line buffer window of each row that the column pass reads. A pixel is wrong
 where a tap leaves a window, and a row's width is its number of leading correct columns. W is the smallest width over
 every row of an 8,192-row swath, at twelve swath columns (0 to 4,411 in steps of 401, both parities) of a 4,800-column
-sheet turned about its centre. ``python3 model/ovf_model.py doc/seam_free_width.rst`` writes the specification's table
+sheet turned about its centre. The bases depend on W, so the search starts at 128 and, at each swath column, places the
+bases for the present W, traces them and narrows W until the trace keeps all of it. A swath column passed at a wider W
+still passes at a narrower one, because the reads to hold are fewer and row shear 2's losses do not depend on the bases. ``python3 model/ovf_model.py doc/seam_free_width.rst`` writes the specification's table
 in about two minutes. W came out the same at +a and -a for every angle in it.
 
 W is a minimum over these samples, not a bound proven for every centre and column. We ran the same search once more at
@@ -87,7 +97,7 @@ The narrowest rows are rare at small skew. In the swath at sheet column 0 at 0.3
 Cases
 -----
 
-``python3 model/make_cases.py`` writes ``tests/cases/`` in about 5 s, from fixed seeds. ``counts.hex`` holds 32-bit
+``python3 model/make_cases.py`` writes ``tests/cases/`` in about 20 s, from fixed seeds. ``counts.hex`` holds 32-bit
 words, the other files 16-bit words. Each swath's settings are 31 writes in address order, one for each byte of
 ``CONTROL``, ``BACKGROUND``, ``BANDS`` and the six shear registers, then the commit 0x0501. Output words cover all
 128 columns, including those past W, where many pixels come from the line buffer's ``BACKGROUND``.
@@ -106,38 +116,38 @@ words, the other files 16-bit words. Each swath's settings are 31 writes in addr
      - 8
      - Four pages across a 512-column sheet, turns 0 to 3 and rules 0 to 3 from left to right. The first two meet at
        column 171 with complementary clips, the first placed wider than it shows. ``BACKGROUND`` 0x40.
-     - 16,672
+     - 14,546
      - 16,384
    * - ``workload_neg45``
      - -45
      - 8
      - The same pages, with ``DIRECTION`` 0
-     - 16,558
+     - 14,598
      - 16,384
    * - ``turns``
      - +0.3
      - 4
      - Four pages, one for each turn, with partial rows, an empty position, and a rule 3 page that overlaps the
        turn 2 page
-     - 7,128
+     - 7,106
      - 8,192
    * - ``residues``
      - -7
      - 4
-     - Column bases 303, 299, 295 and 292. L(y) mod 4 takes all four values, which ``make_cases.py`` checks.
-     - 9,076
+     - Column bases 301, 298, 294 and 291. L(y) mod 4 takes all four values, which ``make_cases.py`` checks.
+     - 9,042
      - 8,192
    * - ``small``
      - +2
      - 2 and 2
      - Two adjacent swaths at sheet columns 0 and 124 (W at 2 degrees)
-     - 8,152
+     - 8,136
      - 8,192
 
 Tests
 -----
 
-``python3 model/test_model.py`` runs the 18 tests in about 30 s.
+``python3 model/test_model.py`` runs the 19 tests in about 60 s.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +164,8 @@ Tests
    * - ``Rotation``
      - No skew gives the bands back; the line buffer's window with its 512 modulus; row shear 1's window for both
        ``DIRECTION`` values; every read with weight lies between -384 and 511 columns from its window start at both
-       signs of 0.3, 10, 30 and 45 degrees (it lies between -2 and 213), and a band base moved 400 columns fails
+       signs of 0.3, 10, 30 and 45 degrees, and no read of a band that serves none of the first W columns lands in its
+       window. A band base moved 400 columns fails the first check, and every base moved right by ``FAR`` the second
    * - ``Drift``
      - Shear step drift over 8,192 rows (design review DR1)
    * - ``Seams``
@@ -205,28 +216,28 @@ pixel, and the join at W + 2 must not.
      - 1,024
      - 124
      - 0
-     - 67
+     - 4,699
    * - 1.79
      - 256
      - 124
      - 0
-     - 223
+     - 1,042
    * - 10
      - 256
      - 118
      - 0
-     - 82
+     - 202
    * - 45
      - 256
      - 66
      - 0
-     - 25
+     - 68
    * - -45
      - 256
      - 66
      - 0
-     - 29
+     - 73
 
 Each check was also seen to fail outside its ``assertRaises``: the drift check with 1/64-pixel steps, the join at
-W + 2, the window distance with a base moved 400 columns, and the case test on a copy of ``turns`` with one output
-bit flipped.
+W + 2, the window distance with a base moved 400 columns, the unserved band with every base moved by ``FAR``, and the
+case test on a copy of ``turns`` with one output bit flipped.

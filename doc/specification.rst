@@ -137,9 +137,10 @@ sheet column X, the line buffer reads
 The compare takes nine bits of each column. It equals the window test L(R) <= X <= L(R) + 127 whenever X - L(R) lies
 between -384 and 511. The columns that the column pass reads from one row span 128 / cos(a), 181 at 45 degrees, and a
 row's window start drifts against its band's base by up to 32 x (tan(a/2) + tan(a/2) / cos(a)), 32 at 45 degrees. With
-the column bases of the model's ``settings_for_swath`` every read with weight therefore lies between -2 and 213
-columns from its window start, which the model's test checks at both signs of 0.3, 10, 30 and 45 degrees. Nine bits
-rather than eight leave room for a band whose window is placed out of every read's reach (see "Throughput").
+the column bases of "Throughput" a read with weight from a band that serves the first W output columns lies between -1
+and 214 columns from its window start, and a read from any other band between 317 and 382, outside the window. The
+model's test checks the -384 to 511 range, and that no read of the second kind lands in its window, at both signs of
+0.3, 10, 30 and 45 degrees. Nine bits rather than eight leave room for the bands placed out of every read's reach.
 
 Column shear
 ~~~~~~~~~~~~
@@ -168,7 +169,8 @@ Rounding and the shear rotation
 
 A rotation by angle a is the three shears with ``ROW1_STEP`` = ``ROW2_STEP`` = -tan(a/2) and ``COLUMN_STEP`` =
 sin(a), each rounded to 24 fraction bits by the controller. The model's ``settings_for_swath`` gives the offsets and
-the column bases for a swath at a given sheet column, and is the reference for the controller's software.
+the column bases for a swath at a given sheet column, and is the reference for the controller's software. The column
+bases follow the rule in "Throughput".
 
 Seam-free width
 ~~~~~~~~~~~~~~~
@@ -318,6 +320,12 @@ The last row is argued rather than proven. A read inside row y - 128's window li
 the M of the output row that makes it, and the snapshot that the check uses is no further back than the reads of row
 y - 129, a few output rows at most, over which M moves by one column a row or less.
 
+The argument needs a read inside the window, so it does not hold for a band placed out of every read's reach. For
+band 0 of the +45 degree workload L is -91 to -78, and M is 138 to 154 over output rows 0 to 40, which gives -245 to
+-216 if the band is overwritten in that time. We have not measured the pairing in the bench. No read of such a band
+takes a column from its window, so a wrong place for its held column can only delay its overwrite or allow one that
+no read notices, and both benches are bit-exact with these bases.
+
 Throughput
 ----------
 
@@ -332,16 +340,21 @@ and ``FIGURE pixels_per_clock 2``. The goal is row_cycles x P at most 160 at bot
   tile, so a band of the workload takes 2,560 to 3,072 cycles to arrive.
 - At 45 degrees a band of 32 rows gives 45 output rows, 3,300 cycles at the link's pace.
 
-The bands' column bases decide how far ahead row shear 1 can write. At +45 degrees with ``DIRECTION`` 1, reads move
-right along a row's window as output rows go down. The model places each band's window from the leftmost column that it
-reads, so a band's late reads stay inside its window and hold back the band 128 rows below. The bases of the top bands
-come from every column of the first output row. Bands 0 and 1 are then read inside their windows up to output rows 53
-and 90, band 0 only for output columns beyond W and band 1 so after output row 38. Bands 4 and 5 wait for those reads,
-and arrive too late for output rows 62 and 108. At -45 degrees the bases turn at band 5, and output row 166 reads band 6
-up to row 192, again for output columns beyond W only. The table gives the figures with the model's bases and with a
-trial rule in which each band's window is placed as far left as the reads that serve output columns 0 to W - 1 allow,
-and a band that serves none of them has its window moved 300 columns out of every read's reach. W stays 66 at both signs
-with the trial rule, and three swaths stepped by W still reassemble. The trial rule is not in the model.
+The bands' column bases decide how far ahead row shear 1 can write. A read inside a row's window holds back the row
+128 below it until the read is made, while a read outside every window is neither read nor waited for. The controller
+must therefore place the windows by the following rule, which the model's ``band_bases`` implements:
+
+- The reads that serve output columns 0 to W - 1 are every tap with weight that the column pass takes for them, over
+  every output row of the swath.
+- A band that holds such reads takes the smallest base whose window still holds each of them, inside the columns that
+  row shear 1 gives without an outer tap. Its window is then as far left as those reads allow.
+- A band that holds none of them takes the base of the nearest band that does, less 200 columns. Every read of it then
+  lies 317 to 382 columns from its window start and takes ``BACKGROUND``.
+
+Output columns W and beyond may then take ``BACKGROUND``, which the seam-free width already gives up. With each
+window placed from its band's leftmost read, as an earlier version of the model did, the late reads of the top bands
+held back the bands 128 rows below, and the workload missed the goal at both signs. The rule does not change W at any angle
+of the seam-free width table.
 
 .. list-table:: Workload row_cycles
    :header-rows: 1
@@ -350,22 +363,24 @@ with the trial rule, and three swaths stepped by W still reassemble. The trial r
      - Bench
      - +45 degrees
      - -45 degrees
-   * - Model
+   * - Leftmost read
      - Unit, links' rate
      - 286
      - 70
-   * - Model
+   * - Leftmost read
      - Top level
      - 680
      - 265
-   * - Trial rule
-     - Unit, links' rate
+   * - First W columns
+     - Unit, links' rate (``tests/unit/run_rotate.sh``)
      - 68
      - 67
-   * - Trial rule
-     - Top level
+   * - First W columns
+     - Top level (``signoff run --only design,bench``, workload and workload_negative)
      - 74
      - 74
+
+With P = 2 the top-level figure gives row_cycles x P = 148 against 160 at both signs, at the output link's floor.
 
 A swath's first band word is read only when the swath before it has left the chip. At 45 degrees that drain is about
 90 rows, some 7,200 core cycles, about 1% of an 8,192-row swath.

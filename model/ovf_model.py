@@ -1,3 +1,5 @@
+import bisect
+import functools
 import math
 import sys
 from dataclasses import dataclass, field
@@ -373,49 +375,82 @@ def output_taps(settings, y):
     return u >> FRACTION, weight, start
 
 
-def band_bases(settings):
+def served_reads(settings, width):
     height = settings.height
-    lowest = [None] * height
-
-    def mark(y, column):
-        for row in column_rows(settings, y, column):
-            if 0 <= row < height and (lowest[row] is None or column < lowest[row]):
-                lowest[row] = column
-
-    # Leftmost reads come from output column 0 and from the first and last output rows.
+    lefts = []
+    rights = []
     for y in range(height):
         first, weight, start = output_taps(settings, y)
-        columns = range(WIDTH) if y in (0, height - 1) else range(2)
-        for x in columns:
-            for column, used in ((first + x, weight < 64), (first + x + 1, weight > 0)):
-                if used and start <= column < start + WIDTH:
-                    mark(y, column)
+        left = first if weight < 64 else first + 1
+        right = first + width - 1 + (1 if weight > 0 else 0)
+        lefts.append(max(left, start))
+        rights.append(min(right, start + WIDTH - 1))
 
-    bases = [None] * settings.bands
+    # Both edges move one way down the swath, so the output rows that read one column are a run, found by bisection.
+    ordered = list(range(height)) if lefts[-1] >= lefts[0] else list(range(height - 1, -1, -1))
+    left_edges = [lefts[y] for y in ordered]
+    right_edges = [rights[y] for y in ordered]
+    column_step = wrap(settings.column_step, STEP_BITS)
+    spans = []
+    for column in range(min(lefts), max(rights) + 1):
+        first_index = bisect.bisect_left(right_edges, column)
+        last_index = bisect.bisect_right(left_edges, column) - 1
+        if first_index > last_index:
+            continue
+        top = min(ordered[first_index], ordered[last_index])
+        bottom = max(ordered[first_index], ordered[last_index])
+
+        # Y x 2^24 - t(X) has no 40-bit wrap here, as in seam_width.
+        t = wrap(settings.column_offset + column * column_step)
+        if abs(t) >= 1 << (OFFSET_BITS - 2):
+            raise ValueError("column shift too large for the column bases")
+        rows = (-t) >> FRACTION
+        weight = phase((-t) & FRACTION_MASK)
+        first_row = max(top + rows + (0 if weight < 64 else 1), 0)
+        last_row = min(bottom + rows + (1 if weight > 0 else 0), height - 1)
+        if first_row <= last_row:
+            spans.append((column, first_row, last_row))
+
+    lowest = [None] * height
+    highest = [None] * height
+    for column, first_row, last_row in reversed(spans):
+        lowest[first_row:last_row + 1] = [column] * (last_row - first_row + 1)
+    for column, first_row, last_row in spans:
+        highest[first_row:last_row + 1] = [column] * (last_row - first_row + 1)
+    return lowest, highest
+
+
+FAR = 200                        # base shift that puts every read of an unserved band out of its window
+
+
+def band_bases(settings, width):
+    lowest, highest = served_reads(settings, width)
     edges = edge_taps(settings)
+    bases = [None] * settings.bands
     for band in range(settings.bands):
-        candidates = []
-        for row in range(TILE * band, TILE * (band + 1)):
-            if lowest[row] is not None:
-                low, first_usable, _ = edges[row]
-                candidates.append(lowest[row] - low - first_usable)
-        if candidates:
-            bases[band] = min(candidates)
+        rows = [row for row in range(TILE * band, TILE * (band + 1)) if lowest[row] is not None]
+        if not rows:
+            continue
+        leftmost = min(lowest[row] - edges[row][0] - edges[row][1] for row in rows)
+        rightmost = max(highest[row] - edges[row][0] - edges[row][2] for row in rows)
+        bases[band] = rightmost if rightmost <= leftmost else leftmost
 
-    known = [band for band in range(settings.bands) if bases[band] is not None]
+    served = [band for band in range(settings.bands) if bases[band] is not None]
     for band in range(settings.bands):
         if bases[band] is None:
-            nearest = min(known, key=lambda other: abs(other - band)) if known else None
-            bases[band] = bases[nearest] if nearest is not None else 0
+            nearest = min(served, key=lambda other: abs(other - band)) if served else None
+            bases[band] = bases[nearest] - FAR if nearest is not None else 0
     for base in bases:
         if wrap(base, 16) != base:
             raise ValueError(f"column base {base} does not fit 16 bits")
     return bases
 
 
-def settings_for_swath(angle, column, bands, background=0, centre=(0.0, 0.0)):
+def settings_for_swath(angle, column, bands, background=0, centre=(0.0, 0.0), width=None):
     settings = sheet_settings(angle, column, bands, background, centre)
-    return settings, band_bases(settings)
+    if width is None:
+        width = seam_free_width(angle)
+    return settings, band_bases(settings, width)
 
 
 # SEAM-FREE WIDTH
@@ -465,13 +500,18 @@ SHEET_WIDTH = 4800
 SAMPLE_COLUMNS = tuple(range(0, SHEET_WIDTH, 401))
 
 
+@functools.lru_cache(maxsize=None)
 def seam_free_width(angle, height=SHEET_HEIGHT, columns=SAMPLE_COLUMNS, centre=None):
     if centre is None:
         centre = (SHEET_WIDTH / 2, height / 2)
     width = WIDTH
     for column in columns:
-        settings, bases = settings_for_swath(angle, column, height // TILE, centre=centre)
-        width = seam_width(settings, bases, width)
+        settings = sheet_settings(angle, column, height // TILE, centre=centre)
+        while True:
+            limit = seam_width(settings, band_bases(settings, width), width)
+            if limit == width:
+                break
+            width = limit
     return width
 
 

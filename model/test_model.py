@@ -66,10 +66,13 @@ def check_reassembly(angle, step, bands, swaths=SEAM_SWATHS, seed=1):
 
 def check_window_distance(angle, shift=0, bands=8):
     # Every weighted read of column X from row R must have X - L(R) within -384 to 511, where the chip's 9-bit
-    # column compare equals the window test.
+    # column compare equals the window test. A band that serves no output column below W must take the
+    # background for every read.
+    width = seam_free_width(angle)
     for column in (0, 401):
         settings, bases = model.settings_for_swath(angle, column, bands, centre=(column + 256, 16 * bands))
         lows = [bases[row // model.TILE] + shift + low for row, (low, _, _) in enumerate(model.edge_taps(settings))]
+        served, _ = model.served_reads(settings, width)
         for y in range(settings.height):
             _, _, start = model.output_taps(settings, y)
             for x in range(start, start + model.WIDTH):
@@ -79,6 +82,11 @@ def check_window_distance(angle, shift=0, bands=8):
                         assert -384 <= distance <= 511, (
                             f"read of column {x} from row {row} lies {distance} columns from its window at "
                             f"{angle} degrees")
+                        band_rows = range(model.TILE * (row // model.TILE), model.TILE * (row // model.TILE + 1))
+                        if all(served[other] is None for other in band_rows):
+                            assert not 0 <= distance < model.WIDTH, (
+                                f"read of column {x} from row {row} of an unserved band lands in its window at "
+                                f"{angle} degrees")
 
 
 def read_hex(path):
@@ -248,6 +256,10 @@ class Rotation(unittest.TestCase):
     def test_window_distance_fails_off_base(self):
         with self.assertRaises(AssertionError):
             check_window_distance(45, shift=400)
+
+    def test_unserved_band_fails_near_base(self):
+        with self.assertRaises(AssertionError):
+            check_window_distance(45, shift=model.FAR)
 
 
 # SHEAR DRIFT

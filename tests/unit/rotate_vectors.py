@@ -20,9 +20,9 @@ def composed_bands(generator, settings, bases):
     return [(base, [[generator.randrange(256) for _ in range(WIDTH)] for _ in range(TILE)]) for base in bases]
 
 
-def swath(generator, angle, column, bands, background, centre, shift=0, moved=None):
+def swath(generator, angle, column, bands, background, centre, shift=0):
     settings, bases = model.settings_for_swath(angle, column, bands, background, centre=centre)
-    bases = [base + shift + (moved or {}).get(band, 0) for band, base in enumerate(bases)]
+    bases = [base + shift for base in bases]
     return settings, composed_bands(generator, settings, bases)
 
 
@@ -78,9 +78,6 @@ def cases():
         "small": lambda g: [swath(g, 0.3, 40, 4, 0xC8, (104, 64))],
         "residues": lambda g: [swath(g, -7, 300, 4, 0x17, (364, 64))],
         "two": lambda g: [swath(g, 2, 0, 2, 0x80, (120, 32)), swath(g, -30, 120, 3, 0x11, (120, 48))],
-        # Band 0 serves no output column below W, and its window is moved 300 columns to the left, where the
-        # column pass reads it 300 to 376 columns from its start, so every such read takes the background.
-        "far": lambda g: [swath(g, 45, 192, 8, 0x40, (256, 128), moved={0: -300})],
     }
 
 

@@ -60,7 +60,6 @@ goal negative45
 run small +case=$CASES/small +rate=87
 run residues +case=$CASES/residues +rate=100
 run two +case=$CASES/two +rate=100
-run far +case=$CASES/far +rate=87
 run backpressure +case=$CASES/two +rate=60 +ready=40 +seed=7
 
 # CHECKS ON A BAD INPUT
@@ -102,7 +101,7 @@ if cmp -s rtl/ovf_colshear_pairs.sv $BUILD/broken/ovf_colshear_pairs.sv; then
 fi
 build $BUILD/window_obj ${RTL/rtl\/ovf_colshear_pairs.sv/$BUILD/broken/ovf_colshear_pairs.sv} $MODELS tests/unit/rotate_tb.sv \
   || { echo "build failed, see $BUILD/window_obj.log"; exit 1; }
-$BUILD/window_obj/rotate_tb +case=$CASES/far +rate=87 > $BUILD/broken_window.log 2>&1
+$BUILD/window_obj/rotate_tb +case=$CASES/positive45 +rate=87 > $BUILD/broken_window.log 2>&1
 expect_failure broken_window "expected"
 
 if [ $failed -ne 0 ]; then
