@@ -4,7 +4,8 @@ Overfall-RIE design review
 The architecture was reviewed before design work by engineers who had no part in it, working concrete cases through
 it. A second reading of the plan against the requirements added findings DR13 to DR18. Each finding below holds its
 failing case, its severity, the fix and the test or run that covers it. "Not run yet" marks a covering test or run
-that does not exist yet or has not passed.
+that does not exist yet or has not passed. Bench results are from the sign-off bench check at the commit that
+changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +21,23 @@ that does not exist yet or has not passed.
        rotating. At 45 degrees 26.51/64 stored as 27/64 drifts 0.97 pixel by row 127.
      - High
      - Steps and offset accumulators carry 24 fraction bits. Only the tap phase is rounded to 1/64.
-     - Model test of the drift over 8,192 rows, and bench runs ``turns`` (0.3 degrees), ``workload`` and
-       ``workload_negative`` (45 degrees) bit-exact against the model. Not run yet.
+     - Model test of the drift over 8,192 rows (passes, and fails with 1/64 steps), and bench runs ``turns``
+       (0.3 degrees), ``workload`` and ``workload_negative`` (45 degrees), bit-exact against the model.
    * - DR2
      - Row shear 1 integer offset 5 puts columns 36 to 39 in one word. Whole-word writes from two tiles leave one
        to three wrong pixels at three places in every such row.
      - High
      - The line-buffer write mask comes from four pixel-lane enables. Transposer and compositor RAMs keep whole-word
        writes.
-     - Bench run ``residues`` (offsets of every residue modulo 4, changing column base), bit-exact. Not run yet.
+     - Bench run ``residues`` (offsets of every residue modulo 4, changing column base), bit-exact.
    * - DR3
      - At 1.79 degrees output row y shifts by about y/32 pixels, so fixed 128-pixel windows lose columns from both
        neighbouring swaths, and from row 4,096 on the whole row is background.
      - High
      - Each band carries a column base, the shears work in sheet columns modulo 128 and the FPGA cuts each band at
        its base. The specification derives the seam-free width and the controller steps swaths by it.
-     - Model test reassembling adjacent swaths against a whole-sheet rotation, and bench run ``residues`` with a
-       changing base. Not run yet.
+     - Model test reassembling adjacent swaths against a whole-sheet rotation (no wrong pixel at W, fails at
+       W + 2), and bench run ``residues`` with a changing base.
    * - DR4
      - Two pages meeting inside a swath at 45 degrees. Rotated one after the other, page B's first output row comes
        about 7,070 cycles after page A, when 96 seam rows have left with background where B belongs.
@@ -44,14 +45,14 @@ that does not exist yet or has not passed.
      - The compositor sits between the transposer and row shear 1 and merges the page tiles of each position in the
        sheet frame, before the sheet is rotated. Page tiles carry only their clipped pixels.
      - Bench run ``workload`` (two pages meeting inside tiles, links at full rate), bit-exact, with its row_cycles.
-       Not run yet.
    * - DR5
      - At +45 degrees with positions left to right, column 127 needs the band's last tile while the first must wait
        for old rows to be read. The column pass idles about 700 cycles a band, and row_cycles x P is about 1,350.
      - High
      - Positions of a band run against the column slope, set by ``CONTROL.DIRECTION``. Row shear 1 carries the
        boundary pixel from the position already seen.
-     - Bench runs ``workload`` and ``workload_negative``, each with row_cycles x P at most 160. Not run yet.
+     - Bench runs ``workload`` and ``workload_negative``: row_cycles 74 at both signs (row_cycles x P = 148), with
+       the column bases of the specification's Throughput section. The output link's floor is 73.6.
    * - DR6
      - After a random-fill load, one capture pulse through all twelve group gates clocks four times the flops of a
        shift edge, which the tester supply cannot take.
@@ -65,8 +66,8 @@ that does not exist yet or has not passed.
      - Medium
      - ``BIST_EN`` comes from a ``clk_core`` flop and changes only while the sequencer is idle, with every ``MEN``
        and ``BIST_MEN`` low a cycle either side. ``jtag_trst_n`` ends BIST the same way.
-     - RTL assertion on the quiet cycles, bench run ``mbist`` (BIST requested mid-swath, ``jtag_trst_n`` mid-BIST).
-       Not run yet.
+     - Bench run ``mbist`` (BIST requested mid-swath, ``jtag_trst_n`` mid-BIST) passes. The RTL assertion on the
+       quiet cycles runs only in the test unit bench, since the sign-off bench is built without assertions.
    * - DR8
      - 3 pF and 10 pF board loads against the output pads' 2.1 pF limit fail every output, and a buf_4 driving the
        input pad gives a 4 ns edge and -4.1 ns on ``lo_ready``.
@@ -125,7 +126,7 @@ that does not exist yet or has not passed.
        until that swath has left, and the next swath's first band word is read only then. A commit while a set is
        pending is rejected.
      - Bench run ``backpressure`` (two swaths, the second committed during the first) and ``registers`` (a commit
-       while pending is rejected). Not run yet.
+       while pending is rejected), both passing.
    * - DR16
      - Shift current is concentrated in one compact group for its 10 ns phase. The averaged shift IR run gives that
        region a quarter of its current, so a 6% local drop reads as 1.5%.
@@ -138,12 +139,11 @@ that does not exist yet or has not passed.
      - High
      - After ``rst_n`` the core holds no set and no swath starts until the next commit, which resends every
        register. A commit during the core reset is rejected with an error.
-     - Bench runs ``resets`` (each reset alone, re-commit, a swath after it bit-exact) and ``registers``.
-       Not run yet.
+     - Bench runs ``resets`` (each reset alone, re-commit, a swath after it bit-exact) and ``registers``, passing.
    * - DR18
      - Random fill in scan toggles ``BIST_EN`` and ``MEN`` with the test clock running, and ``rst_n`` mid-BIST
        clears ``BIST_EN`` asynchronously, both without quiet cycles.
      - Medium
      - The SRAM wrappers hold every ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low in scan mode. ``rst_n`` clears the
        memory enables at once and ``BIST_EN`` two ``clk_core`` edges later, synchronously.
-     - RTL assertion on the quiet cycles, bench runs ``mbist`` and ``shift_power``. Not run yet.
+     - Bench runs ``mbist`` and ``shift_power`` pass. The quiet-cycle assertion runs in the test unit bench only.

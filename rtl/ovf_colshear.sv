@@ -212,11 +212,15 @@ module ovf_colshear (
   always_comb begin
     merge_lanes = merge_join ? open_lanes : 4'b0000;
     merge_data = open_data;
-    merge_lanes[lane_first] = 1'b1;
-    merge_data[8*lane_first +: 8] = write_data[7:0];
-    if (lane_first != 2'd3) begin
-      merge_lanes[lane_second] = 1'b1;
-      merge_data[8*lane_second +: 8] = write_data[15:8];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_first == 2'(lane)) begin
+        merge_lanes[lane] = 1'b1;
+        merge_data[8*lane +: 8] = write_data[7:0];
+      end
+      if ((lane_second == 2'(lane)) && (lane_first != 2'd3)) begin
+        merge_lanes[lane] = 1'b1;
+        merge_data[8*lane +: 8] = write_data[15:8];
+      end
     end
   end
 

@@ -307,23 +307,27 @@ module ovf_regs (
         ADDRESS_BANDS_LOW: bands[7:0] <= pwdata;
         ADDRESS_BANDS_HIGH: bands[9:8] <= pwdata[1:0];
         default: begin
-          if (offset_byte & (paddr[5:4] == 2'b01)) begin
-            row1_offset[byte_shift +: 8] <= pwdata;
+          for (int index = 0; index < 5; index++) begin
+            if (offset_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b01)) begin
+              row1_offset[8*index +: 8] <= pwdata;
+            end
+            if (offset_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b10)) begin
+              column_offset[8*index +: 8] <= pwdata;
+            end
+            if (offset_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b11)) begin
+              row2_offset[8*index +: 8] <= pwdata;
+            end
           end
-          if (offset_byte & (paddr[5:4] == 2'b10)) begin
-            column_offset[byte_shift +: 8] <= pwdata;
-          end
-          if (offset_byte & (paddr[5:4] == 2'b11)) begin
-            row2_offset[byte_shift +: 8] <= pwdata;
-          end
-          if (step_byte & (paddr[5:4] == 2'b01)) begin
-            row1_step[byte_shift[4:0] +: 8] <= pwdata;
-          end
-          if (step_byte & (paddr[5:4] == 2'b10)) begin
-            column_step[byte_shift[4:0] +: 8] <= pwdata;
-          end
-          if (step_byte & (paddr[5:4] == 2'b11)) begin
-            row2_step[byte_shift[4:0] +: 8] <= pwdata;
+          for (int index = 0; index < 4; index++) begin
+            if (step_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b01)) begin
+              row1_step[8*index +: 8] <= pwdata;
+            end
+            if (step_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b10)) begin
+              column_step[8*index +: 8] <= pwdata;
+            end
+            if (step_byte & (paddr[2:0] == 3'(index)) & (paddr[5:4] == 2'b11)) begin
+              row2_step[8*index +: 8] <= pwdata;
+            end
           end
         end
       endcase
