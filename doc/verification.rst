@@ -69,7 +69,7 @@ Bench runs
    * - ``+test=workload``
      - ``workload_pos45`` bit-exact, prints ``FIGURE row_cycles N`` (longest interval, in ``clk_core`` cycles,
        between consecutive output rows from the swath's first output row on) and ``FIGURE pixels_per_clock 2``;
-       the activity for power
+       the activity for power and fails when row_cycles x P is over 160
    * - ``+test=workload_negative``
      - ``workload_neg45`` bit-exact, with its row_cycles
    * - ``+test=turns``
@@ -88,9 +88,18 @@ Bench runs
      - IDCODE, BYPASS, SAMPLE/PRELOAD and EXTEST through the boundary-scan register
    * - ``+test=mbist``
      - All twelve memories pass, an injected fail is caught for each, BIST requested mid-swath, ``jtag_trst_n``
-       asserted mid-BIST
+       asserted mid-BIST; test mode entered with every clock stopped keeps MBIST_STATUS, and ``rst_n`` in test mode
+       clears it
    * - ``+test=shift_power``
      - ``test_mode`` and ``test_se`` high, random fill on the sixteen scan inputs at 100 MHz
+
+Every run with the links running checks that ``lo_clk`` is high in the middle of each high phase of ``li_clk`` and
+low in the middle of each low phase.
+
+The mutants check catches 26 of 30 in the draw over all modules and 16 of 20 in control logic. The survivors in the
+first draw are an empty position's stale descriptor fields, which no unit reads, a BIST write enable stuck high
+during reads, which the write-through SRAM model hides, and the SRAM wrappers' scan-mode hold, which acts only in scan
+mode and is left to the scan simulation on the final netlist.
 
 Assertions
 ----------

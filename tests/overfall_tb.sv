@@ -97,6 +97,8 @@ module overfall_tb;
   localparam real TEST_HALF = 5.0;
   localparam int WORDS_PER_ROW = 64;
   localparam int ROWS_PER_BAND = 32;
+  localparam int PIXELS_PER_CLOCK = 2;
+  localparam int ROW_GOAL = 160;             // row_cycles x P at the worst angle
 
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_SAMPLE = 4'b0001;
@@ -177,6 +179,7 @@ module overfall_tb;
   real         core_reset_change;     // time of the last edge that the bench put on rst_n
   int          link_edges;            // li_clk rising edges since rst_n last rose
   bit          link_checks_on;
+  bit          forward_checks_on;     // lo_clk against li_clk
   int          ready_rise_edge;
   int          ready_rise_first;      // fewest and most li_clk edges from rst_n rising to li_ready
   int          ready_rise_last;
@@ -622,6 +625,17 @@ module overfall_tb;
     end
   endtask
 
+  // lo_clk is li_clk forwarded, so it must be high in the middle of every high phase of li_clk and low in the middle
+  // of every low phase. The RTL and the gate-level runs have no pad or tree delay.
+  task automatic watch_forwarded_clock();
+    forever begin
+      @(li_clk);
+      #(LINK_HALF / 2.0);
+      if (forward_checks_on && link_clock_on && !test_mode && lo_clk !== li_clk)
+        fail($sformatf("lo_clk is %b in the middle of a phase where li_clk is %b", lo_clk, li_clk));
+    end
+  endtask
+
   task automatic watch_progress();
     forever begin
       #1000.0;
@@ -986,7 +1000,10 @@ module overfall_tb;
     if (rows) begin
       $display("longest interval between output rows ends at row %0d", row_cycles_row);
       $display("FIGURE row_cycles %0d", row_cycles_max);
-      $display("FIGURE pixels_per_clock 2");
+      $display("FIGURE pixels_per_clock %0d", PIXELS_PER_CLOCK);
+      if (row_cycles_max * PIXELS_PER_CLOCK > ROW_GOAL)
+        fail($sformatf("row_cycles %0d at %0d pixels a clock is over the goal of %0d", row_cycles_max,
+                       PIXELS_PER_CLOCK, ROW_GOAL));
     end
   endtask
 
@@ -1569,6 +1586,42 @@ module overfall_tb;
     wait_status(STATUS_BIST, 8'h00, 100, "BIST to release the core");
   endtask
 
+  // The functional clocks stop before test_mode changes, and test_clk stays low, so no domain sees an edge.
+  // MBIST_STATUS comes through synchronizers on jtag_tck and still reads the core's flops.
+  task automatic test_mode_keeps_state(input logic [11:0] flags);
+    logic [13:0] earlier;
+    logic [13:0] status;
+    mbist_status(earlier);
+    if (earlier[13:2] !== flags || earlier[1] !== 1'b0)
+      fail($sformatf("MBIST_STATUS reads %b after the run, expected fail flags %b", earlier, flags));
+    core_clock_on = 1'b0;
+    link_clock_on = 1'b0;
+    apb_clock_on = 1'b0;
+    #100.0;
+    test_mode = 1'b1;
+    #100.0;
+    mbist_status(status);
+    if (status !== earlier)
+      fail($sformatf("MBIST_STATUS reads %b in test mode with rst_n high, %b before", status, earlier));
+    drive_core_reset(1'b0);
+    #100.0;
+    mbist_status(status);
+    if (status !== 14'h0000)
+      fail($sformatf("MBIST_STATUS reads %b with rst_n low in test mode", status));
+    drive_core_reset(1'b1);
+    #100.0;
+    test_mode = 1'b0;
+    #100.0;
+    core_clock_on = 1'b1;
+    link_clock_on = 1'b1;
+    apb_clock_on = 1'b1;
+    #100.0;
+    drive_core_reset(1'b0);
+    #(RESET_MINIMUM);
+    drive_core_reset(1'b1);
+    wait_status(8'hFF, 8'h00, 40, "an idle core after test mode");
+  endtask
+
   task automatic test_mbist();
     logic [13:0] status;
     logic [7:0]  register;
@@ -1620,6 +1673,9 @@ module overfall_tb;
       inject = 12'h5A5;
     mbist_injection(inject);
     mbist_injection(~inject);
+
+    // test mode with rst_n high keeps the core's state, and rst_n reaches the flops with every clock stopped
+    test_mode_keeps_state(~inject);
 
     // jtag_trst_n ends BIST
     mbist_control(12'h000, 1'b1);
@@ -1726,6 +1782,7 @@ module overfall_tb;
     measure_rows = 1'b0;
     link_edges = 0;
     link_checks_on = 1'b0;
+    forward_checks_on = 1'b0;
     ready_rise_edge = -1;
     ready_rise_first = -1;
     ready_rise_last = -1;
@@ -1769,6 +1826,7 @@ module overfall_tb;
       drive_input_link();
       watch_output_link();
       watch_link_reset();
+      watch_forwarded_clock();
       watch_progress();
       watchdog();
     join_none
@@ -1782,6 +1840,7 @@ module overfall_tb;
         #100.0;
         link_checks_on = test_name inside {"workload", "workload_negative", "turns", "residues", "backpressure",
                                            "registers", "resets", "mbist"};
+        forward_checks_on = link_checks_on;
       end
     join_none
 
