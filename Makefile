@@ -6,6 +6,7 @@ DESIGN_FIELD = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open("d
 export DESIGN_TOP ?= $(call DESIGN_FIELD,["top"])
 export SYNTH_FILES ?= $(call DESIGN_FIELD,["files"])
 export SDC ?= $(firstword $(call DESIGN_FIELD,["flow"]["sdc"]))
+export SHIFT_SDC ?= constraints/shift.sdc
 export FLOW_BUILD ?= build/flow
 export SYNTH_DIR = $(FLOW_BUILD)/synth
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -25,6 +26,13 @@ PDN_SETTINGS = MACROS RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH TOP1_STRAP_
 	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 SCAN_SETTINGS = SCAN_FLOP SCAN_EXCLUDE SCAN_ENABLE_PIN
 PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
+CHAINS_SETTINGS = SHIFT_SDC SCAN_FLOP
+CTS_SETTINGS = SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE CTS_ROOT_BUFFER CTS_BUFFERS \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD SRAM_LEAD_CELL SRAM_LEAD_STEP \
+	SRAM_LEAD_TRIM_CELL SETUP_MARGIN HOLD_MARGIN \
+	HOLD_BUFFER_PERCENT
+ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS
+GDS_SETTINGS = CELL_GDS
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
 # inputs include the stamp of the stage before it.
@@ -48,7 +56,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place picture early check-flow check-floorplan ci clean
+.PHONY: all synth floorplan pdn scan place chains cts grt route final gds gds-stream scan-chains picture early check-flow check-floorplan ci clean
 
 all: place
 
@@ -71,6 +79,52 @@ place: scan
 	$(call stage,place,$(FLOW_BUILD)/scan.stamp flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC),$(PLACE_SETTINGS),$(OPENROAD) flow/place.tcl)
 	@cat $(FLOW_BUILD)/reports/place_summary.txt
 
+chains: place
+	$(call stage,chains,$(FLOW_BUILD)/place.stamp flow/setup.tcl flow/chains.tcl $(SHIFT_SDC),$(CHAINS_SETTINGS),$(OPENROAD) flow/chains.tcl)
+	@cat $(FLOW_BUILD)/reports/chains.txt
+
+cts: chains
+	$(call stage,cts,$(FLOW_BUILD)/chains.stamp flow/setup.tcl flow/corners.tcl flow/cts.tcl $(SDC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/cts_summary.txt
+
+grt: cts
+	$(call stage,grt,$(FLOW_BUILD)/cts.stamp flow/setup.tcl flow/corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/global_route.tcl)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/grt_summary.txt
+
+route: grt
+	$(call stage,route,$(FLOW_BUILD)/grt.stamp flow/setup.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/detail_route.tcl)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
+
+final: route
+	$(call stage,final,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
+
+# The seal ring comes from the kit's own generator, the metal fill from the kit's filler without its Activ and
+# poly step, which does not finish on a die of this size.
+GDS = $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) klayout -n sg13g2 -zz
+gds: final
+	$(call stage,gds,$(FLOW_BUILD)/final.stamp flow/gds.py,$(GDS_SETTINGS),$(MAKE) --no-print-directory gds-stream)
+
+gds-stream:
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_BUILD)/final/$(DESIGN_TOP).def); \
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH_DIR)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd output=$(FLOW_BUILD)/final/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final/$(DESIGN_TOP).def $(FLOW_BUILD)/final/sealring.gds \
+	  $(FLOW_BUILD)/final/unfilled.gds
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH_DIR)/tech/scripts/filler.py -rd output_file=$(GDS) -rd no_activ \
+	  $(FLOW_BUILD)/final/unfilled.gds
+
+# Timing and clock reports of a saved stage, in a session of their own.
+$(FLOW_BUILD)/reports/%_summary.txt: $(FLOW_BUILD)/%.stamp flow/stage_report.tcl flow/clock_report.tcl
+	@REPORT_STAGE=$* $(OPENROAD) flow/stage_report.tcl > $(FLOW_BUILD)/logs/$*_report.log 2>&1 \
+	  || { tail -n 5 $(FLOW_BUILD)/logs/$*_report.log; echo "$* report: FAILED"; exit 1; }
+	@cat $@
+
+# The scan chain description is handed off with the design. The flow writes it after stitching, and this copies it
+# into doc/ with the database's escapes taken out of the names.
+scan-chains: chains
+	sed -e 's/\\\[/[/g' -e 's/\\\]/]/g' $(FLOW_BUILD)/scan_chains.txt > doc/scan_chains.txt
+
 picture: place
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_BUILD)/place.def -rd picture=$(FLOW_BUILD)/place.png
 
@@ -87,9 +141,9 @@ early: place
 # Every part runs, and the target fails at the end if any part failed.
 ci:
 	@status=0; \
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci || status=1; \
-	if [ -f model/test_model.py ]; then $(PYTHON) model/test_model.py || status=1; \
-	else echo "model/test_model.py: not written yet"; fi; \
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci || status=1; \
+	$(PYTHON) model/test_model.py || status=1; \
+	BUILD=build/assertions JOBS=$(THREADS) bash tests/run_assertions.sh || status=1; \
 	$(MAKE) --no-print-directory check-flow || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

@@ -208,6 +208,18 @@ clock tree, 85 mW in all, or 89 mA at 1.25 times. We round that up to 100 mA for
 That is under 4 mV a rail, a fifth of the limit. We keep the straps at this size until the IR runs give the real
 figure, because the shift load is not yet known and the pad cells' own resistance is not in the estimate.
 
+Routing across the line buffer
+------------------------------
+
+The banks block Metal1 to Metal4 and Metal5 runs east-west, so no signal can cross a bank from north to south.
+Nets between the channels of two pairs, and between a channel and the logic below the array, turn through the
+100 um column gap or run round the array's east end. The global router sees this as overflow in the zero-capacity
+cells at the banks' edges, which it clears by detours.
+
+The router's capacity is cut by 0.3 on Metal2 and Metal3 and by 0.15 on Metal4 and Metal5. With 0.65 and 0.5 on
+Metal2 and Metal3 the column gap and the array edges had too little north-south capacity: 50 rounds left 8
+overflows and 4.88 m of wire, against none after 15 rounds and 4.34 m with the settings above (run r10).
+
 Not done yet
 ------------
 
@@ -216,5 +228,9 @@ Not done yet
 - The pad connection bars leave a few TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
   (``PDN-0110``). The bars still join their rings, through the straps' vias, and ``check_power_grid`` finds both
   nets connected. DRC has not been run on the pad ring.
+- The 60 um pad bars exceed the 30 um that the kit allows on TopMetal1 and TopMetal2 without slits (Slt.c, ten
+  markers in the first sign-off run). They should be split into narrower bars.
+- The TopMetal1 bar of the easternmost south VSS pad lands on the east side of the VDD ring, a short that the
+  first sign-off run found at (2713.7, 354.3) um.
 - The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router will reach them off the
   track grid.

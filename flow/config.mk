@@ -10,6 +10,9 @@ export MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro
 export SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_IO_LIB = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 export SLOW_MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export FAST_IO_LIB = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export FAST_MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export THREADS ?= 4
 
 # SYNTHESIS
@@ -85,3 +88,29 @@ export TIMING_CLASSES = loop:*u_colshear.port_?_* loop:*u_colshear.credits* loop
 	interpolator:*u_colshear.tap_* interpolator:*u_colshear.product_* interpolator:*u_colshear.interpolate* \
 	link:*u_link_* link:li_clk link:lo_clk apb:*u_regs.* apb:apb_pclk
 export UTILIZATION_TOLERANCE = 2          # points either side of CORE_UTILIZATION
+
+# CLOCK TREES
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8                # the kit's fanout limit
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUFFER_DISTANCE = 100
+export SRAM_CLOCK_LEAD = 0.90             # the RAMs' slow-corner hold is 0.85 to 0.98 ns
+export SRAM_LEAD_CELL = sg13g2_dlygate4sd1_1
+export SRAM_LEAD_STEP = 0.15              # half the delay cell's step at the slow corner
+export SRAM_LEAD_TRIM_CELL = sg13g2_buf_2
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+export HOLD_BUFFER_PERCENT = 10
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ROUTE_ITERATIONS = 64
+
+# GDS
+export SRAM_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_GDS)
+export KLAYOUT_TECH_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

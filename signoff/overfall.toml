@@ -113,3 +113,8 @@ reason = "test_mode is set before operation or scan test starts and does not cha
 hold = { test_mode = 0 }
 stage = "layout"
 reason = "The flow swaps in scan flops before placement and stitches the chains after it. With test_mode low every scan enable is low and the scan pad muxes pass the output link, so the netlist is compared in functional operation."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes from one clock tree to the next; the flow inserts them when it stitches the chains."

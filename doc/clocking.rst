@@ -1,0 +1,106 @@
+Overfall-RIE clock trees
+========================
+
+Every functional clock enters at its pad and passes a kit mux (``u_core.u_dft.u_*_mux``) that selects ``test_clk``
+in test mode. Behind each mux stand four group gates (``u_core.u_dft.u_{core,link,apb}_gate{0..3}``), one per scan
+group. In operation every gate is open, so a domain's four group trees carry one clock. In scan test the gate of
+group g passes one ``test_clk`` pulse in four, so each group shifts and captures at 25 MHz, 10 ns after the group
+before it. ``flow/chains.tcl`` moves every scan flop onto the gate of its group in its own domain, and
+``flow/cts.tcl`` builds the trees below the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+     - Notes
+   * - Core, groups 0 to 3
+     - ``u_core_gate0`` to ``u_core_gate3``
+     - core scan flops of the group
+     - delay cells at each root for the SRAM clock lead
+   * - SRAM
+     - ``sram_clock_root`` on the output of ``u_core_gate0``
+     - clock and BIST clock pins of the twelve RAMs
+     - kept out of the tree builder's balancing
+   * - Link west, groups 0 to 3
+     - ``u_link_gate0`` to ``u_link_gate3``
+     - link receive flops and ``li_ready``
+     - shallow, mux and gates at the receive flops
+   * - Link east
+     - ``link_east_root`` on the output of ``u_link_gate3``
+     - link transmit flops and the ``lo_clk`` forward
+     - not balanced to the west tree
+   * - APB, groups 0 to 3
+     - ``u_apb_gate0`` to ``u_apb_gate3``
+     - register flops
+     -
+   * - TAP
+     - ``jtag_tck`` pad
+     - TAP, boundary-scan register, status synchronizers
+     - not scanned, so no test tree
+
+The kit's Liberty limits every pin to a fanout of 8, clock nets included. The tree builder therefore clusters leaves
+by 8 (``CTS_CLUSTER_SIZE``) within 50 um, and buffers long runs every 100 um (``CTS_BUFFER_DISTANCE``) with
+``sg13g2_buf_4`` and ``sg13g2_buf_8``, and ``sg13g2_buf_16`` at the roots.
+
+SRAM clock lead
+---------------
+
+The RAMs' input hold time is 0.85 to 0.98 ns at the slow corner. Rather than pad about a thousand RAM inputs with
+hold buffers, we clock the RAMs ahead of the core flops by at least 0.90 ns (``SRAM_CLOCK_LEAD``) at the slow
+corner. The read path gains the same lead and the write and address paths lose it, which their budget of about
+7.1 ns allows.
+
+The RAM clock pins are taken off the tree of core gate 0 before the tree is built and hung on a root buffer of their
+own on the gate output. After the tree is built, the flow inserts ``sg13g2_dlygate4sd1_1`` cells at the root of
+each of the four core group trees, and then ``sg13g2_buf_2`` cells, until the earliest flop of the group is clocked
+0.90 ns after the latest RAM pin. Each group is trimmed on its own, so the four group trees end within about one
+trim step of each other.
+
+Link trees
+----------
+
+The link clock has two trees that are not balanced to each other. The west tree serves the receive flops and
+``li_ready``, whose budget leaves about 0.3 ns for the tree, so the link mux and all four link gates are moved to
+the middle of the receive flops before the tree is built. The east tree serves the transmit flops and the
+``lo_clk`` forward, and hangs on link gate 3 behind ``link_east_root``. No ``li_clk`` path runs between the two
+trees. The output link is timed against the forwarded clock at its pin, so the east tree's own depth cancels out
+of the output budget.
+
+Every transmit flop belongs to scan group 3, whatever its location, because the east tree hangs on link gate 3. The
+receive flops stay on the west tree in their own groups, and link gate 3 serves the west flops of group 3 directly
+and the east tree through its root buffer.
+
+Timing repair after the tree
+----------------------------
+
+With the trees built, the flow reads the functional constraints again with ``::clock_tree_built`` set, propagates
+the clocks, and repairs slew and setup at the slow corner and hold at both corners in one session. The output link
+(``lo_valid``, ``lo_data``, ``lo_ready``) is left out of that repair, because with both corners loaded the forwarded
+``lo_clk`` mixes the slow data with the fast clock edge. Sign-off times it one corner at a time.
+
+Test trees
+----------
+
+In scan test the same trees carry ``test_clk`` from the root muxes through the group gates. Because the core trees
+carry the SRAM clock lead and the link west tree is shallow, the domains of one group are not clocked together in
+test mode. Chains cross from one domain to the next through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied
+high) clocked by the tree that it follows, which holds a bit for half a ``test_clk`` period. Functional paths from
+the link and APB flops into the core, which are crossings in operation, are same-clock paths in capture, and the
+difference between the trees appears there as hold time.
+
+Open points
+-----------
+
+The figures are in runs r09 and r10.
+
+- The core trees reach their flops about 6 ns after the ``clk_core`` pad at the slow corner, 2 ns of it ahead of
+  the gates and 1.2 to 1.4 ns of it in the RAM tree, which the flop trees must exceed by the lead.
+- The group trees are trimmed to one earliest flop, so their means differ by up to 0.7 ns, which paths between
+  groups pay in setup.
+- In test mode the core trees run about 4 ns behind the link west tree. Shift and capture hold (``test_se`` into the
+  scan enable registers, link and APB flops into the core) and the skew of scan port registers fail by up to
+  4.8 ns. Hold repair against the shift constraints ruined functional setup (run r09), so the test trees of a group
+  must be aligned instead.
+- The west tree reaches its flops 0.29 to 0.56 ns after the gates, and ``li_ready`` misses by 0.50 ns.

@@ -1,0 +1,202 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
+
+load_stage chains
+set block [ord::get_db_block]
+set_mode func
+read_sdc $::env(SDC)
+define_corner_scenes func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+
+proc new_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc gate_net {name} {
+  return [[[find_inst $name] findITerm GCLK] getNet]
+}
+
+# SRAM CLOCK
+# The RAMs must be clocked at least SRAM_CLOCK_LEAD ahead of the core flops at the slow corner, because their input
+# hold time there (0.85 to 0.98 ns) would otherwise take about a thousand hold buffers. Their clock pins leave the
+# tree of core gate 0 for a tree of their own behind a root buffer on the gate output, and the flop trees are then
+# delayed at their roots until the lead is met.
+set core_gate0 [gate_net u_core.u_dft.u_core_gate0.u_cell]
+set gate_box [[find_inst u_core.u_dft.u_core_gate0.u_cell] getBBox]
+set sram_net [odb::dbNet_create $block sram_clock]
+set sram_pins 0
+foreach term [$core_gate0 getITerms] {
+  if {[[[$term getInst] getMaster] getType] eq "BLOCK"} {
+    $term disconnect
+    $term connect $sram_net
+    incr sram_pins
+  }
+}
+new_buffer sram_clock_root sg13g2_buf_8 [$gate_box xMin] [$gate_box yMax] $core_gate0 $sram_net
+puts "cts: $sram_pins RAM clock pins moved to sram_clock"
+
+# LINK TREE ROOTS
+# li_ready leaves through the west tree, and its budget leaves about 0.3 ns, so the link clock mux and the four
+# link gates stand at the middle of the receive flops rather than where the placer put them beside the core gates.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach group {0 1 2 3} {
+  foreach term [[gate_net u_core.u_dft.u_link_gate$group.u_cell] getITerms] {
+    if {[string match sg13g2_sdfrbpq* [[[$term getInst] getMaster] getName]]} {
+      set box [[$term getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+      incr count
+    }
+  }
+}
+set x [expr {$sum_x / $count}]
+set y [expr {$sum_y / $count}]
+foreach name {u_link_mux u_link_gate0 u_link_gate1 u_link_gate2 u_link_gate3} {
+  set inst [find_inst u_core.u_dft.$name.u_cell]
+  $inst setLocation $x $y
+  set y [expr {$y + [dbu 3.78]}]
+}
+[find_inst link_east_root] setLocation $x $y
+detailed_placement
+
+# TREES
+# The kit's Liberty limits every pin to a fanout of 8, clock nets too, so leaves are clustered by 8 and long
+# runs are buffered every CTS_BUFFER_DISTANCE.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -apply_ndr none \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder may put buffers of its own between the gate and the RAM root buffer. The root buffer goes back
+# onto the gate output, and buffers left without loads are removed.
+set root_input [[find_inst sram_clock_root] findITerm A]
+set net [$root_input getNet]
+if {$net ne $core_gate0} {
+  $root_input disconnect
+  $root_input connect $core_gate0
+  while {$net ne $core_gate0 && [$net getITermCount] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    puts "cts: removed [$driver getName] ahead of sram_clock_root"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# Each core gate's tree gets delay cells at its root until its earliest flop is clocked SRAM_CLOCK_LEAD after the
+# latest RAM pin, first in steps of SRAM_LEAD_CELL and then of a small buffer, which also keeps the four group
+# trees within about one small step of each other.
+proc sinks_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master] && [$inst getName] ne "sram_clock_root"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match sg13g2_sdfrbpq* $master]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      lappend values $arrival
+    }
+  }
+  return $values
+}
+
+proc delay_tree {group cell name} {
+  set gate u_core.u_dft.u_core_gate$group.u_cell
+  set net [get_nets [[gate_net $gate] getName]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ne "sram_clock_root"} {
+      lappend loads $pin
+    }
+  }
+  set box [[find_inst $gate] getBBox]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name $name \
+    -location [list [microns [$box xMax]] [microns [$box yMin]]]
+}
+
+set sram_latest [tcl::mathfunc::max {*}[arrivals [get_pins -hierarchical *.u_macro/*_CLK]]]
+set target [expr {$sram_latest + $::env(SRAM_CLOCK_LEAD)}]
+set delay_cells 0
+foreach group {0 1 2 3} {
+  set pins [sinks_below [gate_net u_core.u_dft.u_core_gate$group.u_cell]]
+  puts [format "cts: core group %d earliest flop %.3f ns, latest RAM pin %.3f ns" $group \
+    [tcl::mathfunc::min {*}[arrivals $pins]] $sram_latest]
+  foreach {cell step limit} [list $::env(SRAM_LEAD_CELL) $::env(SRAM_LEAD_STEP) 12 $::env(SRAM_LEAD_TRIM_CELL) 0 6] {
+    for {set count 0} {$count < $limit} {incr count} {
+      if {[tcl::mathfunc::min {*}[arrivals $pins]] >= $target - $step} {
+        break
+      }
+      delay_tree $group $cell core_lead${group}_$delay_cells
+      incr delay_cells
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "cts: core group %d earliest flop %.3f ns, mean %.3f ns" $group \
+    [tcl::mathfunc::min {*}[arrivals $pins]] [expr {[tcl::mathop::+ {*}[arrivals $pins]] / [llength $pins]}]]
+}
+puts [format "cts: %d delay cells for the SRAM clock lead" $delay_cells]
+detailed_placement
+
+# REPAIR AFTER THE TREE
+# The constraints are read again with the tree in place, so that port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+
+# With both corners in one session the forwarded lo_clk mixes their latencies, slow data against a fast clock
+# edge, and repair would pad the output link for a miss that one corner at a time does not show. The output link
+# is left out of repair here and judged by sign-off, one corner at a time.
+set_false_path -to [get_ports {lo_valid lo_data[*]}]
+set_false_path -from [get_ports lo_ready]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts

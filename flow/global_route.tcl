@@ -1,0 +1,39 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
+
+load_stage cts
+set block [ord::get_db_block]
+set_mode func
+read_sdc $::env(SDC)
+define_corner_scenes func
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+
+# LAYERS
+# Metal2 carries most pin escapes and crowds first, so the router is given less of it than of the layers above.
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+pin_access
+# A few overflows that the iterations leave are handed to the detailed router, which has the finer grid.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+write_guides $build_dir/route.guide
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# FILL
+# Plain fill only: the kit's decap cells break M1.b beside some cells.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+save_stage grt
+
+check_antennas -report_file $report_dir/grt_antennas.txt

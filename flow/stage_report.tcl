@@ -1,0 +1,17 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
+
+set stage_name $::env(REPORT_STAGE)
+load_stage $stage_name
+set block [ord::get_db_block]
+set_mode func
+read_sdc $::env(SDC)
+define_corner_scenes func
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+if {[catch {estimate_parasitics -global_routing}]} {
+  estimate_parasitics -placement
+}
+source $flow_dir/clock_report.tcl
