@@ -100,6 +100,10 @@ The mutants check catches 26 of 30 in the draw over all modules and 16 of 20 in 
 first draw are an empty position's stale descriptor fields, which no unit reads, a BIST write enable stuck high
 during reads, which the write-through SRAM model hides, and the SRAM wrappers' scan-mode hold, which acts only in scan
 mode and is left to the scan simulation on the final netlist.
+Four survivors of the control draw have no better test yet: the column pass's first-pair flag
+(``ovf_colshear.sv``, ``read_pair``), the overwrite check's window edge (``ovf_colshear_space.sv``, ``pair_edge``),
+the transposer's output FIFO read pointer without reset (``ovf_xpose.sv``, ``fifo_read``) and row shear 1's early
+clearance (``ovf_rowshear.sv``, ``ahead_cleared``).
 
 Assertions
 ----------
