@@ -23,7 +23,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CELL_GROWTH NOTCH_WIDTH NOTCH_HEIGHT CORE_
 	SUPPLY_PAD_GAP MACRO_HALO EDGE_CHANNEL BANK_COLUMN_GAP BANK_CHANNEL BANK_BACK_GAP RAM_CHANNEL RAM_GAP \
 	PADS_WEST PADS_NORTH PADS_SOUTH_CORE PADS_SOUTH_NOTCH PADS_EAST_NOTCH PADS_EAST_CORE
 PDN_SETTINGS = MACROS RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH TOP1_STRAP_WIDTH TOP1_STRAP_PITCH \
-	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH PAD_BAR_WIDTH PAD_BAR_GAP
 SCAN_SETTINGS = SCAN_FLOP SCAN_EXCLUDE SCAN_ENABLE_PIN
 PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
 CHAINS_SETTINGS = SHIFT_SDC SCAN_FLOP
@@ -31,7 +31,10 @@ CTS_SETTINGS = SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TI
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD SRAM_LEAD_CELL SRAM_LEAD_STEP \
 	SRAM_LEAD_TRIM_CELL SETUP_MARGIN HOLD_MARGIN \
 	HOLD_BUFFER_PERCENT
-ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS
+OUTPUT_LINK_SETTINGS = SDC SIGNAL_LAYERS TIMING_DERATE SETUP_MARGIN OUTPUT_HOLD_MARGIN OUTPUT_HOLD_CELL
+TEST_CLOCK_SETTINGS = SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE \
+	TEST_CLOCK_BUFFER TEST_CLOCK_WIRE TEST_DELAY_CELL HOLD_MARGIN HOLD_BUFFER_PERCENT
+ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS ANTENNA_ROUNDS
 GDS_SETTINGS = CELL_GDS
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
@@ -56,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts grt route final gds gds-stream scan-chains picture early check-flow check-floorplan ci clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route final gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -87,8 +90,17 @@ cts: chains
 	$(call stage,cts,$(FLOW_BUILD)/chains.stamp flow/setup.tcl flow/corners.tcl flow/cts.tcl $(SDC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/cts_summary.txt
 
-grt: cts
-	$(call stage,grt,$(FLOW_BUILD)/cts.stamp flow/setup.tcl flow/corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/global_route.tcl)
+output_link: cts
+	$(call stage,output_link,$(FLOW_BUILD)/cts.stamp flow/setup.tcl flow/output_link.tcl $(SDC),$(OUTPUT_LINK_SETTINGS),$(OPENROAD) flow/output_link.tcl)
+
+test_clock: output_link
+	$(call stage,test_clock,$(FLOW_BUILD)/output_link.stamp flow/setup.tcl flow/test_clock.tcl $(SHIFT_SDC),$(TEST_CLOCK_SETTINGS),$(OPENROAD) flow/test_clock.tcl)
+
+shift_hold: test_clock
+	$(call stage,shift_hold,$(FLOW_BUILD)/test_clock.stamp flow/setup.tcl flow/shift_hold.tcl $(SHIFT_SDC),$(TEST_CLOCK_SETTINGS),LIB_CORNER=fast $(OPENROAD) flow/shift_hold.tcl)
+
+grt: shift_hold
+	$(call stage,grt,$(FLOW_BUILD)/shift_hold.stamp flow/setup.tcl flow/corners.tcl flow/global_route.tcl $(SDC),$(ROUTE_SETTINGS) SDC TIMING_DERATE SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,$(OPENROAD) flow/global_route.tcl)
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/grt_summary.txt
 
 route: grt
@@ -141,7 +153,7 @@ early: place
 # Every part runs, and the target fails at the end if any part failed.
 ci:
 	@status=0; \
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci || status=1; \
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci || status=1; \
 	$(PYTHON) model/test_model.py || status=1; \
 	BUILD=build/assertions JOBS=$(THREADS) bash tests/run_assertions.sh || status=1; \
 	$(MAKE) --no-print-directory check-flow || status=1; \
@@ -149,5 +161,17 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
+# The whole sign-off: every stage to the GDS, the sign-off command with every check, the shift IR runs and the
+# project's own scripts. Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory ir-shift || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/ci build/signoff/early
+
+include flow/signoff.mk

@@ -118,3 +118,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks jtag_tck]
 set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock {li_clk apb_pclk}] -to [get_clocks jtag_tck]
 # Boundary sampling of the output registers, no hold relation.
 set_false_path -hold -from [all_registers -clock {li_clk apb_pclk}] -to [get_clocks jtag_tck]
+
+# lo_ready returns a round trip after lo_clk leaves, so its sample is bounded from the pin like a crossing, which
+# leaves out the forwarded clock's latency.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports lo_ready] -to [get_clocks jtag_tck]
+# lo_ready sample, no hold relation.
+set_false_path -hold -from [get_ports lo_ready] -to [get_clocks jtag_tck]

@@ -70,7 +70,11 @@ proc scan_groups {port} {
   return [lsort -unique $groups]
 }
 
-foreach port [get_ports {li_valid lo_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] test_se}] {
+# The tester holds lo_ready low through scan test. In function it returns a round trip after lo_clk and reaches the
+# east tree within the same period, so it cannot carry the delay that its hold against a test-mode tree would need.
+set_case_analysis 0 [get_ports lo_ready]
+
+foreach port [get_ports {li_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] test_se}] {
   set groups [scan_groups $port]
   if {[llength $groups] == 1} {
     set_input_delay -clock $groups -max 16.0 $port

@@ -55,8 +55,9 @@ corner. The read path gains the same lead and the write and address paths lose i
 The RAM clock pins are taken off the tree of core gate 0 before the tree is built and hung on a root buffer of their
 own on the gate output. After the tree is built, the flow inserts ``sg13g2_dlygate4sd1_1`` cells at the root of
 each of the four core group trees, and then ``sg13g2_buf_2`` cells, until the earliest flop of the group is clocked
-0.90 ns after the latest RAM pin. Each group is trimmed on its own, so the four group trees end within about one
-trim step of each other.
+0.90 ns after the latest RAM pin. The groups are then brought to one mean: a group whose mean arrival lies more than
+0.15 ns (half a ``sg13g2_buf_2`` step) behind the latest group gets further ``sg13g2_buf_2`` cells, because in function
+the four group trees are one clock.
 
 Link trees
 ----------
@@ -65,8 +66,16 @@ The link clock has two trees that are not balanced to each other. The west tree 
 ``li_ready``, whose budget leaves about 0.3 ns for the tree, so the link mux and all four link gates are moved to
 the middle of the receive flops before the tree is built. The east tree serves the transmit flops and the
 ``lo_clk`` forward, and hangs on link gate 3 behind ``link_east_root``. No ``li_clk`` path runs between the two
-trees. The output link is timed against the forwarded clock at its pin, so the east tree's own depth cancels out
-of the output budget.
+trees.
+
+The output link is timed against the forwarded clock at its pin. ``lo_ready`` comes back one round trip after
+``lo_clk`` leaves its pad (the ``lo_clk`` pad at 3 pF, 4.5 ns outside, the input pad) and must still reach the
+transmit flops in the same period. The ``lo_clk`` mux therefore stands beside its pad as a ``sg13g2_mux2_2``, is
+kept out of the tree while it is built, and is then hung on the east tree's first branch point, ahead of the leaves.
+The data flops launch from the leaves, so the data also leave later than the clock, which the output hold needs.
+
+``li_ready`` is the tightest port of the west tree. Its register (``u_link_rx.link_ready_reg``) takes its clock
+straight from its link gate, ahead of the tree's buffers.
 
 Every transmit flop belongs to scan group 3, whatever its location, because the east tree hangs on link gate 3. The
 receive flops stay on the west tree in their own groups, and link gate 3 serves the west flops of group 3 directly
@@ -78,17 +87,33 @@ Timing repair after the tree
 With the trees built, the flow reads the functional constraints again with ``::clock_tree_built`` set, propagates
 the clocks, and repairs slew and setup at the slow corner and hold at both corners in one session. The output link
 (``lo_valid``, ``lo_data``, ``lo_ready``) is left out of that repair, because with both corners loaded the forwarded
-``lo_clk`` mixes the slow data with the fast clock edge. Sign-off times it one corner at a time.
+``lo_clk`` mixes the slow data with the fast clock edge. A stage of its own (``flow/output_link.tcl``) repairs setup
+with the slow views alone, where ``lo_clk`` is timed right, and gives each output whose hold slack is under 0.3 ns a
+delay cell ahead of its pad.
+
+The same mixing hits the group clocks of scan test, which are generated at the gates: with both corners loaded the
+fast corner takes the slow latency up to the gates and shows hold misses that do not exist. Test-mode work is
+therefore done one corner at a time, at the slow corner in ``flow/test_clock.tcl`` and hold at the fast corner in
+``flow/shift_hold.tcl``.
 
 Test trees
 ----------
 
-In scan test the same trees carry ``test_clk`` from the root muxes through the group gates. Because the core trees
-carry the SRAM clock lead and the link west tree is shallow, the domains of one group are not clocked together in
-test mode. Chains cross from one domain to the next through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied
-high) clocked by the tree that it follows, which holds a bit for half a ``test_clk`` period. Functional paths from
-the link and APB flops into the core, which are crossings in operation, are same-clock paths in capture, and the
-difference between the trees appears there as hold time.
+In scan test the same trees carry ``test_clk`` from the root muxes through the group gates. The core trees carry the
+SRAM clock lead and reach their flops about 5.5 ns after the gates' inputs at the slow corner, while the link and APB
+trees are shallow. Left so, the scan port registers of a group lie 3 ns from the group's mean arrival, and every
+functional path from a link or APB flop into the core, a crossing in operation, is a same-clock path in capture with
+3 ns of hold to make up.
+
+The flow therefore aligns the trees of a group in test mode only. It buffers ``test_clk`` beside each of its loads
+(the three root muxes and the phase counter) and repeats the wire from the pad every 400 um, then inserts
+``sg13g2_dlygate4sd3_1`` cells between ``test_clk`` and the test input of the link and APB root muxes until the mean
+arrival of those flops is within half a cell of the mean of the core flops of the same group. The functional clocks
+do not pass these cells. The phase counter's outputs into the link and APB gates then need hold delay, which the
+hold repair in shift adds.
+
+Chains still cross from one tree to the next through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high)
+clocked by the tree that it follows, which holds a bit for half a ``test_clk`` period.
 
 Open points
 -----------

@@ -64,7 +64,7 @@ the notch hold supply pads and slow pins only.
      - Pitch
    * - West
      - whole row
-     - ``li_data[0:7]``, ``li_clk``, ``li_valid``, ``li_data[8:15]``, ``li_ready``, ``rst_n``, ``clk_core``, VSS,
+     - ``li_data[0:7]``, ``li_clk``, ``li_ready``, ``li_valid``, ``li_data[8:15]``, ``rst_n``, ``clk_core``, VSS,
        VDD, IOVSS, IOVDD
      - 97 um
    * - North
@@ -79,7 +79,7 @@ the notch hold supply pads and slow pins only.
      - 104 um
    * - South
      - beside the notch
-     - IOVDD, IOVSS, ``apb_prdata[7:0]``, ``irq``, VDD, VSS
+     - IOVDD, IOVSS, ``apb_prdata[7:0]``, ``irq``, VSS, VDD
      - 105 um
    * - East
      - beside the notch
@@ -188,7 +188,11 @@ The straps cross the RAMs too. The Metal5 straps cross the RAMs' Metal4 supply p
 straps runs along each inner edge of the notch and meets the core ring at both ends, so that the pads beside the notch
 feed the grid from the ring, and every strap that the notch cuts ends on them.
 
-The ring is joined to the ten core supply pads by 60 um bars from each pad's rail to its ring. We do not use
+The ring is joined to the ten core supply pads by two 25 um bars a pad, 10 um apart, from each pad's rail to its
+ring. The kit wants slits in top metal wider than 30 um, and the first sign-off run (r10) found one Slt.c marker at
+each of the single 60 um bars used before. A VSS bar on the north or south edge runs on TopMetal1, so it must stay
+clear of the VDD ring's TopMetal1 sides. The easternmost south pad is therefore VDD, and ``flow/pdn.tcl`` stops when
+a VSS bar would cross a VDD side, as it did with the pad order of r10. We do not use
 ``add_pdn_ring -connect_to_pads``, because its bars join every pad and cut back every strap that meets one of them,
 short of the ring. In r01 that left 9 of 16 VDD TopMetal2 straps and the notch's TopMetal2 VDD strap off the ring.
 
@@ -228,9 +232,5 @@ Not done yet
 - The pad connection bars leave a few TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
   (``PDN-0110``). The bars still join their rings, through the straps' vias, and ``check_power_grid`` finds both
   nets connected. DRC has not been run on the pad ring.
-- The 60 um pad bars exceed the 30 um that the kit allows on TopMetal1 and TopMetal2 without slits (Slt.c, ten
-  markers in the first sign-off run). They should be split into narrower bars.
-- The TopMetal1 bar of the easternmost south VSS pad lands on the east side of the VDD ring, a short that the
-  first sign-off run found at (2713.7, 354.3) um.
 - The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router will reach them off the
   track grid.

@@ -100,8 +100,13 @@ Each ``lo_data`` pad is fed by a kit mux ``u_scan_mux0`` to ``u_scan_mux15`` (A0
 Its A1 input comes from a ``sg13g2_tielo`` (``u_scan_tie0`` to ``u_scan_tie15``), which the flow replaces with the last
 flop of the chain.
 
-These flops stay out of the chains: the TAP and its status synchronizers on ``jtag_tck``, the TAP reset
-synchronizer, the phase counter and the four ``shift_enable`` flops.
+These flops are not scan flops and stay out of the chains: the TAP, its status synchronizers on ``jtag_tck`` and
+its reset synchronizer, the phase counter, the four ``shift_enable`` flops, and the first stage of every
+synchronizer. A first stage feeds only its second stage, so no chain passes through it and a chain cannot end on it.
+
+The tester holds ``lo_ready`` low through shift and capture. In operation ``lo_ready`` returns a round trip after
+``lo_clk`` and reaches the east tree within the same period, so it cannot carry the delay that its hold against a
+test-mode tree would need. The shift and capture constraints set it as a constant.
 
 Resets
 ------

@@ -113,10 +113,48 @@ Assertions
 
 Both are concurrent assertions in the RTL of the unit that owns the signals.
 
-Layout checks of our own
-------------------------
+Sign-off scripts of our own
+---------------------------
 
-Besides sign-off, the project's own scripts run on the layout: a scan shift simulation through every chain on the
-final netlist with a capture in each group, a four-state simulation in which no control output is unknown after
-reset, the hold-buffer share of cell area (under 8%), utilization over the notched core, chain lengths (within 2%),
-the notch keep-out, and shift IR drop for each scan group with the power of its own phase (at most 1.6%).
+``make signoff-scripts`` runs three scripts on the final netlist, database and scan chain description of
+``FLOW_BUILD``, and fails if any of them fails. Each prints one PASS or FAIL line. A missing file or tool, a crash or
+a time-out counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Checks
+   * - ``scan-sim``
+     - ``tests/scan/run_scan.sh`` (Verilator)
+     - Flush of all 16 chains at the lengths in the description, flop order against the description, a capture in
+       each group, unload of the captured state
+   * - ``reset-xcheck``
+     - ``tests/xcheck/run_xcheck.sh`` (Icarus)
+     - No control output unknown from 100 ns into reset to 4.4 us, with ``jtag_tdo`` driven in Shift-DR
+   * - ``check-layout``
+     - ``flow/check_layout.tcl``
+     - Hold buffers under 8% of cell area, utilization over the notched core, notch keep-out, chain lengths within
+       2% traced in the database, and the description against the traced chains
+
+The scan bench uses cell models that Yosys writes from the slow Liberty, with our own model of the scan clock gate.
+Before each capture edge it reads the D pin of every chained flop. After the edge every flop of that group must hold
+its old D and every other flop its old Q.
+
+The reset bench drives every input, holds the three resets for 400 ns with all clocks running, then reads ``ID``
+and an unmapped address and walks the TAP through Shift-DR. The kit's flop and latch models are copied with a 0.1 ns
+delay on Q, because without it Icarus lets a flop behind a longer clock path take the new value of a flop clocked
+in the same time step.
+
+Each script was seen to fail on a bad input: a netlist with two flops of one chain swapped, a description with a
+wrong length, scan enables of one group wired to another group, an unknown value forced on ``irq``, the TAP's resets
+tied off, a hold-area limit set low, a database with flops cut out of a chain, and a cell moved into the notch.
+
+Limits of these checks:
+
+- The scan bench is zero-delay and two-state. It shows connection and order, and leaves hold across the lockup
+  latches to sign-off timing in shift.
+- The reset bench judges the outputs only. A reset missing from logic that settles from known inputs is not found.
+- The chain trace passes buffers and delay cells only, so an inverter in a chain reads as a break.
+- The notch check looks at instances and supply shapes, not at signal wires.

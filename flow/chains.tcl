@@ -173,13 +173,6 @@ for {set group 0} {$group < 4} {incr group} {
       }
       lappend order {*}[by_location $insts]
     }
-    # A chain must not end on the first stage of a synchronizer, whose output the crossing check would then see
-    # leave the chip unsynchronized. The last such flop is swapped with the flop before it.
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match *first_stage* [[lindex $order $last] getName]]} {
-      set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-      incr last -1
-    }
     dict set chains $chain $order
   }
 }

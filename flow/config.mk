@@ -46,8 +46,8 @@ export RAM_GAP = 30                       # two halos, so no rows between the co
 
 # Pads are listed from west to east on the north and south edges, and from south to north on the east and west
 # edges.
-export PADS_WEST = $(addprefix li_data_,0 1 2 3 4 5 6 7) li_clk li_valid \
-	$(addprefix li_data_,8 9 10 11 12 13 14 15) li_ready rst_n clk_core \
+export PADS_WEST = $(addprefix li_data_,0 1 2 3 4 5 6 7) li_clk li_ready li_valid \
+	$(addprefix li_data_,8 9 10 11 12 13 14 15) rst_n clk_core \
 	vss_west0 vdd_west0 iovss_west0 iovdd_west0
 export PADS_NORTH = vdd_north0 vss_north0 iovdd_north0 iovss_north0 \
 	$(addprefix apb_paddr_,7 6 5 4 3 2 1 0) $(addprefix apb_pwdata_,7 6 5 4 3 2 1 0) \
@@ -55,7 +55,7 @@ export PADS_NORTH = vdd_north0 vss_north0 iovdd_north0 iovss_north0 \
 export PADS_SOUTH_CORE = jtag_trst_n jtag_tck jtag_tms jtag_tdi jtag_tdo vdd_south0 vss_south0 \
 	test_clk test_mode test_se
 export PADS_SOUTH_NOTCH = iovdd_south0 iovss_south0 $(addprefix apb_prdata_,7 6 5 4 3 2 1 0) irq \
-	vdd_south1 vss_south1
+	vss_south1 vdd_south1
 export PADS_EAST_NOTCH = iovss_east0 iovdd_east0 vss_east0 vdd_east0
 export PADS_EAST_CORE = $(addprefix lo_data_,0 1 2 3 4 5 6 7) lo_clk lo_valid \
 	$(addprefix lo_data_,8 9 10 11 12 13 14 15) lo_ready
@@ -71,10 +71,13 @@ export TOP2_STRAP_WIDTH = 10
 export TOP2_STRAP_PITCH = 150
 export MACRO_STRAP_WIDTH = 5
 export MACRO_STRAP_PITCH = 40
+export PAD_BAR_WIDTH = 25                # two bars a supply pad, each under the kit's 30 um slit width
+export PAD_BAR_GAP = 10
 
 # SCAN
 export SCAN_FLOP = sg13g2_sdfrbpq_1
-export SCAN_EXCLUDE = u_core.u_tap.* u_core.u_dft.phase* u_core.u_dft.shift_enable*
+export SCAN_EXCLUDE = u_core.u_tap.* u_core.u_tap_reset_sync.* u_core.g_status* u_core.u_dft.phase* \
+	u_core.u_dft.shift_enable* *first_stage_reg
 export SCAN_ENABLE_PIN = u_core.u_dft.u_scan_enable_and0/X
 
 # PLACEMENT
@@ -99,15 +102,26 @@ export SRAM_CLOCK_LEAD = 0.90             # the RAMs' slow-corner hold is 0.85 t
 export SRAM_LEAD_CELL = sg13g2_dlygate4sd1_1
 export SRAM_LEAD_STEP = 0.15              # half the delay cell's step at the slow corner
 export SRAM_LEAD_TRIM_CELL = sg13g2_buf_2
+export OUTPUT_CLOCK_MUX = sg13g2_mux2_2
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 10
+
+# OUTPUT LINK
+export OUTPUT_HOLD_MARGIN = 0.3           # at the slow corner; typical read 0.05 ns worse in the first routed run
+export OUTPUT_HOLD_CELL = sg13g2_dlygate4sd1_1
+
+# TEST CLOCKS
+export TEST_CLOCK_BUFFER = sg13g2_buf_8
+export TEST_CLOCK_WIRE = 400              # um between repeaters from the test_clk pad
+export TEST_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # ROUTING
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ITERATIONS = 64
+export ANTENNA_ROUNDS = 3
 
 # GDS
 export SRAM_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)

@@ -3,6 +3,7 @@ source $flow_dir/corners.tcl
 
 load_stage chains
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set_mode func
 read_sdc $::env(SDC)
 define_corner_scenes func
@@ -44,29 +45,50 @@ new_buffer sram_clock_root sg13g2_buf_8 [$gate_box xMin] [$gate_box yMax] $core_
 puts "cts: $sram_pins RAM clock pins moved to sram_clock"
 
 # LINK TREE ROOTS
-# li_ready leaves through the west tree, and its budget leaves about 0.3 ns, so the link clock mux and the four
-# link gates stand at the middle of the receive flops rather than where the placer put them beside the core gates.
-set sum_x 0
-set sum_y 0
-set count 0
-foreach group {0 1 2 3} {
-  foreach term [[gate_net u_core.u_dft.u_link_gate$group.u_cell] getITerms] {
-    if {[string match sg13g2_sdfrbpq* [[[$term getInst] getMaster] getName]]} {
-      set box [[$term getInst] getBBox]
-      incr sum_x [$box xMin]
-      incr sum_y [$box yMin]
-      incr count
-    }
-  }
-}
-set x [expr {$sum_x / $count}]
-set y [expr {$sum_y / $count}]
+# li_ready is the tightest port of the west tree: pad, mux, gate, clock-to-output and a 3 pF pad in 5.2 ns. Its pad
+# stands beside the li_clk pad, and the link clock mux, the four link gates, the li_ready register and the cell that
+# drives its pad are put beside those two pads.
+set clock_pad [[find_inst u_pad_li_clk] getBBox]
+set ready_pad [[find_inst u_pad_li_ready] getBBox]
+set x [expr {[$core xMin] + [dbu 10]}]
+set y [expr {([$clock_pad yMin] + [$clock_pad yMax]) / 2}]
 foreach name {u_link_mux u_link_gate0 u_link_gate1 u_link_gate2 u_link_gate3} {
   set inst [find_inst u_core.u_dft.$name.u_cell]
   $inst setLocation $x $y
   set y [expr {$y + [dbu 3.78]}]
 }
-[find_inst link_east_root] setLocation $x $y
+set y [expr {([$ready_pad yMin] + [$ready_pad yMax]) / 2}]
+[find_inst u_core.u_link_rx.link_ready_reg] setLocation $x $y
+foreach term [[[[find_inst u_pad_li_ready] findITerm c2p] getNet] getITerms] {
+  if {[$term isOutputSignal]} {
+    [$term getInst] setLocation $x [expr {$y + [dbu 3.78]}]
+  }
+}
+
+# The east tree's root buffer stands at the middle of the transmit flops, so that lo_clk can leave the tree there.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach term [[[[find_inst link_east_root] findITerm X] getNet] getITerms] {
+  if {[$term isInputSignal]} {
+    set box [[$term getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    incr count
+  }
+}
+[find_inst link_east_root] setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+
+# OUTPUT CLOCK
+# lo_ready comes back a round trip after lo_clk leaves its pad, and must reach the east tree's flops within the same
+# period. The lo_clk mux therefore leaves the tree while it is built and is hung on the tree's first branch point
+# afterwards, ahead of the leaves, and it stands beside its pad with a stronger drive.
+set pad_box [[find_inst u_pad_lo_clk] getBBox]
+set lo_clock_mux [find_inst u_core.u_lo_clk_mux.u_cell]
+$lo_clock_mux swapMaster [[ord::get_db] findMaster $::env(OUTPUT_CLOCK_MUX)]
+$lo_clock_mux setLocation [expr {[$core xMax] - [dbu 20]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set lo_clock_input [$lo_clock_mux findITerm A0]
+$lo_clock_input disconnect
 detailed_placement
 
 # TREES
@@ -96,6 +118,43 @@ if {$net ne $core_gate0} {
     set net $upstream
   }
 }
+
+# The lo_clk mux joins the east tree below its root buffer, at the first net that branches.
+set net [[[find_inst link_east_root] findITerm X] getNet]
+while {[$net getITermCount] == 2} {
+  set load ""
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set load [$term getInst]
+    }
+  }
+  if {![regexp {^sg13g2_buf} [[$load getMaster] getName]]} {
+    break
+  }
+  set net [[$load findITerm X] getNet]
+}
+$lo_clock_input connect $net
+puts "cts: lo_clk taken from [$net getName]"
+
+# LINK READY
+# The li_ready register takes its clock straight from its gate beside it, ahead of the tree's buffers.
+set ready_clock [[find_inst u_core.u_link_rx.link_ready_reg] findITerm CLK]
+set net [$ready_clock getNet]
+while {1} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+$ready_clock disconnect
+$ready_clock connect $net
+puts "cts: link_ready_reg clocked from [$net getName]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -171,6 +230,23 @@ foreach group {0 1 2 3} {
   }
   puts [format "cts: core group %d earliest flop %.3f ns, mean %.3f ns" $group \
     [tcl::mathfunc::min {*}[arrivals $pins]] [expr {[tcl::mathop::+ {*}[arrivals $pins]] / [llength $pins]}]]
+}
+
+# The lead is met group by group in coarse steps, so the groups' means can differ by a step or more. Groups behind
+# the latest mean get small buffers until all four means lie within one small step, because in function the four
+# groups are one clock.
+proc group_mean {group} {
+  set values [arrivals [sinks_below [gate_net u_core.u_dft.u_core_gate$group.u_cell]]]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set latest [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {group_mean $group}]]
+foreach group {0 1 2 3} {
+  for {set count 0} {$count < 6 && [group_mean $group] < $latest - $::env(SRAM_LEAD_STEP)} {incr count} {
+    delay_tree $group $::env(SRAM_LEAD_TRIM_CELL) core_lead${group}_$delay_cells
+    incr delay_cells
+    estimate_parasitics -placement
+  }
+  puts [format "cts: core group %d mean %.3f ns, latest group mean %.3f ns" $group [group_mean $group] $latest]
 }
 puts [format "cts: %d delay cells for the SRAM clock lead" $delay_cells]
 detailed_placement

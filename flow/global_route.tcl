@@ -1,15 +1,20 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 
-load_stage cts
+load_stage shift_hold
 set block [ord::get_db_block]
 set_mode func
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes func
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+
+# The output link was repaired with one corner loaded (flow/output_link.tcl).
+set_false_path -to [get_ports {lo_valid lo_data[*]}]
+set_false_path -from [get_ports lo_ready]
 
 # LAYERS
 # Metal2 carries most pin escapes and crowds first, so the router is given less of it than of the layers above.
@@ -22,6 +27,22 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 pin_access
 # A few overflows that the iterations leave are handed to the detailed router, which has the finer grid.
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Nets that detour round the bank array are far longer than placement estimated, so slew, capacitance, setup and
+# hold are repaired again on the global routes, and the changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 write_guides $build_dir/route.guide
 
 # ANTENNAS

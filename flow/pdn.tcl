@@ -59,13 +59,18 @@ pdngen
 
 # PAD CONNECTIONS
 # pdngen's own pad connections cut short every strap that meets one of their bars, so the ring is joined to the
-# core supply pads by bars of our own instead, and a second pass puts in their vias. Each bar starts on the pad's
-# rail of its net and ends on the far edge of its ring (VDD outer, VSS inner). A VSS bar on the north or south edge
-# runs on TopMetal1 to cross the VDD ring's TopMetal2 side.
+# core supply pads by bars of our own instead, and a second pass puts in their vias. Each pad gets two bars of
+# PAD_BAR_WIDTH with a gap between them, since the kit wants slits in top metal wider than 30 um. A bar starts on
+# the pad's rail of its net and ends on the far edge of its ring (VDD outer, VSS inner). A VSS bar on the north or
+# south edge runs on TopMetal1 to cross the VDD ring's TopMetal2 side, so it must stay clear of the VDD ring's
+# TopMetal1 sides.
 set tech [ord::get_db_tech]
 set ring_inner [dbu $::env(RING_OFFSET)]
 set ring_outer [dbu [expr {$::env(RING_OFFSET) + $::env(RING_WIDTH) + $::env(RING_SPACING)}]]
-set bar_half [dbu 30]
+set bar_width [dbu $::env(PAD_BAR_WIDTH)]
+set bar_gap [dbu $::env(PAD_BAR_GAP)]
+set vdd_side_left [expr {[$core xMin] - $ring_outer}]
+set vdd_side_right [expr {[$core xMax] + $ring_outer}]
 
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -76,20 +81,25 @@ foreach inst [$block getInsts] {
   set pad [$inst getBBox]
   set x [expr {([$pad xMin] + [$pad xMax]) / 2}]
   set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
-  set layer TopMetal2
-  if {[$pad xMax] <= [$core xMin]} {
-    set bar [list [expr {[$pad xMax] - $rail}] [expr {$y - $bar_half}] [expr {[$core xMin] - $reach}] [expr {$y + $bar_half}]]
-  } elseif {[$pad xMin] >= [$core xMax]} {
-    set bar [list [expr {[$core xMax] + $reach}] [expr {$y - $bar_half}] [expr {[$pad xMin] + $rail}] [expr {$y + $bar_half}]]
-  } elseif {[$pad yMax] <= [$core yMin]} {
-    set bar [list [expr {$x - $bar_half}] [expr {[$pad yMax] - $rail}] [expr {$x + $bar_half}] [expr {[$core yMin] - $reach}]]
-    if {$net eq "VSS"} { set layer TopMetal1 }
-  } else {
-    set bar [list [expr {$x - $bar_half}] [expr {[$core yMax] + $reach}] [expr {$x + $bar_half}] [expr {[$pad yMin] + $rail}]]
-    if {$net eq "VSS"} { set layer TopMetal1 }
+  foreach offset [list [expr {-$bar_gap / 2 - $bar_width}] [expr {$bar_gap / 2}]] {
+    set layer TopMetal2
+    if {[$pad xMax] <= [$core xMin]} {
+      set bar [list [expr {[$pad xMax] - $rail}] [expr {$y + $offset}] [expr {[$core xMin] - $reach}] [expr {$y + $offset + $bar_width}]]
+    } elseif {[$pad xMin] >= [$core xMax]} {
+      set bar [list [expr {[$core xMax] + $reach}] [expr {$y + $offset}] [expr {[$pad xMin] + $rail}] [expr {$y + $offset + $bar_width}]]
+    } elseif {[$pad yMax] <= [$core yMin]} {
+      set bar [list [expr {$x + $offset}] [expr {[$pad yMax] - $rail}] [expr {$x + $offset + $bar_width}] [expr {[$core yMin] - $reach}]]
+      if {$net eq "VSS"} { set layer TopMetal1 }
+    } else {
+      set bar [list [expr {$x + $offset}] [expr {[$core yMax] + $reach}] [expr {$x + $offset + $bar_width}] [expr {[$pad yMin] + $rail}]]
+      if {$net eq "VSS"} { set layer TopMetal1 }
+    }
+    if {$layer eq "TopMetal1" && ([lindex $bar 0] < $vdd_side_left + $bar_gap || [lindex $bar 2] > $vdd_side_right - $bar_gap)} {
+      error "pdn: the VSS bar of [$inst getName] would cross a TopMetal1 side of the VDD ring"
+    }
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bar STRIPE
   }
-  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bar STRIPE
 }
 
 pdngen -reset

@@ -7,9 +7,11 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-read_liberty $::env(SLOW_STDCELL_LIB)
-read_liberty $::env(SLOW_IO_LIB)
-foreach lib $::env(SLOW_MACRO_LIBS) {
+# One corner a session, slow unless LIB_CORNER says fast.
+set lib_corner [expr {[info exists ::env(LIB_CORNER)] ? [string toupper $::env(LIB_CORNER)] : "SLOW"}]
+read_liberty $::env(${lib_corner}_STDCELL_LIB)
+read_liberty $::env(${lib_corner}_IO_LIB)
+foreach lib $::env(${lib_corner}_MACRO_LIBS) {
   read_liberty $lib
 }
 

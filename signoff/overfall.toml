@@ -2,10 +2,13 @@ include = "signoff/overfall.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow_build = "build/flow"          # signoff run ... -D flow_build=build/OTHER judges another build
+
 [files]
-synth = "build/flow/synth/overfall.v"
-odb = "build/flow/final/overfall.odb"
-gds = "build/flow/final/overfall.gds"
+synth = "$flow_build/synth/overfall.v"
+odb = "$flow_build/final/overfall.odb"
+gds = "$flow_build/final/overfall.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
