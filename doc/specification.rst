@@ -443,3 +443,10 @@ Scan, test clocking and memory BIST are described in the test document. Two rule
 - A scan group is a compact region clocked for 10 ns in every 40 ns, so its local current during its phase is about
   four times the average over the shift workload. Shift IR drop is therefore judged once for each group, with the
   power of that group's phase, against the same 1.6% as the functional load.
+
+Each group's figure comes from a sign-off run of its own (``signoff/overfall_shift_group0.toml`` to ``_group3``) on
+the testbench's shift_power run, whose power window is the single ``test_clk`` period that holds that group's
+rising edge and the falling edge after it. The window lies after 16.6 us, when random fill has replaced the reset
+state in every chain, and the whole shift load (``signoff/overfall_shift.toml``) is judged over the 85 shift rounds
+from 16,605 ns to 20,005 ns. ``make ir-shift`` runs the five configurations and fails if a run lacks its figures or
+if a group's window finds the scan flop power in another group.

@@ -74,7 +74,11 @@ def main():
         match = re.search(r"_group(\d+)$", name)
         if match:
             group = int(match.group(1))
-            power = group_power(f"{out}/power/instances.tsv", groups)
+            try:
+                power = group_power(f"{out}/power/instances.tsv", groups)
+            except (OSError, KeyError, ValueError) as error:
+                problems.append(f"{name}: no readable power/instances.tsv ({error})")
+                continue
             fraction = power[group] / sum(power) if sum(power) > 0 else 0.0
             share = f"{100 * fraction:.1f}"
             if fraction < 0.9:

@@ -1693,6 +1693,10 @@ module overfall_tb;
 
   // SHIFT POWER RUN
   task automatic test_shift_power();
+    // test_mode falls once, so that the phase counter starts at zero and group 0 takes the first test_clk edge
+    test_mode = 1'b0;
+    #1.0;
+    test_mode = 1'b1;
     core_clock_on = 1'b0;
     link_clock_on = 1'b0;
     apb_clock_on = 1'b0;

@@ -1,0 +1,12 @@
+include = "signoff/overfall.toml"
+
+# GROUP 1 PHASE
+# test_mode falls once at the start of the shift_power run, so the phase counter starts at zero and group 1 takes the
+# test_clk rising edges at 16.913 ns plus multiples of 40 ns. The window is the one test_clk period that holds the edge
+# at 18016.913 ns and the falling edge after it, so no other group is clocked inside it. The chains hold only random
+# fill by then.
+[power]
+mode = "shift"
+workload = "test=shift_power"
+from_ns = 18015
+to_ns = 18025
