@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF = signoff run signoff/overfall.toml
 
 # SETTINGS BY STAGE
-KIT_SETTINGS = FLOW_BUILD TECH_LEF STDCELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS SLOW_STDCELL_LIB SLOW_IO_LIB \
+KIT_SETTINGS = TECH_LEF STDCELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS SLOW_STDCELL_LIB SLOW_IO_LIB \
 	SLOW_MACRO_LIBS DONT_USE_CELLS
 SYNTH_SETTINGS = DESIGN_TOP SYNTH_FILES LATCH_MAP ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CELL_GROWTH NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN IO_OFFSET IO_FILLERS \
@@ -29,7 +29,7 @@ PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
 CHAINS_SETTINGS = SHIFT_SDC SCAN_FLOP
 CTS_SETTINGS = SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE CTS_ROOT_BUFFER CTS_BUFFERS \
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD SRAM_LEAD_CELL SRAM_LEAD_STEP \
-	SRAM_LEAD_TRIM_CELL SETUP_MARGIN HOLD_MARGIN \
+	SRAM_LEAD_TRIM_CELL OUTPUT_CLOCK_MUX EAST_TRUNK_BUFFER EAST_TRUNK_STEP TDO_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN \
 	HOLD_BUFFER_PERCENT
 OUTPUT_LINK_SETTINGS = SDC SIGNAL_LAYERS TIMING_DERATE SETUP_MARGIN OUTPUT_HOLD_MARGIN OUTPUT_HOLD_CELL
 TEST_CLOCK_SETTINGS = SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE \
@@ -59,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route final gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco_func eco_shift final gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -107,8 +107,17 @@ route: grt
 	$(call stage,route,$(FLOW_BUILD)/grt.stamp flow/setup.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/detail_route.tcl)
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
 
-final: route
-	$(call stage,final,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
+# ECO rounds on the routed database: the functional constraints at both corners, then shift hold at the fast corner.
+ECO_SETTINGS = SDC SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS TIMING_DERATE SETUP_MARGIN HOLD_MARGIN \
+	HOLD_BUFFER_PERCENT
+eco_func: route
+	$(call stage,eco_func,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(ROUTE_SETTINGS) $(ECO_SETTINGS),ECO_MODE=func ECO_FROM=route $(OPENROAD) flow/eco.tcl)
+
+eco_shift: eco_func
+	$(call stage,eco_shift,$(FLOW_BUILD)/eco_func.stamp flow/setup.tcl flow/eco.tcl $(SHIFT_SDC),$(ROUTE_SETTINGS) $(ECO_SETTINGS),ECO_MODE=shift ECO_FROM=eco_func LIB_CORNER=fast $(OPENROAD) flow/eco.tcl)
+
+final: eco_shift
+	$(call stage,final,$(FLOW_BUILD)/eco_shift.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 # The seal ring comes from the kit's own generator, the metal fill from the kit's filler without its Activ and
 # poly step, which does not finish on a die of this size.
@@ -175,3 +184,4 @@ clean:
 	rm -rf $(FLOW_BUILD) build/signoff/ci build/signoff/early
 
 include flow/signoff.mk
+include flow/ir.mk

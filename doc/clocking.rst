@@ -71,11 +71,21 @@ trees.
 The output link is timed against the forwarded clock at its pin. ``lo_ready`` comes back one round trip after
 ``lo_clk`` leaves its pad (the ``lo_clk`` pad at 3 pF, 4.5 ns outside, the input pad) and must still reach the
 transmit flops in the same period. The ``lo_clk`` mux therefore stands beside its pad as a ``sg13g2_mux2_2``, is
-kept out of the tree while it is built, and is then hung on the east tree's first branch point, ahead of the leaves.
+kept out of the tree while it is built, and is then hung on the output of the east tree's root buffer
+(``link_east_root``), ahead of the tree's levels. That buffer stands at the middle of the transmit flops and is fed
+from link gate 3 in the west by a chain of ``sg13g2_buf_16`` every 400 um, which the tree builder leaves alone, so
+the gate's own loads stay in the west.
 The data flops launch from the leaves, so the data also leave later than the clock, which the output hold needs.
 
-``li_ready`` is the tightest port of the west tree. Its register (``u_link_rx.link_ready_reg``) takes its clock
-straight from its link gate, ahead of the tree's buffers.
+``li_ready`` is the tightest port of the west tree. Its pad stands beside the ``li_clk`` pad, and the link mux, the
+four link gates, the ``li_ready`` register and the cell that drives the pad are placed beside the two pads. The
+register takes its clock straight from its link gate, ahead of the tree's buffers, and a ``sg13g2_buf_16`` beside
+the gate (``link_ready_split``) drives the rest of that gate's tree, so that the register's clock keeps a short
+wire and a sharp edge.
+
+The tree builder moves a clock gate to the middle of its loads and clones a gate whose loads lie far apart. A clone
+would sit outside the group clocks that the test constraints define on the gates, so the gates and root muxes are
+locked before the tree is built, and the flow stops if the tree builder added a clock gate.
 
 Every transmit flop belongs to scan group 3, whatever its location, because the east tree hangs on link gate 3. The
 receive flops stay on the west tree in their own groups, and link gate 3 serves the west flops of group 3 directly

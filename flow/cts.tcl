@@ -57,19 +57,49 @@ foreach name {u_link_mux u_link_gate0 u_link_gate1 u_link_gate2 u_link_gate3} {
   $inst setLocation $x $y
   set y [expr {$y + [dbu 3.78]}]
 }
-set y [expr {([$ready_pad yMin] + [$ready_pad yMax]) / 2}]
-[find_inst u_core.u_link_rx.link_ready_reg] setLocation $x $y
-foreach term [[[[find_inst u_pad_li_ready] findITerm c2p] getNet] getITerms] {
-  if {[$term isOutputSignal]} {
-    [$term getInst] setLocation $x [expr {$y + [dbu 3.78]}]
+
+# The buffers that placement put between a port register and its pad go, and the register and the cell that drives
+# the pad stand beside the pad. Used for li_ready and jtag_tdo, whose 3 pF and 10 pF pads leave little of their
+# budgets.
+proc pad_driver {pad pin} {
+  set net [[[find_inst $pad] findITerm $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    remove_buffers [get_cells [$driver getName]]
+    set net [[[find_inst $pad] findITerm $pin] getNet]
   }
 }
 
+estimate_parasitics -placement
+set y [expr {([$ready_pad yMin] + [$ready_pad yMax]) / 2}]
+[pad_driver u_pad_li_ready c2p] setLocation $x [expr {$y + [dbu 3.78]}]
+[find_inst u_core.u_link_rx.link_ready_reg] setLocation $x $y
+
+set tdo_pad [[find_inst u_pad_jtag_tdo] getBBox]
+set tdo_x [expr {([$tdo_pad xMin] + [$tdo_pad xMax]) / 2}]
+set tdo_y [expr {[$core yMin] + [dbu 10]}]
+[pad_driver u_pad_jtag_tdo c2p] setLocation $tdo_x $tdo_y
+[pad_driver u_pad_jtag_tdo c2p_en] setLocation [expr {$tdo_x + [dbu 10]}] $tdo_y
+[find_inst u_core.u_tap.tdo_reg] setLocation $tdo_x [expr {$tdo_y + [dbu 3.78]}]
+[find_inst u_core.u_tap.tdo_enable_reg] setLocation [expr {$tdo_x + [dbu 10]}] [expr {$tdo_y + [dbu 3.78]}]
+
+# EAST TREE TRUNK
 # The east tree's root buffer stands at the middle of the transmit flops, so that lo_clk can leave the tree there.
+# It is fed from link gate 3 in the west by a chain of buffers every EAST_TRUNK_STEP, which the tree builder leaves
+# alone, so that the gate's own loads stay in the west.
+set east_root [find_inst link_east_root]
 set sum_x 0
 set sum_y 0
 set count 0
-foreach term [[[[find_inst link_east_root] findITerm X] getNet] getITerms] {
+foreach term [[[$east_root findITerm X] getNet] getITerms] {
   if {[$term isInputSignal]} {
     set box [[$term getInst] getBBox]
     incr sum_x [$box xMin]
@@ -77,11 +107,29 @@ foreach term [[[[find_inst link_east_root] findITerm X] getNet] getITerms] {
     incr count
   }
 }
-[find_inst link_east_root] setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+set east_x [expr {$sum_x / $count}]
+set east_y [expr {$sum_y / $count}]
+set gate_box [[find_inst u_core.u_dft.u_link_gate3.u_cell] getBBox]
+set trunk_x [$gate_box xMax]
+set trunk_y [$gate_box yMin]
+set length [expr {abs($east_x - $trunk_x) + abs($east_y - $trunk_y)}]
+set steps [expr {int(ceil(double($length) / [dbu $::env(EAST_TRUNK_STEP)]))}]
+set input [[$east_root findITerm A] getNet]
+[$east_root findITerm A] disconnect
+for {set step 1} {$step < $steps} {incr step} {
+  set output [odb::dbNet_create $block link_east_trunk$step]
+  new_buffer link_east_trunk$step $::env(EAST_TRUNK_BUFFER) \
+    [expr {$trunk_x + ($east_x - $trunk_x) * $step / $steps}] [expr {$trunk_y + ($east_y - $trunk_y) * $step / $steps}] \
+    $input $output
+  set input $output
+}
+[$east_root findITerm A] connect $input
+$east_root setLocation $east_x $east_y
+puts "cts: east tree root fed through [expr {$steps - 1}] trunk buffers"
 
 # OUTPUT CLOCK
 # lo_ready comes back a round trip after lo_clk leaves its pad, and must reach the east tree's flops within the same
-# period. The lo_clk mux therefore leaves the tree while it is built and is hung on the tree's first branch point
+# period. The lo_clk mux therefore leaves the tree while it is built and is hung on an early buffer of the east tree
 # afterwards, ahead of the leaves, and it stands beside its pad with a stronger drive.
 set pad_box [[find_inst u_pad_lo_clk] getBBox]
 set lo_clock_mux [find_inst u_core.u_lo_clk_mux.u_cell]
@@ -90,6 +138,15 @@ $lo_clock_mux setLocation [expr {[$core xMax] - [dbu 20]}] [expr {([$pad_box yMi
 set lo_clock_input [$lo_clock_mux findITerm A0]
 $lo_clock_input disconnect
 detailed_placement
+
+# The tree builder moves a clock gate to the middle of its loads and clones one whose loads lie far apart. These
+# roots are placed by design, and a clone would sit outside the group clocks that the test constraints define on
+# the gates, so every gate and root mux is locked in place.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match u_core.u_dft.u_*_mux.u_cell [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 # TREES
 # The kit's Liberty limits every pin to a fanout of 8, clock nets too, so leaves are clustered by 8 and long
@@ -119,22 +176,15 @@ if {$net ne $core_gate0} {
   }
 }
 
-# The lo_clk mux joins the east tree below its root buffer, at the first net that branches.
-set net [[[find_inst link_east_root] findITerm X] getNet]
-while {[$net getITermCount] == 2} {
-  set load ""
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      set load [$term getInst]
-    }
+# The lo_clk mux joins the east tree at the root buffer's output, ahead of the tree's levels.
+$lo_clock_input connect [[$east_root findITerm X] getNet]
+puts [format "cts: lo_clk taken from the east root at %.3f ns" [get_property [get_pins link_east_root/X] arrival_max_rise]]
+
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && ![string match u_core.u_dft.u_*_gate?.u_cell [$inst getName]]} {
+    error "cts: clock gate [$inst getName] was added by the tree builder"
   }
-  if {![regexp {^sg13g2_buf} [[$load getMaster] getName]]} {
-    break
-  }
-  set net [[$load findITerm X] getNet]
 }
-$lo_clock_input connect $net
-puts "cts: lo_clk taken from [$net getName]"
 
 # LINK READY
 # The li_ready register takes its clock straight from its gate beside it, ahead of the tree's buffers.
@@ -152,9 +202,32 @@ while {1} {
   }
   set net [[$driver findITerm A] getNet]
 }
+set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 $ready_clock disconnect
 $ready_clock connect $net
-puts "cts: link_ready_reg clocked from [$net getName]"
+set box [$driver getBBox]
+estimate_parasitics -placement
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] -load_pins $loads \
+  -buffer_name link_ready_split -location [list [microns [$box xMax]] [microns [$box yMin]]]
+puts "cts: link_ready_reg clocked from [$net getName], the rest of the gate's tree behind link_ready_split"
+
+# TDO CLOCK
+# jtag_tdo is launched on the falling edge of jtag_tck, and the TAP's tree spans the die. The two flops behind the
+# pad get an inverter of their own beside them, fed from the jtag_tck pad, ahead of the tree.
+set tck_net [[[find_inst u_pad_jtag_tck] findITerm p2c] getNet]
+set tdo_box [[find_inst u_core.u_tap.tdo_reg] getBBox]
+set tdo_clock [odb::dbNet_create $block tdo_clock]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TDO_CLOCK_INVERTER)] tdo_clock_inverter]
+$inverter setLocation [$tdo_box xMax] [$tdo_box yMin]
+$inverter setPlacementStatus PLACED
+[$inverter findITerm A] connect $tck_net
+[$inverter findITerm Y] connect $tdo_clock
+foreach name {u_core.u_tap.tdo_reg u_core.u_tap.tdo_enable_reg} {
+  set clock [[find_inst $name] findITerm CLK]
+  $clock disconnect
+  $clock connect $tdo_clock
+}
+puts "cts: tdo_reg and tdo_enable_reg clocked through tdo_clock_inverter from [$tck_net getName]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -78,13 +78,17 @@ puts "eco: $changed nets changed"
 global_route -end_incremental
 
 # ROUTE
-detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas -report_file $report_dir/eco_${mode}_antennas_$round.txt] == 0} {
-    break
+# Without a changed net the database is saved as it was, apart from the fill cells taken out above.
+if {$changed > 0} {
+  detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas -report_file $report_dir/eco_${mode}_antennas_$round.txt] == 0} {
+      break
+    }
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $report_dir/eco_${mode}_drc_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+      -verbose 1
   }
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $report_dir/eco_${mode}_drc_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -19,8 +19,8 @@ def um(value):
     return int(round(value / layout.dbu))
 
 
-def box(left, bottom, right, top):
-    return db.Box(um(left), um(bottom), um(right), um(top))
+def box(left, bottom, right, upper):
+    return db.Box(um(left), um(bottom), um(right), um(upper))
 
 
 # LAYERS
@@ -109,14 +109,18 @@ print(f"fill: Activ {activ.count()} shapes, {activ.area() * layout.dbu ** 2 / 1e
 metal_area = inside_seal - blocks.sized(um(METAL_SPACE)) - bond_pads.sized(um(METAL_SPACE))
 metal_grid = lattice({"square": [box(0.75, 0.75, 4.25, 4.25)],
                       "cut": [box(-0.21, 0.0, 0.21, 5.0), box(0.0, -0.21, 5.0, 0.21)]}, METAL_PITCH, METAL_PITCH)
+space = um(METAL_SPACE)
+half_width = um(METAL_WIDTH / 2)
 script = f"""
-    var free = (_tile & area) - metal.sized({um(METAL_SPACE)}) - trans.sized({um(METAL_TRANS_SPACE)}) - blocked;
+    var free = (_tile & area) - metal.sized({space}) - trans.sized({um(METAL_TRANS_SPACE)}) - blocked;
     var squares = square.inside(free);
-    var pieces = (free - squares.sized({um(METAL_SPACE)}) - cut).sized({-um(METAL_WIDTH / 2)}).sized({um(METAL_WIDTH / 2)});
-    var close = pieces.space_check({um(METAL_SPACE)}).polygons + pieces.width_check({um(METAL_WIDTH)}).polygons;
+    var pieces = (free - squares.sized({space}) - cut).sized({-half_width}).sized({half_width});
+    var close = pieces.space_check({space}).polygons + pieces.width_check({2 * half_width}).polygons;
     _output(fill, squares + pieces.not_interacting(close))
 """
-macro_cells = [index for index, outline in kinds.items() if outline is blocks or outline is bond_pads]
+# Macros, pads and bond pads keep metal fill out by their outlines, so their own metal is not read. Tiles are a
+# multiple of the fill grid, so that no grid cell straddles two tiles.
+outlined = [index for index, outline in kinds.items() if outline is blocks or outline is bond_pads]
 for name, number in METALS.items():
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
@@ -127,7 +131,7 @@ for name, number in METALS.items():
     shape_inputs = {"metal": layout.layer(number, 0), "trans": TRANS}
     for input_name, layer_index in shape_inputs.items():
         shapes = top.begin_shapes_rec(layer_index)
-        shapes.unselect_cells(macro_cells)
+        shapes.unselect_cells(outlined)
         processor.input(input_name, shapes)
     blocked = db.Region(top.begin_shapes_rec(layout.layer(number, 23))) \
         + db.Region(top.begin_shapes_rec(layout.layer(number, 24))) + db.Region(top.begin_shapes_rec(NO_METAL_FILL))
