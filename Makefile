@@ -23,7 +23,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CELL_GROWTH NOTCH_WIDTH NOTCH_HEIGHT CORE_
 	SUPPLY_PAD_GAP MACRO_HALO EDGE_CHANNEL BANK_COLUMN_GAP BANK_CHANNEL BANK_BACK_GAP RAM_CHANNEL RAM_GAP \
 	PADS_WEST PADS_NORTH PADS_SOUTH_CORE PADS_SOUTH_NOTCH PADS_EAST_NOTCH PADS_EAST_CORE
 PDN_SETTINGS = MACROS RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH TOP1_STRAP_WIDTH TOP1_STRAP_PITCH \
-	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH PAD_BAR_WIDTH PAD_BAR_GAP
+	TOP2_STRAP_WIDTH TOP2_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH PAD_BAR_WIDTH PAD_BAR_GAP PAD_BAR_CLEARANCE
 SCAN_SETTINGS = SCAN_FLOP SCAN_EXCLUDE SCAN_ENABLE_PIN
 PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
 CHAINS_SETTINGS = SHIFT_SDC SCAN_FLOP
@@ -33,7 +33,7 @@ CTS_SETTINGS = SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TI
 	HOLD_BUFFER_PERCENT
 OUTPUT_LINK_SETTINGS = SDC SIGNAL_LAYERS TIMING_DERATE SETUP_MARGIN OUTPUT_HOLD_MARGIN OUTPUT_HOLD_CELL
 TEST_CLOCK_SETTINGS = SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE \
-	TEST_CLOCK_BUFFER TEST_CLOCK_WIRE TEST_DELAY_CELL HOLD_MARGIN HOLD_BUFFER_PERCENT
+	TEST_CLOCK_BUFFER TEST_CLOCK_WIRE TEST_DELAY_CELL SHIFT_HOLD_MARGIN_SLOW SHIFT_HOLD_MARGIN_FAST HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS ANTENNA_ROUNDS
 GDS_SETTINGS = CELL_GDS
 
@@ -59,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco_func eco_shift final gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route final views gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -107,24 +107,23 @@ route: grt
 	$(call stage,route,$(FLOW_BUILD)/grt.stamp flow/setup.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/detail_route.tcl)
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
 
-# ECO rounds on the routed database: the functional constraints at both corners, then shift hold at the fast corner.
-ECO_SETTINGS = SDC SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS TIMING_DERATE SETUP_MARGIN HOLD_MARGIN \
-	HOLD_BUFFER_PERCENT
-eco_func: route
-	$(call stage,eco_func,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(ROUTE_SETTINGS) $(ECO_SETTINGS),ECO_MODE=func ECO_FROM=route $(OPENROAD) flow/eco.tcl)
+final: route
+	$(call stage,final,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
 
-eco_shift: eco_func
-	$(call stage,eco_shift,$(FLOW_BUILD)/eco_func.stamp flow/setup.tcl flow/eco.tcl $(SHIFT_SDC),$(ROUTE_SETTINGS) $(ECO_SETTINGS),ECO_MODE=shift ECO_FROM=eco_func LIB_CORNER=fast $(OPENROAD) flow/eco.tcl)
+# Hand-off views of the final database: parasitics and a timing view for each corner, the abstract and the
+# constraints, in $(FLOW_BUILD)/views.
+views: final
+	LIB_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
+	LIB_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_fast.log 2>&1
+	ls -l $(FLOW_BUILD)/views
 
-final: eco_shift
-	$(call stage,final,$(FLOW_BUILD)/eco_shift.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
-
-# The seal ring comes from the kit's own generator, the metal fill from the kit's filler without its Activ and
-# poly step, which does not finish on a die of this size.
+# The seal ring comes from the kit's own generator. flow/fill.py adds Activ and GatPoly fill and fills Metal1 to
+# Metal3 between the wires, and the kit's filler then fills the rest of the metal. The filler's own Activ and poly
+# step is left out, since it does not finish on a die of this size.
 GDS = $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) klayout -n sg13g2 -zz
 gds: final
-	$(call stage,gds,$(FLOW_BUILD)/final.stamp flow/gds.py,$(GDS_SETTINGS),$(MAKE) --no-print-directory gds-stream)
+	$(call stage,gds,$(FLOW_BUILD)/final.stamp flow/gds.py flow/fill.py,$(GDS_SETTINGS),$(MAKE) --no-print-directory gds-stream)
 
 gds-stream:
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_BUILD)/final/$(DESIGN_TOP).def); \
@@ -132,8 +131,9 @@ gds-stream:
 	  -rd output=$(FLOW_BUILD)/final/sealring.gds
 	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final/$(DESIGN_TOP).def $(FLOW_BUILD)/final/sealring.gds \
 	  $(FLOW_BUILD)/final/unfilled.gds
+	$(PYTHON_EXE) flow/fill.py $(FLOW_BUILD)/final/unfilled.gds $(FLOW_BUILD)/final/partly_filled.gds
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH_DIR)/tech/scripts/filler.py -rd output_file=$(GDS) -rd no_activ \
-	  $(FLOW_BUILD)/final/unfilled.gds
+	  $(FLOW_BUILD)/final/partly_filled.gds
 
 # Timing and clock reports of a saved stage, in a session of their own.
 $(FLOW_BUILD)/reports/%_summary.txt: $(FLOW_BUILD)/%.stamp flow/stage_report.tcl flow/clock_report.tcl

@@ -212,6 +212,17 @@ clock tree, 85 mW in all, or 89 mA at 1.25 times. We round that up to 100 mA for
 That is under 4 mV a rail, a fifth of the limit. We keep the straps at this size until the IR runs give the real
 figure, because the shift load is not yet known and the pad cells' own resistance is not in the estimate.
 
+Fill
+----
+
+The GDS is filled in two steps. ``flow/fill.py`` places the kit's Activ and GatPoly filler unit (a 3.4 um Activ
+square crossed by a 5.0 x 1.4 um GatPoly bar, on a 5 um grid) wherever the die is 1.5 um clear of every cell outline,
+12 um clear of the bond pads and 5 um inside the seal ring. That takes in the notch, the core margin, the band
+outside the pads and the macro halos. It also fills Metal1 to Metal3 between the wires outside the macros and pads,
+where the kit's filler, which keeps its small squares 1.5 to 2 um apart, fits almost nothing. The kit's
+``filler.py`` then fills the metal that is left. On the routed layout of r10 the die then held 37.7% Activ and 17.0%
+GatPoly, with no 800 um window under the kit's density limits (kit density deck, run by hand).
+
 Routing across the line buffer
 ------------------------------
 

@@ -65,14 +65,15 @@ export RING_WIDTH = 20
 export RING_SPACING = 5
 export RING_OFFSET = 5
 export RAIL_WIDTH = 0.44
-export TOP1_STRAP_WIDTH = 10
+export TOP1_STRAP_WIDTH = 14
 export TOP1_STRAP_PITCH = 150
-export TOP2_STRAP_WIDTH = 10
+export TOP2_STRAP_WIDTH = 14
 export TOP2_STRAP_PITCH = 150
 export MACRO_STRAP_WIDTH = 5
 export MACRO_STRAP_PITCH = 40
 export PAD_BAR_WIDTH = 25                # two bars a supply pad, each under the kit's 30 um slit width
 export PAD_BAR_GAP = 10
+export PAD_BAR_CLEARANCE = 3           # from shapes of the other supply net, over the top metals' 1.64 um spacing
 
 # SCAN
 export SCAN_FLOP = sg13g2_sdfrbpq_1
@@ -109,6 +110,8 @@ export EAST_TRUNK_STEP = 400             # um between the east tree's trunk buff
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 10
+export SHIFT_HOLD_MARGIN_SLOW = 0.3       # routing took up to 0.68 ns of shift hold at the slow corner (r13)
+export SHIFT_HOLD_MARGIN_FAST = 0.15
 
 # OUTPUT LINK
 export OUTPUT_HOLD_MARGIN = 0.3           # at the slow corner; typical read 0.05 ns worse in the first routed run

@@ -117,7 +117,7 @@ set steps [expr {int(ceil(double($length) / [dbu $::env(EAST_TRUNK_STEP)]))}]
 set input [[$east_root findITerm A] getNet]
 [$east_root findITerm A] disconnect
 for {set step 1} {$step < $steps} {incr step} {
-  set output [odb::dbNet_create $block link_east_trunk$step]
+  set output [odb::dbNet_create $block link_east_trunk${step}_clock]
   new_buffer link_east_trunk$step $::env(EAST_TRUNK_BUFFER) \
     [expr {$trunk_x + ($east_x - $trunk_x) * $step / $steps}] [expr {$trunk_y + ($east_y - $trunk_y) * $step / $steps}] \
     $input $output

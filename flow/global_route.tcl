@@ -43,6 +43,18 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The incremental route sends some repaired nets round the bank array (a nor3_1 on the loop drove 0.32 pF in r13),
+# so a second round repairs what the first one's routes left.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair2.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 write_guides $build_dir/route.guide
 
 # ANTENNAS

@@ -72,7 +72,28 @@ set bar_gap [dbu $::env(PAD_BAR_GAP)]
 set vdd_side_left [expr {[$core xMin] - $ring_outer}]
 set vdd_side_right [expr {[$core xMax] + $ring_outer}]
 
+# A bar must keep PAD_BAR_CLEARANCE from every shape of the other supply net on its layer, such as a core strap
+# that ends in the ring.
+proc crosses_other_net {net layer bar} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set clearance [dbu $::env(PAD_BAR_CLEARANCE)]
+  lassign $bar left bottom right top
+  foreach wire [[[ord::get_db_block] findNet $other] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$box xMin] < $right + $clearance && [$box xMax] > $left - $clearance
+          && [$box yMin] < $top + $clearance && [$box yMax] > $bottom - $clearance} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
+  set bars 0
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net VDD; set reach $ring_outer; set rail [dbu 40] }
     sg13g2_IOPadVss { set net VSS; set reach $ring_inner; set rail [dbu 20] }
@@ -97,8 +118,16 @@ foreach inst [$block getInsts] {
     if {$layer eq "TopMetal1" && ([lindex $bar 0] < $vdd_side_left + $bar_gap || [lindex $bar 2] > $vdd_side_right - $bar_gap)} {
       error "pdn: the VSS bar of [$inst getName] would cross a TopMetal1 side of the VDD ring"
     }
+    if {[crosses_other_net $net $layer $bar]} {
+      puts "pdn: one bar of [$inst getName] left out, where it would meet a strap of the other net"
+      continue
+    }
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
     odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bar STRIPE
+    incr bars
+  }
+  if {$bars == 0} {
+    error "pdn: no bar of [$inst getName] clears the straps of the other net"
   }
 }
 

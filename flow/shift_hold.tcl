@@ -13,7 +13,7 @@ set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 estimate_parasitics -placement
 
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_FAST) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -144,7 +144,7 @@ estimate_parasitics -placement
 # HOLD IN SHIFT
 # The scan enables are registered deep in the core trees and the link and APB gates now take their clock late,
 # so test_se and the phase counter outputs need delay. Shift and capture share these constraints.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_SLOW) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,6 +10,9 @@ synth = "$flow_build/synth/overfall.v"
 odb = "$flow_build/final/overfall.odb"
 gds = "$flow_build/final/overfall.gds"
 
+[decks]
+extra_rules = false                # over 10,000 cells, as the release judges it; the extra rules took over an hour in r10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -55,8 +58,12 @@ name = ["u_pad_li_ready/pad", "u_pad_lo_clk/pad", "u_pad_lo_valid/pad", "u_pad_l
 reason = "The board loads these output pads with 3 pF (link) and 10 pF (APB, irq, TAP, and lo_data in scan test), above their Liberty max_capacitance (2.1 pF at the slow corner, 6.5 pF at the fast one) but inside their delay tables, which reach 15 pF."
 
 [[timing.offset]]
-name = ["u_core.u_link_rx.captured_*_reg", "u_core.u_link_rx.link_ready_reg", "u_core.u_link_tx.link_data[*]_reg", "u_core.u_link_tx.link_valid_reg", "u_core.u_link_tx.skid_*_reg"]
-reason = "li_clk has two trees that are not balanced to each other: a shallow west tree for link receive and li_ready, and an east tree for link transmit and the lo_clk forward. Their port registers are clocked apart from the clock's mean arrival by design, and the link budgets count from the pins."
+name = ["u_core.u_link_rx.captured_*_reg", "u_core.u_link_rx.link_ready_reg", "u_core.u_link_tx.link_data[*]_reg", "u_core.u_link_tx.link_valid_reg", "u_core.u_link_tx.skid_*_reg", "u_core.u_link_tx.u_fifo.read_data[*]_reg"]
+reason = "li_clk has two trees that are not balanced to each other: a shallow west tree for link receive and li_ready, and an east tree for link transmit and the lo_clk forward. Their port registers are clocked apart from the clock's mean arrival by design, and the link budgets count from the pins. In test mode the east tree's flops, whose FIFO read side ends scan chains, follow the east trunk."
+
+[[timing.offset]]
+name = ["u_core.u_tap.tdo_reg", "u_core.u_tap.tdo_enable_reg"]
+reason = "The two flops behind jtag_tdo take the falling jtag_tck edge from an inverter of their own beside the pad, ahead of the TAP's tree, so that the 10 pF pad meets its 8 ns budget; they are clocked apart from the tree's mean arrival by design."
 
 # CROSSINGS
 [[crossing]]
