@@ -58,8 +58,9 @@ changed this table.
        shift edge, which the tester supply cannot take.
      - High
      - Capture uses the same staggered group clocks as shift, one group a test clock edge.
-     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off, and the scan simulation's capture check in
-       each group. Not run yet.
+     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off in r13 (capture setup and hold still miss,
+       see ``signoff/pending``), and the scan simulation's capture check in each group, which passes on the r13
+       netlist.
    * - DR7
      - The TAP loads the MBIST instruction mid-swath. ``BIST_EN`` changes while the loop holds ``MEN`` high, and
        March C- data leaves on ``lo_data``.
@@ -74,33 +75,36 @@ changed this table.
      - High
      - The loads stay. The pads' outside pins are listed as board-loaded and held to their tables. Inputs are
        modelled by a 0.5 ns edge at the pad.
-     - Sign-off electrical, sdc and slack checks in func. Not run yet.
+     - Sign-off electrical, sdc and slack checks in func (r13): sdc passes and the 31 board-loaded pad pins are held
+       to their tables; the ``jtag_tdo`` pad's 10.25 pF is over its 10 pF table range and is listed as pending.
    * - DR9
      - With one link tree balanced across the die, ``li_ready`` takes 5.38 ns against 5.2, and ``li_data`` misses
        hold by 0.56 ns.
      - High
      - Two link trees that are not balanced: west for receive and ``li_ready``, east for transmit and ``lo_clk``,
        with no ``li_clk`` path between them. One delay cell per link input for hold.
-     - Sign-off slack and port budget checks on ``li_ready`` and ``li_data`` at both corners. Not run yet.
+     - Sign-off slack and port budget checks on ``li_ready`` and ``li_data`` at all corners: met in r13, with the
+       ``li_ready`` register and pad driver beside the pad and clocked from its gate.
    * - DR10
      - A clock lead sized at the fast corner gives 0.64 ns at the slow corner, and 964 SRAM inputs miss their
        0.85 ns hold by 0.12 ns.
      - High
      - The SRAM clock lead is sized at the slow corner, at least 0.85 ns, and paths into the SRAMs are budgeted at
        about 7.1 ns.
-     - Sign-off hold slack at both corners, and the hold-buffer area script. Not run yet.
+     - Sign-off hold slack (r13: no RAM input among the hold misses) and the hold-buffer area script (0.94% in r13).
    * - DR11
      - With a 1.0 x 1.0 mm notch the east pad row beside usable core has 18 slots for 19 link pads and 4 supply pads.
      - Medium
      - The notch is about 1.3 mm east-west by 0.8 mm north-south, its long side on the south edge. The east edge
        keeps about 20 slots beside usable core.
-     - Floorplan check script (pad sides, pads beside usable core, notch keep-out) and the floorplan picture.
-       Not run yet.
+     - Floorplan check script (pad sides, pads beside usable core, notch keep-out), which passes in CI, and the
+       routed picture of r13.
    * - DR12
      - Two banks side by side are 1,371 um, so a 1.4 mm array leaves a 29 um gap for the loop.
      - Medium
      - The array's two columns stand 100 um apart and the loop sits in that gap.
-     - Placed timing of the loop at the slow corner within 5% of the period, and the floorplan picture. Not run yet.
+     - Placed timing of the loop within 5% of the period (r11, +0.087 ns). Not met: the loop is not held in the gap,
+       and in r13 its nets were detoured round the array after repair (-4.74 ns).
    * - DR13
      - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
        with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,
@@ -132,7 +136,7 @@ changed this table.
        region a quarter of its current, so a 6% local drop reads as 1.5%.
      - High
      - Shift IR is run once for each group, with the power of that group's phase, and each run is held to 1.6%.
-     - Per-group shift IR runs. Not built yet.
+     - Per-group shift IR runs (``make ir-shift``): worst group 1.48% against 1.6% in r13.
    * - DR17
      - ``rst_n`` alone clears the core's copy of the settings while the registers still read back the programmed
        angle, so the next swath is printed without skew correction.

@@ -11,3 +11,4 @@ r09,2026-12-24,84109dc RTL,cts,-2.298,-34.862,-4.172,,not run,766138,,chains 16 
 r10,2026-12-24,84109dc RTL,route,-2.270,-183.040,-4.163,0 (global route),0 router markers,769001,,global-route parasitics; clk_core -1.95 ns; 44 antenna nets after detailed route; full sign-off run
 r11,2026-12-24,566f6f5 RTL,place,-0.703,-1.215,-0.599,1.107 (placer estimate),not run,762141,52.9,current RTL placed; clk_core +0.087 ns; 40012 cells after synthesis
 r12,2026-12-24,0b147d9,shift_hold,-0.320,,0.050,,not run,,,test trees aligned; shift hold met at both corners one corner a session (50 buffers) where two corners in one session inserted 1203; output link round trips short
+r13,2026-12-24,b84b11d flow / 566f6f5 RTL,signoff,-4.736,-309,-0.682,0 (global route),4 drc markers,866773,55.3,full sign-off; func setup on loop nets detoured by the incremental route; shift hold -0.68 slow; VDD IR 1.76%; one pad-bar short; shift IR worst group 1.48%

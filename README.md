@@ -6,32 +6,33 @@ composites the pages into the sheet frame, corrects the sheet's skew with a row,
 returns 128-pixel sheet swath rows over a second link. It is one flat chip on IHP SG13G2 at 115 MHz: 98 pads, twelve
 SRAMs, about 40,000 cells, a notched core, staggered-clock scan in four groups, memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/r11_placement.png" width="420" alt="Placed overfall: line buffer in the north-west, tile RAMs in the south-west, the empty notch in the south-east">
+<img src="runs/r13_route.png" width="420" alt="Routed overfall: line buffer in the north-west, tile RAMs in the south-west, the empty notch in the south-east">
 
-Status: the trial netlist is placed at 115 MHz with `clk_core` met (run r11). A first routed layout with scan chains,
-clock trees, seal ring and fill (run r10, of the older RTL of commit 84109dc) went through one full sign-off run,
-whose misses stand in `signoff/pending`. **The design is not signed off.**
+Status: the current RTL (commit 566f6f5, frozen) is routed, filled and through one full sign-off run (r13, flow of
+commit b84b11d). Its misses stand in `signoff/pending`. **The design is not signed off.** Commit b3f3eef changes the
+flow for the next run (pad bars, a second repair round after global route, shift hold margins, wider top straps);
+that run (r14) had not finished when this was written, so no figure below comes from it.
 
 ## Targets and results
 
-Figures from the runs named; the RTL of each run is given by commit.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL | every run passes | 11 of 11 runs pass, bit-exact against the model | sign-off bench check, commit 566f6f5 |
-| Throughput | row_cycles x P <= 160 at +45 and -45 degrees | 74 x 2 = 148 at both signs | bench runs `workload`, `workload_negative`, commit 566f6f5 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants check, commit 566f6f5 |
-| Coverage | 90% lines and branches | passes | sign-off coverage check, commit 597c9ac (not yet in CI, before RTL freeze) |
-| Cells | about 30,000 planned, P = 2 | 40,012 after synthesis, 44,764 placed | r11 (RTL of 566f6f5) |
-| Placed setup, `clk_core`, slow corner, 5% OCV, 3% uncertainty | WNS >= -0.43 ns (5% of 8.695 ns) | +0.087 ns | r11 (RTL of 566f6f5) |
-| Utilization over the notched core | 53% | 52.9% | r11 (RTL of 566f6f5) |
-| Scan chains | 16, lengths within 2% | 16 of 376 to 377 flops (0.27%), 16 lockup latches | r09 (RTL of 84109dc) |
-| Hold buffers | under 8% of cell area | 0.50% after the tree | r09 |
-| Routed setup, func, slow corner | no negative slack | -5.31 ns, 425 endpoints (no repair after routing) | r10 full sign-off |
-| Routed hold, func / shift | no negative slack | -0.27 ns / -4.84 ns | r10 full sign-off |
-| Global route overflow | 0 | 0 | r10 |
-| Static IR, both loads | under 1.6% per rail | not measured: the workload failed on the older netlist | r10 full sign-off |
-| DRC, LVS | clean | 1 supply short, pad-bar slits, Activ and poly density; drc run not complete | r10 full sign-off |
+| Bench on RTL and final netlist | every run passes | 11 of 11 runs pass bit-exact (bench, gatesim) | r13 sign-off |
+| Throughput | row_cycles x P <= 160 at +45 and -45 degrees | 74 x 2 = 148 at both signs | r13 sign-off, bench |
+| Coverage | 90% of lines and branches | 98.6% lines, 96.9% branches | r13 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | r13 sign-off |
+| Cells | about 30,000 planned, P = 2 | 40,092 after synthesis, 53,756 placed with fill left out | r13 |
+| Routed setup, func, slow corner | no negative slack | -4.74 ns, 327 endpoints (loop nets detoured after repair) | r13 sign-off |
+| Routed hold, func, all corners | no negative slack | -0.04 ns at slow (1 endpoint); typical and fast met | r13 sign-off |
+| Routed hold, shift and capture | no negative slack | -0.68 ns slow, -0.30 ns typical, -0.07 ns fast | r13 sign-off |
+| Static IR, functional workload | under 1.6% | 1.76% on VDD (85.9 mW) | r13 sign-off |
+| Static IR, shift, whole and per group | under 1.6% | 0.54% whole, 1.48% worst group (group 0) | r13, `make ir-shift` |
+| Scan chains | 16, lengths within 2% | 16 of 410 to 411 flops (0.24%), 12 lockups; flush and capture pass on the final netlist | r13, `make signoff-scripts` |
+| Hold buffers | under 8% of cell area | 0.94% | r13, `make signoff-scripts` |
+| Utilization over the notched core | 53% | 53.0% placed, 55.3% final | r13 |
+| No unknown control output after reset | none | none (Icarus, final netlist) | r13, `make signoff-scripts` |
+| Antennas, router violations | none | none | r13 sign-off |
+| DRC, LVS | clean | 2 TM1.b and 2 M4Fil.h markers; one VDD/VSS short on TopMetal2 | r13 sign-off |
 
 ## Documents
 
@@ -47,44 +48,46 @@ Figures from the runs named; the RTL of each run is given by commit.
 ## Tools
 
 The project needs the installed `signoff` command, which is the sign-off: only `SIGNOFF PASS` is signed off. The flow
-uses Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
-`$PDK_ROOT`. `make place` runs the flow to placement, `make gds` on to the GDS.
+uses Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2
+kit in `$PDK_ROOT`. `make place` runs the flow to placement, `make gds` on to the GDS, `make views` writes the
+hand-off views, and `make signoff` runs every stage, the full sign-off, the shift IR runs (`make ir-shift`) and the
+project's own scripts (`make signoff-scripts`).
 
 ## Test command
 
     make ci
 
-It runs `signoff run signoff/overfall.toml --only lock,design,bench,mutants`, the model's tests, the bench with the
-RTL's assertions enabled, the flow through placement with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan
-check.
+It runs `signoff run signoff/overfall.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bench
+with the RTL's assertions enabled, the flow through placement with its checks (unconstrained endpoints, constraints
+that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the
+floorplan check.
 
 ## Closed and open
 
+RTL freeze: the RTL of commit 566f6f5 is frozen, and coverage runs in CI from now on. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 Closed in this milestone:
 
-- Specification, interface document, test, constraints, floorplan and clocking notes, and the review table with
-  DR1 to DR18 (DR13 to DR18 from a second reading of the plan).
-- Reference model with its drift and reassembly tests and the bench's cases, the seam-free width table.
-- Every unit at full size with all twelve SRAMs through wrappers and all 98 pads; the bench passes all eleven runs
-  bit-exact, with row_cycles 74 at both signs of 45 degrees; mutants pass and run in CI.
-- Constraints for func, shift, capture and mbist; the early sign-off run passes lock, sdc, constrained and
-  exceptions in every mode.
-- The flow through placement with its checks in CI; placed `clk_core` slack +0.087 ns against the -0.43 ns goal.
+- Scan: 16 chains by location with lockups, no synchronizer first stage in a chain, the chain description in
+  `doc/scan_chains.txt` (generated by `make scan-chains`), flush and capture simulated on the final netlist.
+- Clock trees: SRAM lead at the slow corner, west and east link trees with the `lo_clk` and `li_ready` roots near
+  their pads, test-mode trees aligned to the core per group, `test_clk` and `test_mode` buffered.
+- Routing and GDS: repair at global route, antenna rounds after detailed route, seal ring, own Activ, poly and
+  Metal1 to Metal3 fill and the kit's metal fill.
+- One full sign-off run on the current RTL (r13), recorded in `runs/signoff.csv`, with both IR loads and the
+  per-group shift IR; the project's own scripts in `make signoff-scripts`.
 
 Open:
 
-- Every item in `signoff/pending`: routed setup and hold in every mode, electrical, clock slew and port skew in
-  test mode, antennas after detailed routing, the TopMetal1 supply short, pad-bar slits, Activ, poly and metal
-  density, the crossings at two lockups, and gatesim, power, IR and the RTL comparison, which failed because the
-  routed layout is of commit 84109dc while the RTL and cases moved on. The drc run of r10 had not finished.
-- The output link: `lo_clk` leaves its pad about 0.8 ns after the data, so `lo_data` misses hold and `lo_ready`
-  misses setup by 2.5 to 2.8 ns one corner at a time (r10). This needs a change in the specification's link timing.
-- The loop is not held in the 100 um gap between the bank columns (design review DR12); a region there cost 0.6 ns
-  (r06).
+- Every item in `signoff/pending`: func setup on loop nets, shift hold at all corners, the functional IR drop,
+  a pad-bar short with its LVS short and TM1.b markers, Metal4 density, clock slew, port skew of the tdo and east-tree
+  registers, electrical misses, the bound of `lo_ready`'s boundary sample, and utilization (55.3%).
+- `make signoff` has not been run from a clean checkout; r13 ran the same stages by hand in a build folder of its own.
+- No post-route ECO: the scripted ECO's detailed route re-routed every net (r13 record), so the last violations are
+  not fixed by ECO.
+- The loop is not held in the 100 um gap between the bank columns (design review DR12).
 - P = 1 was not synthesized and counted; P stays 2 (specification, "Size").
 - The locked throughput goal reads only the workload run; the bench itself fails either workload run over 160.
-- Shift IR for each scan group with its own phase's power (DR16) is not built.
-- Coverage passes but is not in CI until RTL freeze; RTL freeze is not declared.
 - The RTL assertions run only in `tests/run_assertions.sh`, since the sign-off bench builds without them.
-
+- Signal wires on Metal5 cross the notch; the keep-out covers cells, macros and straps only.
