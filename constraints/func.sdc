@@ -119,17 +119,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock {li_clk apb_
 # Boundary sampling of the output registers, no hold relation.
 set_false_path -hold -from [all_registers -clock {li_clk apb_pclk}] -to [get_clocks jtag_tck]
 
-# The sample of lo_ready is bounded from the pin. lo_clk_pin stands for lo_clk's edge at its pin, because a bound
-# from the forwarded clock itself would carry that clock's latency to its pad, about 6 ns.
-create_clock -name lo_clk_pin -period 10.0
-set_clock_uncertainty -setup 0.30 [get_clocks lo_clk_pin]
-set_clock_uncertainty -hold 0.05 [get_clocks lo_clk_pin]
-set_input_delay -clock lo_clk_pin -max 4.5 -add_delay [get_ports lo_ready]
-set_input_delay -clock lo_clk_pin -min 1.0 -add_delay [get_ports lo_ready]
-# lo_ready's sample is bounded from lo_clk_pin below, not from lo_clk.
-set_false_path -from [get_clocks lo_clk] -to [get_clocks jtag_tck]
-# lo_clk_pin serves only that bound. The transmit flops time lo_ready against lo_clk.
-set_false_path -from [get_clocks lo_clk_pin] -to [get_clocks li_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks lo_clk_pin] -to [get_clocks jtag_tck]
-# lo_ready's sample, no hold relation.
-set_false_path -hold -from [get_clocks lo_clk_pin] -to [get_clocks jtag_tck]

@@ -123,4 +123,8 @@ routed database of the run before this one. Its detailed route first stopped on 
 pad and RAM pins (DRT-1010). With those nets routed again it re-routed every net and stood at 543,000 violations
 after three rounds, so it was stopped and taken out of the flow. The last violations are therefore not fixed by ECO.
 
+The constrained check failed on lo_clk to jtag_tck: the boundary sample of ``lo_ready`` was bounded from a virtual
+clock at the pin, which the check does not count as the crossing's bound. The virtual clock has since been taken
+out, and the sample is timed from ``lo_clk`` again.
+
 Not run: the kit's extra DRC rules (left out over 10,000 cells, as at a release) and the hand-off views target.

@@ -82,7 +82,8 @@ Open:
 
 - Every item in `signoff/pending`: func setup on loop nets, shift hold at all corners, the functional IR drop,
   a pad-bar short with its LVS short and TM1.b markers, Metal4 density, clock slew, port skew of the tdo and east-tree
-  registers, electrical misses, the bound of `lo_ready`'s boundary sample, and utilization (55.3%).
+  registers, electrical misses, and utilization (55.3%). `lo_ready`'s boundary sample is timed from `lo_clk` without
+  an exception again (a bound from a virtual clock at the pin, used in r13, was not taken by the constrained check).
 - `make signoff` has not been run from a clean checkout; r13 ran the same stages by hand in a build folder of its own.
 - No post-route ECO: the scripted ECO's detailed route re-routed every net (r13 record), so the last violations are
   not fixed by ECO.
