@@ -11,7 +11,8 @@ SRAMs, about 40,000 cells, a notched core, staggered-clock scan in four groups, 
 Status: the current RTL (commit 566f6f5, frozen) is routed, filled and through one full sign-off run (r13, flow of
 commit b84b11d). Its misses stand in `signoff/pending`. **The design is not signed off.** Commit b3f3eef changes the
 flow for the next run (pad bars, a second repair round after global route, shift hold margins, wider top straps);
-that run (r14) had not finished when this was written, so no figure below comes from it.
+that run (r14) reached global route, where its worst setup estimate was -2.13 ns against -3.47 ns in r13, and was
+stopped in detailed routing, so no figure below comes from it.
 
 ## Targets and results
 
