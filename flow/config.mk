@@ -26,9 +26,10 @@ export ABC_LOAD_FF = 6
 
 # FLOORPLAN
 # The core is sized so that cells and macros fill 53% of the core rectangle less the notch. The netlist grows by
-# scan flops and repair buffers before placement, which CELL_GROWTH allows for.
+# scan flops, repair buffers, the clock trees and hold cells, which CELL_GROWTH allows for. Routed r14 had grown by
+# 1.39 and placed r15 by 1.21, so 1.35 puts both within two points of 53%.
 export CORE_UTILIZATION = 53
-export CELL_GROWTH = 1.21
+export CELL_GROWTH = 1.35
 export NOTCH_WIDTH = 0.57                 # of the core side, on the south edge
 export NOTCH_HEIGHT = 0.351               # of the core side, on the east edge
 export CORE_MARGIN = 60                   # pad row to core, holds the core ring
@@ -38,7 +39,7 @@ export IO_FILLERS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g
 export SUPPLY_PAD_GAP = 1                 # filler beside every supply pad
 export MACRO_HALO = 15
 export EDGE_CHANNEL = 40                  # rows between macros and the core edge
-export BANK_COLUMN_GAP = 100              # between the two line-buffer columns
+export BANK_COLUMN_GAP = 200              # between the two line-buffer columns, the array's only upright routes
 export BANK_CHANNEL = 100                 # between the facing banks of a pair
 export BANK_BACK_GAP = 20                 # between the backs of two pairs
 export RAM_CHANNEL = 80                   # above each south-west RAM row
@@ -71,7 +72,9 @@ export TOP2_STRAP_WIDTH = 14
 export TOP2_STRAP_PITCH = 150
 export MACRO_STRAP_WIDTH = 5
 export MACRO_STRAP_PITCH = 40
-export PAD_BAR_WIDTH = 25                # two bars a supply pad, each under the kit's 30 um slit width
+export PAD_BAR_WIDTH = 25                # under the kit's 30 um slit width, two bars across a pad
+export PAD_BAR_MIN_WIDTH = 10
+export PAD_BAR_INSET = 5                  # from the pad's side edges
 export PAD_BAR_GAP = 10
 export PAD_BAR_CLEARANCE = 3           # from shapes of the other supply net, over the top metals' 1.64 um spacing
 

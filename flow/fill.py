@@ -30,7 +30,7 @@ TRANS = layout.layer(26, 0)
 NO_METAL_FILL = layout.layer(160, 0)
 ACTIV_FILLER = layout.layer(1, 22)
 GATPOLY_FILLER = layout.layer(5, 22)
-METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
 
 # RULES
 ROW_HEIGHT = 3.78
@@ -103,9 +103,10 @@ print(f"fill: Activ {activ.count()} shapes, {activ.area() * layout.dbu ** 2 / 1e
 
 # METAL FILL
 # The kit's filler keeps 1.5 to 2 um between its small squares and leaves the routed logic under 25% on Metal1 to
-# Metal3. Here open ground gets 3.5 um squares on a 5 um grid, as from the kit, and the space that is left between
-# wires is cut on the same grid and opened to the minimum width, so that each piece is a fill shape of its own.
-# Opening can leave two parts of one piece closer than the spacing rule, and such parts are dropped.
+# Metal3, and the east logic under 25% on Metal4 (two windows in r13). Here open ground gets 3.5 um squares on a
+# 5 um grid, as from the kit, and the space that is left between wires is cut on the same grid and opened to the
+# minimum width, so that each piece is a fill shape of its own. Opening can leave two parts of one piece closer
+# than the spacing rule, and such parts are dropped.
 metal_area = inside_seal - blocks.sized(um(METAL_SPACE)) - bond_pads.sized(um(METAL_SPACE))
 metal_grid = lattice({"square": [box(0.75, 0.75, 4.25, 4.25)],
                       "cut": [box(-0.21, 0.0, 0.21, 5.0), box(0.0, -0.21, 5.0, 0.21)]}, METAL_PITCH, METAL_PITCH)

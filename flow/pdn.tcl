@@ -59,8 +59,8 @@ pdngen
 
 # PAD CONNECTIONS
 # pdngen's own pad connections cut short every strap that meets one of their bars, so the ring is joined to the
-# core supply pads by bars of our own instead, and a second pass puts in their vias. Each pad gets two bars of
-# PAD_BAR_WIDTH with a gap between them, since the kit wants slits in top metal wider than 30 um. A bar starts on
+# core supply pads by bars of our own instead, and a second pass puts in their vias. Bars are at most
+# PAD_BAR_WIDTH wide with PAD_BAR_GAP between them, since the kit wants slits in top metal wider than 30 um. A bar starts on
 # the pad's rail of its net and ends on the far edge of its ring (VDD outer, VSS inner). A VSS bar on the north or
 # south edge runs on TopMetal1 to cross the VDD ring's TopMetal2 side, so it must stay clear of the VDD ring's
 # TopMetal1 sides.
@@ -92,40 +92,68 @@ proc crosses_other_net {net layer bar} {
   return 0
 }
 
+# The bars of a pad are placed from one end of its width (less PAD_BAR_INSET) to the other, each as wide as PAD_BAR_WIDTH allows
+# before it would come within PAD_BAR_CLEARANCE of the other net, so that a strap of the other net crossing the
+# pad's span costs only the width that it takes.
+set bar_min [dbu $::env(PAD_BAR_MIN_WIDTH)]
+set bar_inset [dbu $::env(PAD_BAR_INSET)]
+set bar_step [dbu 1]
 foreach inst [$block getInsts] {
-  set bars 0
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net VDD; set reach $ring_outer; set rail [dbu 40] }
     sg13g2_IOPadVss { set net VSS; set reach $ring_inner; set rail [dbu 20] }
     default { continue }
   }
   set pad [$inst getBBox]
-  set x [expr {([$pad xMin] + [$pad xMax]) / 2}]
-  set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
-  foreach offset [list [expr {-$bar_gap / 2 - $bar_width}] [expr {$bar_gap / 2}]] {
-    set layer TopMetal2
-    if {[$pad xMax] <= [$core xMin]} {
-      set bar [list [expr {[$pad xMax] - $rail}] [expr {$y + $offset}] [expr {[$core xMin] - $reach}] [expr {$y + $offset + $bar_width}]]
-    } elseif {[$pad xMin] >= [$core xMax]} {
-      set bar [list [expr {[$core xMax] + $reach}] [expr {$y + $offset}] [expr {[$pad xMin] + $rail}] [expr {$y + $offset + $bar_width}]]
-    } elseif {[$pad yMax] <= [$core yMin]} {
-      set bar [list [expr {$x + $offset}] [expr {[$pad yMax] - $rail}] [expr {$x + $offset + $bar_width}] [expr {[$core yMin] - $reach}]]
-      if {$net eq "VSS"} { set layer TopMetal1 }
-    } else {
-      set bar [list [expr {$x + $offset}] [expr {[$core yMax] + $reach}] [expr {$x + $offset + $bar_width}] [expr {[$pad yMin] + $rail}]]
-      if {$net eq "VSS"} { set layer TopMetal1 }
+  set layer TopMetal2
+  if {[$pad xMax] <= [$core xMin]} {
+    set span [list [expr {[$pad yMin] + $bar_inset}] [expr {[$pad yMax] - $bar_inset}]]
+    set across [list [expr {[$pad xMax] - $rail}] [expr {[$core xMin] - $reach}]]
+    set upright 0
+  } elseif {[$pad xMin] >= [$core xMax]} {
+    set span [list [expr {[$pad yMin] + $bar_inset}] [expr {[$pad yMax] - $bar_inset}]]
+    set across [list [expr {[$core xMax] + $reach}] [expr {[$pad xMin] + $rail}]]
+    set upright 0
+  } elseif {[$pad yMax] <= [$core yMin]} {
+    set span [list [expr {[$pad xMin] + $bar_inset}] [expr {[$pad xMax] - $bar_inset}]]
+    set across [list [expr {[$pad yMax] - $rail}] [expr {[$core yMin] - $reach}]]
+    set upright 1
+    if {$net eq "VSS"} { set layer TopMetal1 }
+  } else {
+    set span [list [expr {[$pad xMin] + $bar_inset}] [expr {[$pad xMax] - $bar_inset}]]
+    set across [list [expr {[$core yMax] + $reach}] [expr {[$pad yMin] + $rail}]]
+    set upright 1
+    if {$net eq "VSS"} { set layer TopMetal1 }
+  }
+
+  set bars 0
+  set position [lindex $span 0]
+  while {$position + $bar_min <= [lindex $span 1]} {
+    set width [expr {min($bar_width, [lindex $span 1] - $position)}]
+    while {$width >= $bar_min} {
+      if {$upright} {
+        set bar [list $position [lindex $across 0] [expr {$position + $width}] [lindex $across 1]]
+      } else {
+        set bar [list [lindex $across 0] $position [lindex $across 1] [expr {$position + $width}]]
+      }
+      if {![crosses_other_net $net $layer $bar]} {
+        break
+      }
+      set width [expr {$width - $bar_step}]
+    }
+    if {$width < $bar_min} {
+      incr position $bar_step
+      continue
     }
     if {$layer eq "TopMetal1" && ([lindex $bar 0] < $vdd_side_left + $bar_gap || [lindex $bar 2] > $vdd_side_right - $bar_gap)} {
       error "pdn: the VSS bar of [$inst getName] would cross a TopMetal1 side of the VDD ring"
     }
-    if {[crosses_other_net $net $layer $bar]} {
-      puts "pdn: one bar of [$inst getName] left out, where it would meet a strap of the other net"
-      continue
-    }
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
     odb::dbSBox_create $wire [$tech findLayer $layer] {*}$bar STRIPE
     incr bars
+    set position [expr {$position + $width + $bar_gap}]
   }
+  puts "pdn: [$inst getName] joined to the ring by $bars bars"
   if {$bars == 0} {
     error "pdn: no bar of [$inst getName] clears the straps of the other net"
   }
