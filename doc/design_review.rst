@@ -102,9 +102,11 @@ changed this table.
    * - DR12
      - Two banks side by side are 1,371 um, so a 1.4 mm array leaves a 29 um gap for the loop.
      - Medium
-     - The array's two columns stand 100 um apart and the loop sits in that gap.
-     - Placed timing of the loop within 5% of the period (r11, +0.087 ns). Not met: the loop is not held in the gap,
-       and in r13 its nets were detoured round the array after repair (-4.74 ns).
+     - The array's two columns stand 100 um apart and the loop sits in that gap. Run r14 showed that 100 um is too
+       little for the array's north-south routes (452 nets crossed mid-array east of it), so the gap is 200 um.
+     - Placed timing of the loop within 5% of the period (r11, +0.087 ns). With the 100 um gap the loop's nets were
+       detoured round the array after repair (r13, -4.74 ns). With 200 um setup met at global route (r15, +0.05 ns),
+       and r16 is the routed run.
    * - DR13
      - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
        with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,

@@ -102,8 +102,9 @@ by master and orders each kind by name. Each keeps a 15 um halo without rows.
 Banks k and k+4 hold the two row parities of one column group and are read together, so they form a pair. In a pair
 the even bank sits on top facing down and the odd bank below it facing up, across a 100 um channel that holds both
 banks' read flops. The pairs form a 2 x 2 array 40 um in from the north and west core edges. Its two columns stand
-100 um apart, a gap that was meant for the address-and-conflict loop (see below). Pairs stand back to
-back 22 um apart. The array is 1,471 x 1,104 um. The banks block Metal1 to Metal4, so only Metal5 crosses it.
+200 um apart, a gap that was meant for the address-and-conflict loop (see below) and that carries the array's
+north-south routes. Pairs stand back to back 22 um apart. The array is 1,571 x 1,104 um. The banks block Metal1 to
+Metal4, so only Metal5 crosses it.
 
 The address-and-conflict loop drives all sixteen bank ports in one cycle. Left to the placer, its queue sits in
 the channel of banks 3 and 7 and its port registers in the two upper channels (run r07). A hard region that held its
@@ -228,8 +229,12 @@ Routing across the line buffer
 
 The banks block Metal1 to Metal4 and Metal5 runs east-west, so no signal can cross a bank from north to south.
 Nets between the channels of two pairs, and between a channel and the logic below the array, turn through the
-100 um column gap or run round the array's east end. The global router sees this as overflow in the zero-capacity
+column gap or run round the array's east end. The global router sees this as overflow in the zero-capacity
 cells at the banks' edges, which it clears by detours.
+
+With the columns 100 um apart the gap was full. At mid-array 206 nets crossed north-south in the gap and 452 east
+of the array, and the repair's incremental routes sent tap and loop nets round the array (r14, -2.13 ns at global
+route). At 200 um the gap took 278 and the east side 120, and setup met at global route (r15, +0.05 ns).
 
 The router's capacity is cut by 0.3 on Metal2 and Metal3 and by 0.15 on Metal4 and Metal5. With 0.65 and 0.5 on
 Metal2 and Metal3 the column gap and the array edges had too little north-south capacity: 50 rounds left 8

@@ -21,9 +21,10 @@ proc check {condition message} {
   }
 }
 
+# Edges are compared in database units, so that a shape that only touches the box does not count.
 proc overlaps {box left bottom right top} {
-  return [expr {[microns [$box xMin]] < $right && [microns [$box xMax]] > $left
-    && [microns [$box yMin]] < $top && [microns [$box yMax]] > $bottom}]
+  return [expr {[$box xMin] < [dbu $right] && [$box xMax] > [dbu $left]
+    && [$box yMin] < [dbu $top] && [$box yMax] > [dbu $bottom]}]
 }
 
 proc area_of {master} {

@@ -71,7 +71,9 @@ initialize_floorplan -site CoreSite \
     $core_right $notch_top $core_right $core_top $core_left $core_top]
 
 # The notch is kept as a block property, so that later stages and the floorplan check read one box.
-odb::dbStringProperty_create $block notch [list $notch_left $core_bottom $core_right $notch_top]
+odb::dbStringProperty_create $block notch [lmap value [list $notch_left $core_bottom $core_right $notch_top] {
+  format %.3f $value
+}]
 
 # TRACKS
 # Metal1 to Metal5 follow the cell grid (0.48 um across, 0.42 um up), not the stock tracks.

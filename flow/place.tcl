@@ -17,6 +17,9 @@ tee -variable placement_log [list global_placement -density $::env(PLACE_DENSITY
   -pad_left 1 -pad_right 1]
 
 # REPAIR
+# The SDC holds EXTEST's select at 0 outside boundary scan, and repair_design leaves a constant net alone, so the
+# select is freed here to get buffers for its 48 boundary-scan muxes round the die (6.5 ns slew in r13).
+unset_case_analysis [get_pins u_core.u_tap.extest_reg/Q]
 estimate_parasitics -placement
 repair_design
 
