@@ -91,6 +91,7 @@
       "+test=turns",
       "+test=residues",
       "+test=backpressure",
+      "+test=overwrite",
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

@@ -78,12 +78,16 @@ Bench runs
      - ``residues`` bit-exact
    * - ``+test=backpressure``
      - ``small`` bit-exact with random ``lo_ready`` and gaps in ``li_valid``
+   * - ``+test=overwrite``
+     - ``workload_neg45`` then ``workload_pos45`` bit-exact, with ``lo_ready`` low for 2 to 6 us between bursts of
+       up to 80 ``lo_clk`` cycles, so that row shear 1 waits on the overwrite rule at many pairs of the column pass
    * - ``+test=registers``
      - Every register's reset value, access type and width, unmapped addresses, the error response, commits
        rejected while pending and in core reset, ``irq``
    * - ``+test=resets +seed=1`` and ``+seed=2``
-     - Each reset alone in mid-traffic, an access in the first cycle after each reset ends, resets at their minimum
-       length alone and together from a random state, and in each cycle of a transfer between clocks
+     - Each reset alone in mid-traffic (``rst_n`` also while page tiles stream through the transposer, in each swath
+       of ``small``), an access in the first cycle after each reset ends, resets at their minimum length alone and
+       together from a random state, and in each cycle of a transfer between clocks
    * - ``+test=tap``
      - IDCODE, BYPASS, SAMPLE/PRELOAD and EXTEST through the boundary-scan register
    * - ``+test=mbist``
@@ -96,14 +100,25 @@ Bench runs
 Every run with the links running checks that ``lo_clk`` is high in the middle of each high phase of ``li_clk`` and
 low in the middle of each low phase.
 
-The mutants check catches 26 of 30 in the draw over all modules and 16 of 20 in control logic. The survivors in the
-first draw are an empty position's stale descriptor fields, which no unit reads, a BIST write enable stuck high
-during reads, which the write-through SRAM model hides, and the SRAM wrappers' scan-mode hold, which acts only in scan
-mode and is left to the scan simulation on the final netlist.
-Four survivors of the control draw have no better test yet: the column pass's first-pair flag
-(``ovf_colshear.sv``, ``read_pair``), the overwrite check's window edge (``ovf_colshear_space.sv``, ``pair_edge``),
-the transposer's output FIFO read pointer without reset (``ovf_xpose.sv``, ``fifo_read``) and row shear 1's early
-clearance (``ovf_rowshear.sv``, ``ahead_cleared``).
+The mutants check catches 26 of 30 in the draw over all modules and 17 of 20 in control logic (bench and mutants
+only, on the RTL of 566f6f5 with the bench of this commit). The overwrite run catches a column-pass pair count
+started two pairs high, which lets row shear 1 overwrite a line-buffer word before its last read.
+
+Four survivors of the draw over all modules make no difference at the ports. One is an empty position's turn, rule
+and clip fields, which no unit reads. Another is a BIST write enable stuck high during reads, which the write-through
+SRAM model hides. The last two are the SRAM wrappers' scan-mode hold, which acts only in scan mode and is left to
+the scan simulation on the final netlist.
+
+Three survivors remain in control logic, and they are open:
+
+- The transposer's output buffer read pointer without reset (``ovf_xpose.sv``, ``fifo_read``). It drains during
+  any reset of the specified length, because the clock runs and the compositor takes beats while in reset. A
+  copy of the RTL that holds the pointer through reset fails the resets run, but the mutant itself passes.
+- Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``) recorded at the end of the segment
+  instead of mid-segment gave the same link transfers, cycle for cycle, in every pixel run. We take it as
+  equivalent at the ports, which is reasoning and a simulation of a hand-made copy, not a proof.
+- The overwrite check's window-edge pair (``ovf_colshear_space.sv``, ``pair_edge``) has no test yet. It needs a
+  case in which the old row's window edge falls inside a segment at a column still to be read.
 
 Assertions
 ----------

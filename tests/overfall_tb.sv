@@ -161,8 +161,9 @@ module overfall_tb;
   int          output_next;           // next expected word of case_output
   int          output_limit;
   bit          output_check_on;
-  int          ready_mode;            // 0 high, 1 random, 2 low
+  int          ready_mode;            // 0 high, 1 random, 2 low, 3 short bursts between long stops
   int          ready_duty;
+  int          ready_left;            // lo_clk cycles to the next change in mode 3
   bit          output_restart;
   int          output_restart_index;
   bit          output_valid_seen;
@@ -579,6 +580,19 @@ module overfall_tb;
             ready_duty = 10 + random_below(85);
           lo_ready = random_below(100) < ready_duty;
         end
+        // Stops of 2 to 6 us let row shear 1 catch up with a stalled column pass, so its line-buffer clearances
+        // are decided at whatever pair the pass stopped on.
+        3: begin
+          if (ready_left > 0) begin
+            ready_left--;
+          end else if (lo_ready) begin
+            lo_ready = 1'b0;
+            ready_left = 200 + random_below(400);
+          end else begin
+            lo_ready = 1'b1;
+            ready_left = random_below(80);
+          end
+        end
         default: lo_ready = 1'b0;
       endcase
       if (lo_ready && !output_ready_seen)
@@ -960,12 +974,12 @@ module overfall_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input bit rows, input bit random_links);
+  task automatic run_case(input string name, input bit rows, input int link_mode);
     load_case(name);
     if (failed)
       return;
-    input_gap_percent = random_links ? 30 : 0;
-    ready_mode = random_links ? 1 : 0;
+    input_gap_percent = (link_mode == 1) ? 30 : 0;
+    ready_mode = link_mode;
     start_clocks_and_reset(400.0);
     write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE);
     measure_rows = rows;
@@ -1209,6 +1223,26 @@ module overfall_tb;
     clear_interrupts();
   endtask
 
+  // rst_n falls while page tiles stream through the transposer, so its output buffer is part way through a
+  // tile, and the swath that follows must start from an empty buffer.
+  task automatic episode_core_reset_mid_input(input int swath);
+    int target;
+    $display("%0.3f ns: rst_n alone while swath %0d streams in", $realtime, swath);
+    start_swath(swath, 1'b1);
+    target = swath_input_first[swath] + 600 + random_below(2400);
+    while (input_next < target) begin
+      @(negedge li_clk);
+      if (failed)
+        return;
+    end
+    repeat (random_below(64))
+      @(posedge clk_core);
+    pulse_core_reset(RESET_MINIMUM);
+    resets_first_cycle_checks(1'b1, 1'b0, 1'b0);
+    recover_after_core_reset(swath, 1'b0);
+    clear_interrupts();
+  endtask
+
   task automatic episode_apb_reset_with_pending(input int first);
     bit accepted;
     bit aborted;
@@ -1435,6 +1469,8 @@ module overfall_tb;
 
     // each reset alone in mid-traffic
     episode_core_reset_mid_swath(random_below(2));
+    episode_core_reset_mid_input(0);
+    episode_core_reset_mid_input(1);
     episode_apb_reset_with_pending(0);
     episode_tap_reset_mid_swath(1);
     episode_all_resets(random_below(2));
@@ -1775,6 +1811,7 @@ module overfall_tb;
     output_check_on = 1'b0;
     ready_mode = 0;
     ready_duty = 50;
+    ready_left = 0;
     output_restart = 1'b0;
     output_restart_index = 0;
     output_valid_seen = 1'b0;
@@ -1843,17 +1880,22 @@ module overfall_tb;
       begin
         #100.0;
         link_checks_on = test_name inside {"workload", "workload_negative", "turns", "residues", "backpressure",
-                                           "registers", "resets", "mbist"};
+                                           "overwrite", "registers", "resets", "mbist"};
         forward_checks_on = link_checks_on;
       end
     join_none
 
     case (test_name)
-      "workload": run_case("workload_pos45", 1'b1, 1'b0);
-      "workload_negative": run_case("workload_neg45", 1'b1, 1'b0);
-      "turns": run_case("turns", 1'b0, 1'b0);
-      "residues": run_case("residues", 1'b0, 1'b0);
-      "backpressure": run_case("small", 1'b0, 1'b1);
+      "workload": run_case("workload_pos45", 1'b1, 0);
+      "workload_negative": run_case("workload_neg45", 1'b1, 0);
+      "turns": run_case("turns", 1'b0, 0);
+      "residues": run_case("residues", 1'b0, 0);
+      "backpressure": run_case("small", 1'b0, 1);
+      "overwrite": begin
+        run_case("workload_neg45", 1'b0, 3);
+        if (!failed)
+          run_case("workload_pos45", 1'b0, 3);
+      end
       "registers": test_registers();
       "resets": test_resets();
       "tap": test_tap();
