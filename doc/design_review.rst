@@ -105,8 +105,8 @@ changed this table.
      - The array's two columns stand 100 um apart and the loop sits in that gap. Run r14 showed that 100 um is too
        little for the array's north-south routes (452 nets crossed mid-array east of it), so the gap is 200 um.
      - Placed timing of the loop within 5% of the period (r11, +0.087 ns). With the 100 um gap the loop's nets were
-       detoured round the array after repair (r13, -4.74 ns). With 200 um setup met at global route (r15, +0.05 ns),
-       and r16 is the routed run.
+       detoured round the array after repair (r13, -4.74 ns). With 200 um setup met at global route (r15, +0.05 ns).
+       Not met at sign-off: the routed loop misses by 1.00 ns (r16), on nets that its registers drive unsized.
    * - DR13
      - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
        with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,

@@ -74,7 +74,7 @@ export MACRO_STRAP_WIDTH = 5
 export MACRO_STRAP_PITCH = 40
 export PAD_BAR_WIDTH = 25                # under the kit's 30 um slit width, two bars across a pad
 export PAD_BAR_MIN_WIDTH = 10
-export PAD_BAR_INSET = 5                  # from the pad's side edges
+export PAD_BAR_INSET = 10                 # r13's bar places; at 5, r16 had five TM2.b markers at bar ends
 export PAD_BAR_GAP = 10
 export PAD_BAR_CLEARANCE = 3           # from shapes of the other supply net, over the top metals' 1.64 um spacing
 

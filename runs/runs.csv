@@ -14,3 +14,4 @@ r12,2026-12-24,0b147d9,shift_hold,-0.320,,0.050,,not run,,,test trees aligned; s
 r13,2026-12-24,b84b11d flow / 566f6f5 RTL,signoff,-4.736,-309,-0.682,0 (global route),4 drc markers,866773,55.3,full sign-off; func setup on loop nets detoured by the incremental route; shift hold -0.68 slow; VDD IR 1.76%; one pad-bar short; shift IR worst group 1.48%
 r14,2026-12-24,b3f3eef flow / 566f6f5 RTL,grt,-2.134,-30.425,-2.842 (two-corner stage report),0 (global route),not run,875508,,second repair round after the incremental route: worst setup at global route -2.13 ns against -3.47 in r13; pad bars of vss_north0 and vss_west0 left out by the new clearance check; stopped in detailed routing at the session's end
 r15,2026-12-24,flow of 3467d19 with CELL_GROWTH 1.39,grt,0.050,0.000,-0.100,0 (global route),not run,873155,,bank columns 200 um apart: worst setup at global route +0.05 ns (flow session) against -2.14 in r14; north-south wires at mid-array 278 in the gap and 120 east of the array against 206 and 452; stopped at global route
+r16,2026-12-24,3467d19 flow / 566f6f5 RTL (make signoff from a clean checkout),signoff,-2.088,-119.7,-0.542 (shift slow),0 (global route),5 TM2.b markers,869954,53.1,func setup: lo_ready boundary sample -2.09 and clk_core loop -1.00 ns (flow estimate +0.08 at global route); VDD IR 1.05% and shift IR 1.00% worst group pass; no power-grid short; own scripts pass
