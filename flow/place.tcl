@@ -22,6 +22,7 @@ tee -variable placement_log [list global_placement -density $::env(PLACE_DENSITY
 unset_case_analysis [get_pins u_core.u_tap.extest_reg/Q]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_pins u_core.u_tap.extest_reg/Q]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -91,3 +91,6 @@ Not done
 
 - No ECO round on the routed database.
 - ``doc/scan_chains.txt`` is regenerated from this run's chains.
+- ``runs/signoff.csv`` was renewed on this layout by ``signoff run ... --record --only`` with the checks that give
+  its figures (bench, size, slack, exceptions, power, routing, goals, then placement and sdc, then constrained),
+  since the full run was made without ``--record``.

@@ -91,7 +91,6 @@ Open:
 - Commits after 3467d19 hold fixes that no routed run has tried: the core sized for 51.6% placed (the CI floorplan
   check failed r16's 50.7%), the EXTEST select buffered at placement, the pad bars back at r13's places, and the
   notch compared in database units.
-- `runs/signoff.csv` holds the figures of the last run made with `--record`; see runs/r16.rst.
 - No post-route ECO: the scripted ECO's detailed route re-routed every net (r13 record), so the last violations are
   not fixed by ECO.
 - Three control mutants survive (doc/verification.rst, "Bench runs").
