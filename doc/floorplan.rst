@@ -243,10 +243,13 @@ overflows and 4.88 m of wire, against none after 15 rounds and 4.34 m with the s
 Not done yet
 ------------
 
-- The loop does not sit in the gap between the bank columns (see Macros).
-- The static IR runs (functional and shift) have not been made, so the grid widths above rest on the estimate alone.
-- The pad connection bars leave a few TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
-  (``PDN-0110``). The bars still join their rings, through the straps' vias, and ``check_power_grid`` finds both
-  nets connected. DRC has not been run on the pad ring.
-- The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router will reach them off the
+- The loop is not held in the gap between the bank columns (see Macros). Its placed and routed timing is in the run
+  records (r16, clk_core -1.00 ns on the loop).
+- The static IR runs of r16 read 1.05% on VDD at the functional workload and 1.00% in the worst shift group (0.44%
+  for the whole shift load). The strap widths have not been reduced to what those figures allow.
+- The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router reaches them off the
   track grid.
+- r16 had five TM2.b markers where the supply pad bars start inside the pads. The bars now stand 10 um in from the
+  pad's side edges, as in r13, which had none there, and no routed run has checked that yet.
+- The pad connection pass still leaves four TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
+  (``PDN-0110``, r16). The bars join their rings through the straps' vias, LVS is clean and the IR runs pass.
