@@ -5,8 +5,8 @@ r16: make signoff from a clean checkout
 synthesis to the GDS, the full ``signoff run signoff/overfall.toml``, the shift IR runs and the project's own
 scripts. The RTL is the frozen RTL of 566f6f5. The shift IR runs and the own scripts were also started by hand on
 the same build at 4 threads once the GDS was written, so that their figures came before the end of the full run.
-The figures below come from those runs, and ``make signoff``'s own repeat of the same two targets on the same build
-was still running when this record was written.
+``make signoff``'s own runs of the same two targets gave the same table and verdicts. It ended in 2 h 23 min
+with a failure status, which came from the sign-off command's verdict alone.
 
 Stage times: placement 209 s, CTS 228 s, global route with two repair rounds 361 s, detailed route with its antenna
 rounds 3,061 s, GDS 394 s. Detailed routing ended at 0 router violations and one antenna net.
