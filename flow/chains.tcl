@@ -111,26 +111,49 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 
-set count {0 0 0 0}
-dict for {inst group} $forced {
-  lset count $group [expr {[lindex $count $group] + 1}]
+proc assign_bands {flops forced} {
+  set count {0 0 0 0}
+  dict for {inst group} $forced {
+    lset count $group [expr {[lindex $count $group] + 1}]
+  }
+  set free {}
+  foreach inst $flops {
+    if {![dict exists $forced $inst]} {
+      lappend free [list $inst {*}[centre $inst]]
+    }
+  }
+  set total [llength $flops]
+  set group 0
+  set group_of $forced
+  foreach entry [lsort -integer -index 2 $free] {
+    set inst [lindex $entry 0]
+    while {$group < 3 && [lindex $count $group] >= ($group + 1) * $total / 4 - $group * $total / 4} {
+      incr group
+    }
+    dict set group_of $inst $group
+    lset count $group [expr {[lindex $count $group] + 1}]
+  }
+  return [list $group_of $count]
 }
-set free {}
+lassign [assign_bands $flops $forced] group_of count
+
+# The shift constraints time an APB pin against the one group that its registers sit in, as the specification asks
+# for APB pins in scan test. Every APB register therefore joins the group that holds most of them by location.
+set apb_votes {0 0 0 0}
 foreach inst $flops {
-  if {![dict exists $forced $inst]} {
-    lappend free [list $inst {*}[centre $inst]]
+  if {[dict get $tree_of $inst] eq "apb"} {
+    set group [dict get $group_of $inst]
+    lset apb_votes $group [expr {[lindex $apb_votes $group] + 1}]
   }
 }
-set group 0
-set group_of $forced
-foreach entry [lsort -integer -index 2 $free] {
-  set inst [lindex $entry 0]
-  while {$group < 3 && [lindex $count $group] >= ($group + 1) * $total / 4 - $group * $total / 4} {
-    incr group
+set apb_group [lsearch -exact $apb_votes [tcl::mathfunc::max {*}$apb_votes]]
+foreach inst $flops {
+  if {[dict get $tree_of $inst] eq "apb" && ![dict exists $forced $inst]} {
+    dict set forced $inst $apb_group
   }
-  dict set group_of $inst $group
-  lset count $group [expr {[lindex $count $group] + 1}]
 }
+lassign [assign_bands $flops $forced] group_of count
+puts "chains: APB registers by group before forcing $apb_votes, all put in group $apb_group"
 
 # CHAIN ORDER
 # A chain is a quarter of its group's band by height. Inside it the flops go tree by tree, west tree first and east
@@ -282,6 +305,7 @@ dict for {chain order} $chains {
 }
 puts $report "scan_flops        $total"
 puts $report "group_flops       $count"
+puts $report "apb_group         $apb_group"
 puts $report "chain_lengths     $lengths"
 puts $report [format "length_spread_pct %.2f" \
   [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]]

@@ -11,6 +11,7 @@ foreach file [list $database $description] {
 read_db $database
 set block [ord::get_db_block]
 set failures 0
+set scan_masters [concat $::env(SCAN_FLOP) $::env(REPAIR_SCAN_FLOPS)]
 
 proc check {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
@@ -138,7 +139,7 @@ proc next_elements {net chain} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {$pin eq "SCD" && $master eq $::env(SCAN_FLOP)} {
+      if {$pin eq "SCD" && $master in $::scan_masters} {
         lappend found [list flop $inst]
       } elseif {$pin eq "D" && $master eq "sg13g2_dllrq_1" && [string match scan_lockup* [$inst getName]]} {
         lappend found [list lockup $inst]
@@ -219,7 +220,7 @@ check {$shortest > 0 && $spread <= 2.0} [format "chain lengths %d to %d flops, s
   $shortest $longest $spread]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
+  if {[[$inst getMaster] getName] in $::scan_masters} {
     incr scan_flops
   }
 }

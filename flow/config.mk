@@ -80,6 +80,9 @@ export PAD_BAR_CLEARANCE = 3           # from shapes of the other supply net, ov
 
 # SCAN
 export SCAN_FLOP = sg13g2_sdfrbpq_1
+# Repair may size a scan flop up once the chains are stitched. The loop registers drive every bank's address pins,
+# about 300 fF after extraction (r16), which the single-drive flop cannot.
+export REPAIR_SCAN_FLOPS = sg13g2_sdfrbpq_2
 export SCAN_EXCLUDE = u_core.u_tap.* u_core.u_tap_reset_sync.* u_core.g_status* u_core.u_dft.phase* \
 	u_core.u_dft.shift_enable* *first_stage_reg
 export SCAN_ENABLE_PIN = u_core.u_dft.u_scan_enable_and0/X
@@ -111,7 +114,12 @@ export EAST_TRUNK_BUFFER = sg13g2_buf_16
 export TDO_CLOCK_INVERTER = sg13g2_inv_4
 export EAST_TRUNK_STEP = 400             # um between the east tree's trunk buffers
 export SETUP_MARGIN = 0.05
-export HOLD_MARGIN = 0.05
+export HOLD_MARGIN = 0.10                 # the interpolator's product to result paths lost 0.15 ns to extraction (r16)
+# Sign-off's extraction loads nets more than the global routes do, so repair on them aims under the limits. r16
+# left 74 pins over their capacitance limit and RAM data pins over their slew limit at every corner.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ROUTE_SETUP_MARGIN = 0.25
 export HOLD_BUFFER_PERCENT = 10
 export SHIFT_HOLD_MARGIN_SLOW = 0.3       # routing took up to 0.68 ns of shift hold at the slow corner (r13)
 export SHIFT_HOLD_MARGIN_FAST = 0.15

@@ -3,6 +3,7 @@ source $flow_dir/corners.tcl
 
 load_stage chains
 set block [ord::get_db_block]
+unset_dont_use $::env(REPAIR_SCAN_FLOPS)
 set core [$block getCoreArea]
 set_mode func
 read_sdc $::env(SDC)
@@ -338,7 +339,7 @@ set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 set_false_path -to [get_ports {lo_valid lo_data[*]}]
 set_false_path -from [get_ports lo_ready]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

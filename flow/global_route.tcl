@@ -3,6 +3,7 @@ source $flow_dir/corners.tcl
 
 load_stage shift_hold
 set block [ord::get_db_block]
+unset_dont_use $::env(REPAIR_SCAN_FLOPS)
 set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -35,8 +36,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
@@ -47,8 +48,8 @@ report_worst_slack -min
 # The incremental route sends some repaired nets round the bank array (a nor3_1 on the loop drove 0.32 pF in r13),
 # so a second round repairs what the first one's routes left.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair2.rpt
