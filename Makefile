@@ -28,13 +28,15 @@ SCAN_SETTINGS = SCAN_FLOP SCAN_EXCLUDE SCAN_ENABLE_PIN
 PLACE_SETTINGS = SDC PLACE_DENSITY SIGNAL_LAYERS TIMING_DERATE TIMING_CLASSES
 CHAINS_SETTINGS = SHIFT_SDC SCAN_FLOP
 CTS_SETTINGS = SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE CTS_ROOT_BUFFER CTS_BUFFERS \
-	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD SRAM_LEAD_CELL SRAM_LEAD_STEP \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CLOCK_LEAF_SLEW SRAM_CLOCK_LEAD SRAM_LEAD_CELL SRAM_LEAD_STEP \
 	SRAM_LEAD_TRIM_CELL OUTPUT_CLOCK_MUX EAST_TRUNK_BUFFER EAST_TRUNK_STEP TDO_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN \
 	HOLD_BUFFER_PERCENT REPAIR_SCAN_FLOPS SLEW_MARGIN CAP_MARGIN
 OUTPUT_LINK_SETTINGS = SDC SIGNAL_LAYERS TIMING_DERATE SETUP_MARGIN OUTPUT_HOLD_MARGIN OUTPUT_HOLD_CELL
 TEST_CLOCK_SETTINGS = SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIGNAL_LAYERS TIMING_DERATE \
 	TEST_CLOCK_BUFFER TEST_CLOCK_WIRE TEST_DELAY_CELL SHIFT_HOLD_MARGIN_SLOW SHIFT_HOLD_MARGIN_FAST HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS ANTENNA_ROUNDS
+ECO_SETTINGS = $(ROUTE_SETTINGS) SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS TIMING_DERATE REPAIR_SCAN_FLOPS \
+	SLEW_MARGIN CAP_MARGIN HOLD_BUFFER_PERCENT RCX_RULES ECO_RC_SLOW ECO_RC_FAST ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 GDS_SETTINGS = CELL_GDS
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
@@ -59,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route final views gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -107,8 +109,12 @@ route: grt
 	$(call stage,route,$(FLOW_BUILD)/grt.stamp flow/setup.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/detail_route.tcl)
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
 
-final: route
-	$(call stage,final,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
+eco: route
+	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(SDC),$(ECO_SETTINGS),(EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl))
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/eco_summary.txt
+
+final: eco
+	$(call stage,final,$(FLOW_BUILD)/eco.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 # Hand-off views of the final database: parasitics and a timing view for each corner, the abstract and the
 # constraints, in $(FLOW_BUILD)/views.

@@ -119,8 +119,9 @@ set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock {li_clk apb_
 # Boundary sampling of the output registers, no hold relation.
 set_false_path -hold -from [all_registers -clock {li_clk apb_pclk}] -to [get_clocks jtag_tck]
 
-# lo_ready counts from lo_clk, whose edge leaves through the east tree, so timed against jtag_tck its sample would
-# carry that tree's latency into a relation that the board never has. Its sample is bounded from the pin instead.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports lo_ready] -to [get_clocks jtag_tck]
+# lo_ready counts from lo_clk, whose edge reaches its pin about 6 ns after li_clk's through the east tree, so its
+# boundary sample misses the next jtag_tck edge by about 2 ns. The two clocks have no phase relation and the sample
+# is only shifted out, so its check moves to the following jtag_tck edge.
+set_multicycle_path -setup 2 -end -from [get_ports lo_ready] -to [get_clocks jtag_tck]
 # Boundary sampling of lo_ready, no hold relation.
 set_false_path -hold -from [get_ports lo_ready] -to [get_clocks jtag_tck]

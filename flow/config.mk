@@ -105,6 +105,7 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8                # the kit's fanout limit
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUFFER_DISTANCE = 100
+export CLOCK_LEAF_SLEW = 0.18             # slow corner; the limit is 150 ps at typical, about 0.7 of the slow slew
 export SRAM_CLOCK_LEAD = 0.90             # the RAMs' slow-corner hold is 0.85 to 0.98 ns
 export SRAM_LEAD_CELL = sg13g2_dlygate4sd1_1
 export SRAM_LEAD_STEP = 0.15              # half the delay cell's step at the slow corner
@@ -139,6 +140,15 @@ export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ITERATIONS = 64
 export ANTENNA_ROUNDS = 3
+
+# ECO
+# One repair round on the routed database, timed on its own extraction. The kit's rules give nominal RC, and
+# each corner's scale is sign-off's.
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export ECO_RC_SLOW = 1.11
+export ECO_RC_FAST = 0.89
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # GDS
 export SRAM_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)

@@ -325,6 +325,63 @@ foreach group {0 1 2 3} {
 puts [format "cts: %d delay cells for the SRAM clock lead" $delay_cells]
 detailed_placement
 
+# LEAF SLEW
+# Sinks that lie far apart, such as the boundary-scan cells beside the pads, share leaf nets whose wires are long
+# enough to slow the clock edge past the limit (0.51 ns at the slow corner in r17). Such a leaf's sinks are split
+# in two by location, each half behind a buffer of its own at its centre, until every clock pin's slew at the slow
+# corner is under CLOCK_LEAF_SLEW.
+proc slow_leaves {limit} {
+  set leaves [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew > 1e6 || $slew <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {$driver ne "" && [lsearch -exact $::env(CTS_BUFFERS) [get_property $driver ref_name]] >= 0} {
+      dict set leaves [get_full_name $net] 1
+    }
+  }
+  return [dict keys $leaves]
+}
+
+set leaf_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set leaves [slow_leaves $::env(CLOCK_LEAF_SLEW)]
+  if {[llength $leaves] == 0} {
+    break
+  }
+  foreach name $leaves {
+    set net [get_nets $name]
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[find_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+      lappend sinks [list $pin [$box xMin] [$box yMin]]
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net $net -load_pins [lmap sink $part {lindex $sink 0}] \
+        -buffer_name clock_leaf$leaf_buffers -location [list [microns $x] [microns $y]]
+      incr leaf_buffers
+    }
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+puts [format "cts: %d leaf buffers, %d leaves still over %.2f ns" $leaf_buffers \
+  [llength [slow_leaves $::env(CLOCK_LEAF_SLEW)]] $::env(CLOCK_LEAF_SLEW)]
+
 # REPAIR AFTER THE TREE
 # The constraints are read again with the tree in place, so that port budgets count from the built tree.
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 file mkdir $build_dir/final
 

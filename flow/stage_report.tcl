@@ -11,7 +11,12 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
-if {[catch {estimate_parasitics -global_routing}]} {
+# A routed stage is timed on its extraction where flow/extract.tcl wrote one.
+if {[file exists $build_dir/${stage_name}_slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner func_$corner $build_dir/${stage_name}_$corner.spef
+  }
+} elseif {[catch {estimate_parasitics -global_routing}]} {
   estimate_parasitics -placement
 }
 source $flow_dir/clock_report.tcl
