@@ -44,6 +44,14 @@ The kit's Liberty limits every pin to a fanout of 8, clock nets included. The tr
 by 8 (``CTS_CLUSTER_SIZE``) within 50 um, and buffers long runs every 100 um (``CTS_BUFFER_DISTANCE``) with
 ``sg13g2_buf_4`` and ``sg13g2_buf_8``, and ``sg13g2_buf_16`` at the roots.
 
+Sinks that lie far apart still share leaves with long wires. The boundary-scan cells stand beside their pads round
+the die, and at the slow corner their leaves reached 0.51 ns of slew after placement in r17, where the sign-off
+limit is 150 ps at typical. After the tree is built the flow therefore splits every leaf with a clock pin over
+0.18 ns at the slow corner (``CLOCK_LEAF_SLEW``, about 0.7 of the slow slew is seen at typical). The leaf's sinks
+are halved by location along their longer spread, and each half gets an ``sg13g2_buf_8`` at its centre, for up to
+three rounds. In r17's placement that took 16 buffers, on the ``jtag_tck`` trees, the east link reset synchronizer
+and one leaf of core gate 3.
+
 SRAM clock lead
 ---------------
 

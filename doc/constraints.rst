@@ -249,13 +249,19 @@ Each exception carries its reason in a comment right above it in the SDC.
    * - The same from the ``li_clk`` and ``apb_pclk`` registers to ``jtag_tck``
      - func, mbist
      - The boundary-scan register samples the output registers in Capture-DR.
+   * - ``set_multicycle_path -setup 2 -end`` and ``set_false_path -hold`` from ``lo_ready`` to ``jtag_tck``
+     - func, mbist
+     - The boundary-scan register samples ``lo_ready`` in Capture-DR. Its input delay counts from ``lo_clk``, whose
+       edge reaches the pin about 6 ns after ``li_clk``'s, and the next ``jtag_tck`` edge came 2.09 ns too early in
+       r16. The two clocks have no phase relation and the sample is only shifted out, so the check moves to the
+       following ``jtag_tck`` edge.
    * - Generated clocks ``scan_g0`` to ``scan_g3`` on the group gates, ``lo_clk`` on its port
      - as listed above
      - The group waveform and the forwarded clock.
 
 The bound of 8 ns lies under the shortest period, 8.695 ns, so the bits of a Gray pointer reach their synchronizers
-within one destination cycle. There is no multicycle path, no clock group and no false path other than the hold
-cuts above. The crossings themselves, with their schemes, are listed under ``[[crossing]]`` in
+within one destination cycle. There is no clock group and no false path other than the hold cuts above, and the
+one multicycle path runs between two asynchronous clocks. The crossings themselves, with their schemes, are listed under ``[[crossing]]`` in
 ``signoff/overfall.toml``.
 
 We keep ``BIST_EN`` free in both functional modes. It is a ``clk_core`` flop that switches in operation, and no arc

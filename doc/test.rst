@@ -58,6 +58,11 @@ Through scan test the tester holds ``jtag_trst_n`` and ``jtag_tck`` low, so the 
 not timed in shift or capture. The link receive flop of ``li_data[k]`` must be in group k / 4, since the pad feeds
 both the chain and that flop.
 
+Every APB register is put in one group, the group that holds most of them by location (group 3 in r17, which had
+107 of them in group 2 and 160 in group 3 before the move). Each APB pin then reaches one group, and the shift
+constraints time it against that group's 25 MHz edge, as the specification asks for APB pins in scan test. Spread
+over two groups, the pins fell back to the 10 ns ``test_clk`` budget and missed it by 4.07 ns in r16.
+
 .. list-table::
    :header-rows: 1
 
