@@ -36,8 +36,16 @@ TEST_CLOCK_SETTINGS = SHIFT_SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS SIG
 	TEST_CLOCK_BUFFER TEST_CLOCK_WIRE TEST_DELAY_CELL SHIFT_HOLD_MARGIN_SLOW SHIFT_HOLD_MARGIN_FAST HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL FILL_CELLS ROUTE_ITERATIONS ANTENNA_ROUNDS
 ECO_SETTINGS = $(ROUTE_SETTINGS) SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIBS TIMING_DERATE REPAIR_SCAN_FLOPS \
-	SLEW_MARGIN CAP_MARGIN HOLD_BUFFER_PERCENT RCX_RULES ECO_RC_SLOW ECO_RC_FAST ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+	SLEW_MARGIN CAP_MARGIN HOLD_BUFFER_PERCENT RCX_RULES ECO_RC_SLOW ECO_RC_FAST ECO_ESTIMATE_C ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 GDS_SETTINGS = CELL_GDS
+
+# Two ECO rounds, each on the extraction of the database before it. The second repairs what the first one's new
+# routes left.
+ECO_ROUNDS = (EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl \
+	&& ECO_SOURCE=route ECO_TARGET=eco_round1 $(OPENROAD) flow/eco.tcl \
+	&& EXTRACT_STAGE=eco_round1 $(OPENROAD) flow/extract.tcl \
+	&& ECO_SOURCE=eco_round1 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl \
+	&& EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
 # inputs include the stamp of the stage before it.
@@ -110,7 +118,7 @@ route: grt
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
 
 eco: route
-	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(SDC),$(ECO_SETTINGS),(EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl))
+	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(SDC),$(ECO_SETTINGS),$(ECO_ROUNDS))
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/eco_summary.txt
 
 final: eco

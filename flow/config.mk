@@ -147,6 +147,7 @@ export ANTENNA_ROUNDS = 3
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export ECO_RC_SLOW = 1.11
 export ECO_RC_FAST = 0.89
+export ECO_ESTIMATE_C = 1.5
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 

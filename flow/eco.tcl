@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 
-load_stage route
+# A round reads ECO_SOURCE and its extraction and writes ECO_TARGET.
+set source_stage $::env(ECO_SOURCE)
+load_stage $source_stage
 set block [ord::get_db_block]
 unset_dont_use $::env(REPAIR_SCAN_FLOPS)
 set_mode func
@@ -9,7 +11,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes func
 set_propagated_clock [all_clocks]
+
+# The nets that repair changes are timed on global-route estimates until they are routed again. Against the
+# extraction of r17, those estimates gave 0.74 of the capacitance of nets between 150 and 300 fF and 0.63 above,
+# so in this stage the layers' capacitance is raised by ECO_ESTIMATE_C and their resistance by the slow corner's
+# scale.
+rename set_layer_rc platform_set_layer_rc
+proc set_layer_rc {args} {
+  if {[lsearch -exact $args -layer] >= 0} {
+    foreach {option scale} [list -resistance $::env(ECO_RC_SLOW) -capacitance $::env(ECO_ESTIMATE_C)] {
+      set index [lsearch -exact $args $option]
+      if {$index >= 0} {
+        lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $scale}]
+      }
+    }
+  }
+  platform_set_layer_rc {*}$args
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+rename set_layer_rc ""
+rename platform_set_layer_rc set_layer_rc
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -29,10 +50,11 @@ proc read_extraction {stage} {
     read_spef -corner func_$corner $::build_dir/${stage}_$corner.spef
   }
 }
-read_extraction route
+read_extraction $source_stage
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
+report_checks -path_delay max -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${source_stage}_electrical.txt
 
 # Every instance and net is recorded before the repair, so that only the cells that it adds or sizes can move
 # and only the nets whose pins change lose their wires.
@@ -58,7 +80,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
-read_extraction route
+read_extraction $source_stage
 report_worst_slack -max
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -116,22 +138,22 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $rerouted nets removed for rerouting"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$::env(ECO_TARGET).rpt
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $report_dir/$::env(ECO_TARGET)_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # ANTENNAS AND FILL
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas -report_file $report_dir/eco_antennas_$round.txt] == 0} {
+  if {[check_antennas -report_file $report_dir/$::env(ECO_TARGET)_antennas_$round.txt] == 0} {
     break
   }
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
   check_placement -verbose
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $report_dir/$::env(ECO_TARGET)_drc_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/$::env(ECO_TARGET)_antennas.txt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-save_stage eco
+save_stage $::env(ECO_TARGET)
