@@ -39,12 +39,10 @@ ECO_SETTINGS = $(ROUTE_SETTINGS) SDC FAST_STDCELL_LIB FAST_IO_LIB FAST_MACRO_LIB
 	SLEW_MARGIN CAP_MARGIN HOLD_BUFFER_PERCENT RCX_RULES ECO_RC_SLOW ECO_RC_FAST ECO_ESTIMATE_C ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 GDS_SETTINGS = CELL_GDS
 
-# Two ECO rounds, each on the extraction of the database before it. The second repairs what the first one's new
-# routes left.
-ECO_ROUNDS = (EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl \
-	&& ECO_SOURCE=route ECO_TARGET=eco_round1 $(OPENROAD) flow/eco.tcl \
-	&& EXTRACT_STAGE=eco_round1 $(OPENROAD) flow/extract.tcl \
-	&& ECO_SOURCE=eco_round1 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl \
+# One ECO round on the routed database's extraction. A second round on the first one's extraction stopped in its
+# slew repair (RSZ-0074, a global route that missed a pin of a repaired net, r18b), so it is left out.
+ECO_ROUND = (EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl \
+	&& ECO_SOURCE=route ECO_TARGET=eco $(OPENROAD) flow/eco.tcl \
 	&& EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
@@ -118,7 +116,7 @@ route: grt
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/route_summary.txt
 
 eco: route
-	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(SDC),$(ECO_SETTINGS),$(ECO_ROUNDS))
+	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(SDC),$(ECO_SETTINGS),$(ECO_ROUND))
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/eco_summary.txt
 
 final: eco
