@@ -57,6 +57,8 @@ Cases
        4 bands
    * - ``small``
      - Two short swaths (2 bands each) at 2 degrees, for link back-pressure, starved input and resets
+   * - ``overwrite_pos45``
+     - +45 degrees, 24 bands of three page strips, for the overwrite rule with links at full rate
 
 Bench runs
 ----------
@@ -80,7 +82,8 @@ Bench runs
      - ``small`` bit-exact with random ``lo_ready`` and gaps in ``li_valid``
    * - ``+test=overwrite``
      - ``workload_neg45`` then ``workload_pos45`` bit-exact, with ``lo_ready`` low for 2 to 6 us between bursts of
-       up to 80 ``lo_clk`` cycles, so that row shear 1 waits on the overwrite rule at many pairs of the column pass
+       up to 80 ``lo_clk`` cycles, so that row shear 1 waits on the overwrite rule at many pairs of the column pass,
+       then ``overwrite_pos45`` bit-exact with both links at full rate
    * - ``+test=registers``
      - Every register's reset value, access type and width, unmapped addresses, the error response, commits
        rejected while pending and in core reset, ``irq``
@@ -100,16 +103,27 @@ Bench runs
 Every run with the links running checks that ``lo_clk`` is high in the middle of each high phase of ``li_clk`` and
 low in the middle of each low phase.
 
-The mutants check catches 26 of 30 in the draw over all modules and 17 of 20 in control logic (bench and mutants
-only, on the RTL of 566f6f5 with the bench of this commit). The overwrite run catches a column-pass pair count
-started two pairs high, which lets row shear 1 overwrite a line-buffer word before its last read.
+The mutants check catches 26 of 30 in the draw over all modules and 18 of 20 in control logic, and coverage reaches
+98.7% of lines and 97.6% of branches (mutants and coverage only, in the mutants run of the bench of this change). The
+overwrite run catches a column-pass pair count started two pairs high, which lets row shear 1 overwrite a line-buffer
+word before its last read.
+
+The last part of the overwrite run catches the overwrite check's window-edge pair (``ovf_colshear_space.sv``,
+``pair_edge``) loaded outside the snapshot state, that is from the column pass's current window start instead of
+the snapshot's. Over 24 bands with both links at full rate, row shear 1 follows the column pass closely, and many
+segments are cleared by the pair that holds the last column of the old row's window. When the pass starts an
+output row whose window start steps by two columns between the snapshot and that pair's turn, the faulty check
+looks one pair to the left. It misses that column and lets the segment be written before the column's last read,
+which shows at output rows 249, 423 and 627 of the case. The run fails with the mutant at seeds 1 to 5. The catch
+depends on where the windows fall. With a hand-made copy of the mutant, ``workload_pos45`` under the overwrite run's stops
+failed in about a third of the seeds, and a 16-band version of the new case in none.
 
 Four survivors of the draw over all modules make no difference at the ports. One is an empty position's turn, rule
 and clip fields, which no unit reads. Another is a BIST write enable stuck high during reads, which the write-through
 SRAM model hides. The last two are the SRAM wrappers' scan-mode hold, which acts only in scan mode and is left to
 the scan simulation on the final netlist.
 
-Three survivors remain in control logic, and they are open:
+Two survivors remain in control logic, and they are open:
 
 - The transposer's output buffer read pointer without reset (``ovf_xpose.sv``, ``fifo_read``). It drains during
   any reset of the specified length, because the clock runs and the compositor takes beats while in reset. A
@@ -117,8 +131,6 @@ Three survivors remain in control logic, and they are open:
 - Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``) recorded at the end of the segment
   instead of mid-segment gave the same link transfers, cycle for cycle, in every pixel run. We take it as
   equivalent at the ports, which is reasoning and a simulation of a hand-made copy, not a proof.
-- The overwrite check's window-edge pair (``ovf_colshear_space.sv``, ``pair_edge``) has no test yet. It needs a
-  case in which the old row's window edge falls inside a segment at a column still to be read.
 
 Assertions
 ----------

@@ -100,6 +100,15 @@ def small(generator):
     return swaths
 
 
+def overwrite(generator):
+    bands = 24
+    height = model.TILE * bands
+    sheet = model.Sheet(height, 512, background=0x33)
+    sheet.pages = strips(generator, height, [0, 150, 290, 512], [0, 1, 3], [0, 0, 1])
+    settings, bases = model.settings_for_swath(45, 192, bands, sheet.background, centre=(256, height / 2))
+    return [(settings, model.pack_swath(sheet, settings, bases))]
+
+
 # FILES
 
 def write_hex(path, words, digits):
@@ -132,6 +141,7 @@ def main():
         "turns": lambda: turns(random.Random(3)),
         "residues": lambda: residues(random.Random(4)),
         "small": lambda: small(random.Random(2)),
+        "overwrite_pos45": lambda: overwrite(random.Random(45024)),
     }
     for name, build in cases.items():
         settings, inputs, outputs = write_case(name, build())

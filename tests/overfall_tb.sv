@@ -1895,6 +1895,10 @@ module overfall_tb;
         run_case("workload_neg45", 1'b0, 3);
         if (!failed)
           run_case("workload_pos45", 1'b0, 3);
+        // Links at full rate over 24 bands keep row shear 1 just behind the column pass, so many clearances are
+        // decided at the old row's window edge while the pass starts a row whose window start steps.
+        if (!failed)
+          run_case("overwrite_pos45", 1'b0, 0);
       end
       "registers": test_registers();
       "resets": test_resets();
