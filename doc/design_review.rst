@@ -58,8 +58,8 @@ changed this table.
        shift edge, which the tester supply cannot take.
      - High
      - Capture uses the same staggered group clocks as shift, one group a test clock edge.
-     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off in r13 (capture setup and hold still miss,
-       see ``signoff/pending``), and the scan simulation's capture check in each group, which passes on the r13
+     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off: capture setup and hold met in r18b
+       (+0.41 ns and +0.10 ns), and the scan simulation's capture check in each group, which passes on the r18
        netlist.
    * - DR7
      - The TAP loads the MBIST instruction mid-swath. ``BIST_EN`` changes while the loop holds ``MEN`` high, and
@@ -106,7 +106,8 @@ changed this table.
        little for the array's north-south routes (452 nets crossed mid-array east of it), so the gap is 200 um.
      - Placed timing of the loop within 5% of the period (r11, +0.087 ns). With the 100 um gap the loop's nets were
        detoured round the array after repair (r13, -4.74 ns). With 200 um setup met at global route (r15, +0.05 ns).
-       Not met at sign-off: the routed loop misses by 1.00 ns (r16), on nets that its registers drive unsized.
+       The routed loop missed by 1.00 ns at sign-off (r16). With the scan flops free to size and the ECO on the
+       routed extraction no loop path misses in r18b, whose worst func path (-0.16 ns) lies elsewhere.
    * - DR13
      - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
        with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,
@@ -115,7 +116,8 @@ changed this table.
      - ``test_se`` is registered once for each group, by that group's own gated clock, so each group's scan enable
        changes just after its edge and its fan-out has nearly 40 ns. The pad and these paths are timed in shift and
        capture with ``test_se`` free.
-     - Shift and capture SDCs with ``test_se`` free, timed by sign-off. Not run yet.
+     - Shift and capture SDCs with ``test_se`` free, timed by sign-off: shift and capture setup and hold met in
+       r18b.
    * - DR14
      - At 0.5 degrees an output column next to a window edge takes half its value from background, in row shear 1
        and again in row shear 2, so 128 seam-free columns cannot be had at any nonzero skew.

@@ -240,16 +240,32 @@ The router's capacity is cut by 0.3 on Metal2 and Metal3 and by 0.15 on Metal4 a
 Metal2 and Metal3 the column gap and the array edges had too little north-south capacity: 50 rounds left 8
 overflows and 4.88 m of wire, against none after 15 rounds and 4.34 m with the settings above (run r10).
 
+Repair after routing
+--------------------
+
+The global-route estimate reads long nets light. On r17's routed database it gave 0.74 of the extracted
+capacitance on nets of 150 to 300 fF and 0.63 above, and the flow met +0.25 ns at global route where its own
+extraction read -1.84 ns. So the flow ends with an ECO stage on the routed database:
+
+- ``flow/extract.tcl`` extracts the routed wires with the kit's RCX rules, scaled by 1.11 and 0.89 for the slow
+  and fast corners, in a session of its own, since extraction rewrites the wires that it reads.
+- ``flow/eco.tcl`` times both corners on that extraction, repairs slew, capacitance, setup and hold, places only
+  the new and resized cells with every other cell locked, and routes the changed nets again. The nets that it
+  changes are timed on global-route estimates with the layers' capacitance raised by 1.5 until they are routed.
+
+In r18b this round took the worst functional setup from -0.99 ns to -0.13 ns on the flow's extraction and to
+-0.16 ns at sign-off.
+
 Not done yet
 ------------
 
 - The loop is not held in the gap between the bank columns (see Macros). Its placed and routed timing is in the run
-  records (r16, clk_core -1.00 ns on the loop).
-- The static IR runs of r16 read 1.05% on VDD at the functional workload and 1.00% in the worst shift group (0.44%
-  for the whole shift load). The strap widths have not been reduced to what those figures allow.
+  records (r16 missed by 1.00 ns on the loop, and no loop path misses in r18b).
+- The static IR runs of r18b read 1.00% at the functional workload and 0.85% in the worst shift group (0.36% for
+  the whole shift load). The strap widths have not been reduced to what those figures allow.
 - The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router reaches them off the
   track grid.
-- r16 had five TM2.b markers where the supply pad bars start inside the pads. The bars now stand 10 um in from the
-  pad's side edges, as in r13, which had none there, and no routed run has checked that yet.
+- r16 had five TM2.b markers where the supply pad bars started 5 um inside the pads. At 10 um, as now, r18 and
+  r18b are clean.
 - The pad connection pass still leaves four TopVia2 arrays out where Metal1 rail stacks crowd the inner ring
   (``PDN-0110``, r16). The bars join their rings through the straps' vias, LVS is clean and the IR runs pass.

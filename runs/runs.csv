@@ -15,3 +15,6 @@ r13,2026-12-24,b84b11d flow / 566f6f5 RTL,signoff,-4.736,-309,-0.682,0 (global r
 r14,2026-12-24,b3f3eef flow / 566f6f5 RTL,grt,-2.134,-30.425,-2.842 (two-corner stage report),0 (global route),not run,875508,,second repair round after the incremental route: worst setup at global route -2.13 ns against -3.47 in r13; pad bars of vss_north0 and vss_west0 left out by the new clearance check; stopped in detailed routing at the session's end
 r15,2026-12-24,flow of 3467d19 with CELL_GROWTH 1.39,grt,0.050,0.000,-0.100,0 (global route),not run,873155,,bank columns 200 um apart: worst setup at global route +0.05 ns (flow session) against -2.14 in r14; north-south wires at mid-array 278 in the gap and 120 east of the array against 206 and 452; stopped at global route
 r16,2026-12-24,3467d19 flow / 566f6f5 RTL (make signoff from a clean checkout),signoff,-2.088,-119.7,-0.542 (shift slow),0 (global route),5 TM2.b markers,869954,53.1,func setup: lo_ready boundary sample -2.09 and clk_core loop -1.00 ns (flow estimate +0.08 at global route); VDD IR 1.05% and shift IR 1.00% worst group pass; no power-grid short; own scripts pass
+r17,2026-12-24,58119a8 flow / 566f6f5 RTL,route,-1.840 (own extraction),,0.040 (own extraction),0 (global route),0 router violations,870417,,APB registers in one scan group; flow met +0.25 ns at global route and read -1.84 ns on its own extraction; global-route estimates 0.63 to 0.74 of extracted capacitance on nets over 150 fF; first ECO round to -0.85 ns after rerouting
+r18,2026-12-24,9c36b57 flow / 566f6f5 RTL (make signoff from a clean checkout),signoff,-0.531,-10.08,0.072,0 (global route),0,872022,54.0,one ECO round on the routed database's extraction; hold met in every mode; DRC and LVS clean; antenna clean; clock slew 183.6 ps at 1 pin; own scripts pass
+r18b,2026-12-24,0a9d3c4 flow / 566f6f5 RTL (r18's build from the ECO on),signoff,-0.160,-0.715,0.070,0 (global route),0,873860,54.1,ECO with the changed nets' capacitance raised by 1.5: func setup -0.16 ns at 10 endpoints; shift setup +0.41 ns; DRC and LVS clean; clock slew 181.9 ps at 1 pin
