@@ -106,10 +106,83 @@ Bench runs
 Every run with the links running checks that ``lo_clk`` is high in the middle of each high phase of ``li_clk`` and
 low in the middle of each low phase.
 
-The mutants check catches 26 of 30 in the draw over all modules and 19 of 20 in control logic (``signoff run
-signoff/overfall.toml -j 2 --only mutants``, 892 s). Coverage was not run for this change, and reached 98.7% of
-lines and 97.6% of branches in the run before it. The overwrite run catches a column-pass pair count started two
-pairs high, which lets row shear 1 overwrite a line-buffer word before its last read.
+Extra bench
+-----------
+
+The bench runs once more with ``+test=scan_hold``, as an extra bench in the sign-off configuration, so the main bench
+keeps its twelve runs. The sign-off command takes it into the coverage and mutants checks, but not at a release. Its
+bench and gatesim checks run the main bench alone.
+
+The run requests memory BIST and waits 6.5 us, which puts the march in the first r0 w1 element of pass 0. It then
+stops every clock, enters test mode and shifts for 1,760 ``test_clk`` cycles with ``test_se`` high and the sixteen
+scan inputs low. That is 440 edges a group, more than the longest chain (411 flops in r19c). After test mode the
+clocks restart and MBIST_STATUS is read until the march is done, at most 100 times. The twelve fail flags must
+agree, and a march that is done must have flagged all twelve. A clean march follows and must pass.
+
+- In the RTL and the synthesized netlist the core runs on ``test_clk`` in test mode, so the march goes on while
+  every macro is held. Every memory misses the same w1 writes, and the r1 reads after test mode flag all twelve.
+- On the final netlist the shift replaces the core's state. The zero fill leaves the reset synchronizers' second
+  stages low, so the core is reset as test mode ends and no flag is set. There the run shows only that BIST works
+  after a shift.
+
+Each of three faults leaves one memory unflagged and fails the run:
+
+- With the scan-mode hold removed from transposer RAM 1 or line-buffer bank 2, that memory takes the march's
+  writes through the shift and passes.
+- With the BIST write enable of sheet tile RAM 1 stuck high, every BIST read of it is also a write of the expected
+  word. The kit's model writes through on such a cycle and returns the written word, so the words that test mode
+  left at 0 read as 1 in the r1 element and the memory is never flagged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Starts
+     - Flags after the shift
+     - Result
+   * - RTL
+     - all ones, seed 2, zeros
+     - done, all twelve
+     - pass
+   * - Synthesized netlist (r19c)
+     - all ones, seeds 1 to 3
+     - done, all twelve
+     - pass
+   * - Final netlist (r19c)
+     - all ones, seeds 1 to 3
+     - not done, none
+     - pass
+   * - RTL, transposer RAM 1 without the hold
+     - all ones, seed 2, zeros
+     - done, all but memory 1
+     - fail
+   * - RTL, line-buffer bank 2 without the hold
+     - all ones, seed 2, zeros
+     - done, all but memory 6
+     - fail
+   * - RTL, sheet tile RAM 1 BIST write enable high
+     - all ones, seed 2, zeros
+     - done, all but memory 3
+     - fail
+
+The faulty rows were run with the sign-off command's mutated RTL (mutants 10, 18 and 20), and from all ones with
+copies of ``ovf_core`` that put the one macro behind a changed copy of its wrapper. Both gave the flags above. The
+main bench's mbist run passes with each of the three changed copies, and its shift_power run with the two that
+lack the hold.
+
+Mutants
+-------
+
+With the extra bench the mutants check catches 29 of 30 in the draw over all modules and 19 of 20 in control logic,
+and the main bench alone 26 of 30 and 19 of 20 (``signoff run signoff/overfall.toml --only
+bench,gatesim,coverage,mutants -j 4`` on the r19c build, mutants 1,618 s). Two control mutants were set aside by the
+command's rule for RAM pins and scan mode, without proof, and redrawn. The same run passed the bench, coverage
+(98.7% of lines and 97.6% of branches) and gatesim, whose 24 items are the main bench's twelve runs on the two
+netlists. Gatesim does not take the extra bench, so its netlist runs in the table above were made outside the
+command.
+
+The overwrite run catches a column-pass pair count started two pairs high, which lets row shear 1 overwrite a
+line-buffer word before its last read.
 
 The last part of the overwrite run catches the overwrite check's window-edge pair (``ovf_colshear_space.sv``,
 ``pair_edge``) loaded outside the snapshot state, that is from the column pass's current window start instead of
@@ -129,22 +202,16 @@ positions modulo 8. The run takes the ``sparse`` swath before test mode and the 
 test-mode pulse as the only reset. With the mutant no output word leaves after test mode, and the progress watch
 stops the run at 660 us.
 
-Five survivors remain:
+The extra bench catches the three SRAM wrapper faults that survived the main bench: the scan-mode hold removed
+for transposer RAM 1 or line-buffer bank 2, and sheet tile RAM 1 with its BIST write enable stuck high. The test unit
+bench (``tests/unit/run_test.sh``) also checks them at the macro pins. Its dft run enters test mode in the middle of
+a march with a line-buffer enable raised, toggles ``test_se`` for 200 ``test_clk`` cycles and fails if any macro sees
+``MEN``, ``BIST_MEN`` or ``BIST_EN`` high at an edge. Its mbist_fail run changes one word inside sheet tile RAM 1 and
+one inside line-buffer bank 6 between the march's write and read of them, and expects both memories flagged. The
+script puts one macro at a time behind a changed copy of its wrapper and fails unless the named run fails.
 
-- Three are caught by the test unit bench (``tests/unit/run_test.sh``), which the sign-off command does not run,
-  so its report still lists them. They are the SRAM wrappers' scan-mode hold removed for transposer RAM 1 or
-  line-buffer bank 2, and sheet tile RAM 1 with its BIST write enable stuck high. The dft run enters test mode in
-  the middle of a march with a line-buffer enable raised, toggles ``test_se`` for 200 ``test_clk`` cycles and fails
-  if any macro sees ``MEN``, ``BIST_MEN`` or ``BIST_EN`` high at an edge. The mbist_fail run changes one word
-  inside sheet tile RAM 1 and one inside line-buffer bank 6 after the march writes them and before it reads them,
-  and expects both memories flagged. The script builds a copy of ``ovf_core`` that puts one macro behind a changed
-  copy of its wrapper, once for each of the three, and fails unless the named run fails. The dft run flagged
-  memories 1 and 6, and mbist_fail missed the flag of memory 3.
-- None of those three can be caught at the chip's pins. The scan-mode hold shows there only while the functional
-  logic runs on ``test_clk``, which the RTL does on one scan group and the final netlist on four staggered groups.
-  A check of it in this bench would pass on the RTL and could fail in the gate-level runs on the final netlist. A
-  BIST read that also writes the expected word changes nothing in a memory that holds what was written, which the
-  kit's model always does.
+Two survivors remain:
+
 - An empty position's turn, rule and clip fields (``ovf_seq.sv``, ``next_tile``) left at the registers' values
   instead of zero. No unit reads those fields of an empty position, and we take the mutant as equivalent at the
   ports. Its proof (below) was undecided when PDR reached its limit, so the mutant stays open. The proof

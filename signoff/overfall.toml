@@ -128,3 +128,11 @@ reason = "The flow swaps in scan flops before placement and stitches the chains 
 what = "latch"
 names = ["scan_lockup*"]
 reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes from one clock tree to the next; the flow inserts them when it stitches the chains."
+
+# EXTRA BENCH
+# A scan shift in the middle of a march, kept out of the main bench's twelve runs.
+[[extra_bench]]
+top = "overfall_tb"
+files = ["tests/overfall_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_hold"]

@@ -1735,6 +1735,77 @@ module overfall_tb;
     finish_swath(0);
   endtask
 
+  // SCAN HOLD RUN
+  // A scan shift in the middle of the march's first r0 w1 element. Every memory is held in test mode while the RTL
+  // march goes on, so every memory misses the same w1 writes and the r1 reads after test mode flag all twelve. On the
+  // final netlist the shift replaces the core's state, and the zero fill leaves the core in reset with no flag set.
+  // Either way the twelve flags must agree.
+  localparam real MARCH_ELEMENT1_DELAY = 6500.0;   // from the run request to the middle of element 1, pass 0
+  localparam int SCAN_SHIFT_CYCLES = 1760;         // 440 edges per group, over the longest chain (411)
+
+  task automatic scan_shift_during_march();
+    core_clock_on = 1'b0;
+    link_clock_on = 1'b0;
+    apb_clock_on = 1'b0;
+    tck_on = 1'b0;
+    links_driven = 1'b0;
+    li_valid = 1'b0;
+    li_data = 16'h0000;
+    lo_ready = 1'b0;
+    #100.0;
+    test_mode = 1'b1;
+    test_se = 1'b1;
+    #100.0;
+    test_clock_on = 1'b1;
+    repeat (SCAN_SHIFT_CYCLES)
+      @(posedge test_clk);
+    test_clock_on = 1'b0;
+    #100.0;
+    test_se = 1'b0;
+    test_mode = 1'b0;
+    #100.0;
+    core_clock_on = 1'b1;
+    link_clock_on = 1'b1;
+    apb_clock_on = 1'b1;
+    tck_on = 1'b1;
+    links_driven = 1'b1;
+  endtask
+
+  task automatic test_scan_hold();
+    logic [13:0] status;
+    start_clocks_and_reset(400.0);
+    tap_idle(1);
+    tap_instruction = IR_IDCODE;
+
+    mbist_control(12'h000, 1'b1);
+    #(MARCH_ELEMENT1_DELAY);
+    scan_shift_during_march();
+
+    // flags after the interrupted march
+    for (int i = 0; i < 100; i++) begin
+      mbist_status(status);
+      if (status[0])
+        break;
+      #2000.0;
+    end
+    $display("scan_hold: done %b, fail flags %b", status[0], status[13:2]);
+    if (status[13:2] !== 12'h000 && status[13:2] !== 12'hFFF)
+      fail($sformatf("fail flags %b after a scan shift in the march, but test mode holds every memory alike",
+                     status[13:2]));
+    else if (status[0] && status[13:2] !== 12'hFFF)
+      fail("the march was done with no fail flag, but test mode held every memory through its writes");
+    mbist_control(12'h000, 1'b0);
+    wait_status(8'hFF, 8'h00, 100, "an idle core after the interrupted march");
+
+    // a clean march afterwards
+    mbist_control(12'h000, 1'b1);
+    wait_mbist(14'h0001, 14'h0001, 200, status, "done");
+    if (status[13:2] != 12'h000)
+      fail($sformatf("memory BIST fail flags %b in the march after scan", status[13:2]));
+    mbist_control(12'h000, 1'b0);
+    wait_status(8'hFF, 8'h00, 100, "an idle core after BIST");
+  endtask
+
   // SHIFT POWER RUN
   task automatic test_shift_power();
     // test_mode falls once, so that the phase counter starts at zero and group 0 takes the first test_clk edge
@@ -1861,7 +1932,7 @@ module overfall_tb;
     core_clock_on = test_name != "shift_power";
     link_clock_on = test_name != "shift_power";
     apb_clock_on = test_name != "shift_power";
-    tck_on = test_name inside {"resets", "tap", "mbist"};
+    tck_on = test_name inside {"resets", "tap", "mbist", "scan_hold"};
     test_clock_on = test_name == "shift_power";
 
     fork
@@ -1912,6 +1983,7 @@ module overfall_tb;
       "resets": test_resets();
       "tap": test_tap();
       "mbist": test_mbist();
+      "scan_hold": test_scan_hold();
       "shift_power": test_shift_power();
       default: fail({"unknown test ", test_name});
     endcase
