@@ -282,7 +282,7 @@ Notch
 
 The south-east corner of the core, about 1.3 mm east-west by 0.8 mm north-south, is kept for the next revision's
 temperature sensor. The database holds its box as the block property ``notch`` (x1 y1 x2 y2 in um), which was
-1399.68 381.78 2750.40 1213.38 in r18b.
+1399.68 381.78 2750.40 1213.38 in r18b and r20.
 
 - The core outline excludes it, so it has no rows, cells or macros.
 - The power grid is built with a blockage there. A pair of ring-wide straps runs along each of its two inner edges,
@@ -360,9 +360,12 @@ with OpenSTA queries when it is read, so it needs OpenSTA or a timer with the sa
 What was checked
 ~~~~~~~~~~~~~~~~
 
-We ran ``make -o gds views`` on a copy of the final database and GDS of r18b, so that no stage before it was run
-again, and ``flow/pin_list.tcl`` on the final database of r18b itself. ``make views`` and ``make pin-list`` with their
-stage prerequisites were not run.
+We ran ``make views`` at two threads in a clean checkout of commit f1d1699, on the final database and GDS of its
+closing run r20 (``make signoff``). Every flow stage was reported up to date, so none ran again, and the three corner
+sessions and the copies took 151 s. The views were then compared with the files that sign-off exported and judged in
+the same run. ``make pin-list`` on r20's database, in a checkout of commit e069ba3 whose stage inputs are those of
+f1d1699, wrote a pin list identical to the committed one. The pin list's own check in the table below was made on
+r18b's database and was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +374,8 @@ stage prerequisites were not run.
      - Checked against
      - Result
    * - GDS
-     - sign-off's DRC deck with density and its LVS in r18b, which read this file
-     - byte for byte the file that sign-off judged, with no DRC marker and LVS clean
+     - the file that sign-off's DRC deck with density and its LVS read in r20
+     - byte for byte the same (the SHA-256 that sign-off recorded), with no DRC marker and LVS clean
    * - Abstract
      - the database's die area and chip terminals
      - 3,130 um square, all 84 terminals with the same name, direction, use, layer and rectangle
@@ -381,16 +384,23 @@ stage prerequisites were not run.
        that its gate-level bench ran on)
      - identical
    * - Parasitics
-     - sign-off's SPEF of each corner, line by line
-     - every resistance identical, every capacitance equal to sign-off's value times its unit within the 6 digits
-       written
+     - sign-off's SPEF of each corner, line by line (2,382,240 lines a file)
+     - all 285,228 resistances identical, and all 1,377,204 capacitances equal to sign-off's value times its unit to
+       within 1 part in 100,000, which is the rounding of the 6 digits that both files write. The typical files
+       differ only in their date.
    * - Timing models
-     - sign-off's arrival at ``li_ready`` (3 pF) in func at each corner
-     - model times 1.05 equals sign-off: 4.711 ns gives 4.947 (slow), 2.843 gives 2.985 (typical), 1.948 gives
-       2.046 (fast)
+     - the arrival at ``li_ready`` (3 pF) in func at each corner, in an OpenSTA session of our own on sign-off's
+       database, SPEF and constraints, and in sign-off's own setup report at the slow corner
+     - model times 1.05 equals the arrival on both edges. Rising, 4.677 ns gives 4.911 (slow), 2.818 gives 2.959
+       (typical) and 1.929 gives 2.025 (fast).
    * - Constraints
-     - sign-off's constraints as read in each mode of r18b, after reading the copies on the views netlist
-     - the same, except ``jtag_tdo``'s load (8 pF now, 10 pF in r18b) and the propagated clocks that sign-off sets
+     - ``constraints/`` at f1d1699, and sign-off's constraints as read in each mode and corner of r20, after reading
+       the copies on the views netlist
+     - the same files, and the same constraints as read in every mode and corner once the clocks are propagated as
+       sign-off propagates them
+   * - Scan chains
+     - the description that the stitching stage of r20 wrote
+     - the same as ``doc/scan_chains.txt``
    * - Pin list
      - the flow's pad settings (``PADS_*``) and sign-off's constraints as read in func and shift
      - 98 pads, each edge in the listed order, every pin's delays and clock the same, loads the same but ``jtag_tdo``
@@ -401,4 +411,4 @@ Not checked:
 - the abstract in any tool but OpenROAD, whose obstructions are the layout's shapes widened and merged by the tool's
   default, so that on TopMetal2 they also cover the bond pads that hold the terminals
 - a DRC or LVS run of its own on the GDS in the ``views`` folder, which is the same file as the one judged
-- views of any run after r18b
+- the pin list against the pad settings and constraints of r20 (it was only compared with the committed file)
