@@ -58,8 +58,8 @@ changed this table.
        shift edge, which the tester supply cannot take.
      - High
      - Capture uses the same staggered group clocks as shift, one group a test clock edge.
-     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off: capture setup and hold met in r19c
-       (+0.54 ns and +0.08 ns), and the scan simulation's capture check in each group, which passes on the r19c
+     - Capture-mode SDC with ``scan_g0`` to ``scan_g3`` timed by sign-off: capture setup and hold met in r20
+       (+0.54 ns and +0.08 ns), and the scan simulation's capture check in each group, which passes on the r20
        netlist.
    * - DR7
      - The TAP loads the MBIST instruction mid-swath. ``BIST_EN`` changes while the loop holds ``MEN`` high, and
@@ -75,7 +75,7 @@ changed this table.
      - High
      - The loads stay. The pads' outside pins are listed as board-loaded and held to their tables. Inputs are
        modelled by a 0.5 ns edge at the pad.
-     - Sign-off electrical, sdc and slack checks in every mode (r19c): sdc passes and the 31 board-loaded pad pins
+     - Sign-off electrical, sdc and slack checks in every mode (r20): sdc passes and the 31 board-loaded pad pins
        are held to their tables. ``jtag_tdo`` carries the TAP header's 8 pF, inside the 10 pF tables of the kit's
        tri-state pads.
    * - DR9
@@ -108,7 +108,7 @@ changed this table.
      - Placed timing of the loop within 5% of the period (r11, +0.087 ns). With the 100 um gap the loop's nets were
        detoured round the array after repair (r13, -4.74 ns). With 200 um setup met at global route (r15, +0.05 ns).
        The routed loop missed by 1.00 ns at sign-off (r16). With the scan flops free to size and the ECO on the
-       routed extraction no loop path misses in r18b, and r19c meets func setup with +0.175 ns.
+       routed extraction no loop path misses in r18b, and r20 meets func setup with +0.175 ns.
    * - DR13
      - The last shift round clocks groups 0 to 3 at 0, 10, 20 and 30 ns. A ``test_se`` that fans out unregistered
        with 16 ns of input delay changes inside another group's edge, and the shift and capture SDCs hold it constant,
@@ -118,7 +118,7 @@ changed this table.
        changes just after its edge and its fan-out has nearly 40 ns. The pad and these paths are timed in shift and
        capture with ``test_se`` free.
      - Shift and capture SDCs with ``test_se`` free, timed by sign-off: shift and capture setup and hold met in
-       r19c, after the ECO's shift-hold rounds (r19, without them, missed hold on ``test_se`` by 0.14 ns).
+       r20, after the ECO's shift-hold rounds (r19, without them, missed hold on ``test_se`` by 0.14 ns).
    * - DR14
      - At 0.5 degrees an output column next to a window edge takes half its value from background, in row shear 1
        and again in row shear 2, so 128 seam-free columns cannot be had at any nonzero skew.

@@ -299,8 +299,20 @@ The routing blockage came after r18b, whose Metal5 signal wires still cross the 
 Not signed off
 --------------
 
-The design is not signed off. The open items, each with its figure from the latest sign-off run, are listed in the
-README under "Closed and open", and the views below come from the best routed database.
+The release layout is that of run r20, a ``make signoff`` from a clean checkout of commit f1d1699. Every sign-off
+check passes on it but one item, so the sign-off command gives ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``, and the
+design is not signed off by it.
+
+- The routing check's ``top_layer`` item counts the chip's 80 signal terminals, each on its TopMetal2 bond pad, as
+  signal nets above Metal5 (80 nets in r20). We take this as a fault of the command. The layout check of
+  ``make signoff-scripts`` stands in for it and passes on r20: every signal net is routed on Metal1 to Metal5, and
+  no signal shape lies above Metal5 but a terminal on its bond pad.
+- Two of the mutants that the command draws survive every bench (an empty position's fields in the sequencer, and
+  row shear 1's early clearance). The bars are met with them (26 of 30 over all modules and 19 of 20 in control by
+  the bench), but no test or completed proof answers them.
+- Setup at the slow corner has +0.175 ns of margin (func and mbist), and hold at the fast corner +0.056 ns.
+
+The views below come from r20's final database.
 
 Hand-off views
 --------------

@@ -22,3 +22,5 @@ r18c,2026-12-24,r18b's ECO database with the ECO of b569911's predecessors (tria
 r19,2026-12-24,cbbfb23 flow to route (clean clone) / a3f6e67 ECO,signoff (stopped after DRC),-0.016,-0.023,-0.143 (shift slow),0 (global route),0,886373,,fitted layer RC at global route: +0.08 ns there and +0.11 on the route's own extraction (r18b -0.99); two ECO rounds -0.016 ns; shift hold and two fanout loads missed; link_ready_reg clock 151 ps
 r19c,2026-12-25,b569911 flow on r19's build (third ECO round and two shift-hold rounds),signoff,0.175,0.000,0.056,0 (global route),0,888310,54.4,every sign-off check passes but record (figures of r18b) and the tool: row; IR 1.06% functional and 0.90% worst shift group; clock slew 115 ps; own scripts and layout probe pass
 r19d,2026-12-25,fbc1553 (signoff run on r19c's build),signoff,0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF OPEN: 28 checks passed; open only routing's top_layer under its tool: row; record renewed from r19c
+r20,2026-12-25,f1d1699 (make signoff from a clean checkout),signoff,0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF OPEN: 28 checks passed and only routing's top_layer open under its tool: row; own scripts and layout probe pass; every figure as r19c; 2 h 54 min at 8 threads
+r21,2026-12-25,e069ba3 (signoff run --release on r20's build),signoff (release),0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF FAIL: 29 checks passed (lock included); routing's top_layer fails since a release takes no pending row; doc/results.rst generated from it
