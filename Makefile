@@ -57,28 +57,28 @@ ECO_ROUNDS = (source=route; EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl || 
 	&& EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
 # A stage reruns only when the content of its input files or the values of its settings change. Each stage's
-# inputs include the stamp of the stage before it.
-# $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
+# inputs include the stamp of the stage before it. Stamps and logs go to FLOW_BUILD unless a folder is given.
+# $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND[,FOLDER])
 define stage
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(or $(5),$(FLOW_BUILD))/logs
 	@hash=$$( (cat $(2); echo '$(foreach name,$(KIT_SETTINGS) $(3),$(name)=$($(name)))') | sha256sum | cut -d' ' -f1 ); \
-	if [ -f $(FLOW_BUILD)/$(1).stamp ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	if [ -f $(or $(5),$(FLOW_BUILD))/$(1).stamp ] && [ "$$(cat $(or $(5),$(FLOW_BUILD))/$(1).stamp)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
 	else \
-	  rm -f $(FLOW_BUILD)/$(1).stamp; \
+	  rm -f $(or $(5),$(FLOW_BUILD))/$(1).stamp; \
 	  start=$$(date +%s); \
-	  echo "$(1): running, log $(FLOW_BUILD)/logs/$(1).log"; \
-	  if ! $(4) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
-	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; \
+	  echo "$(1): running, log $(or $(5),$(FLOW_BUILD))/logs/$(1).log"; \
+	  if ! $(4) > $(or $(5),$(FLOW_BUILD))/logs/$(1).log 2>&1; then \
+	    tail -n 25 $(or $(5),$(FLOW_BUILD))/logs/$(1).log; \
 	    echo "$(1): FAILED"; \
 	    exit 1; \
 	  fi; \
-	  echo "$$hash" > $(FLOW_BUILD)/$(1).stamp; \
+	  echo "$$hash" > $(or $(5),$(FLOW_BUILD))/$(1).stamp; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -135,7 +135,12 @@ final: eco
 
 # Hand-off views of the final database in $(FLOW_BUILD)/views: parasitics and a timing view for each sign-off
 # corner, one session a corner, the abstract, both netlists, the constraints of every mode and the filled GDS.
-views: gds
+# make views writes them for revision A and for revision B (in $(MIRROR_BUILD)/views).
+views: gds mirror
+	@$(MAKE) --no-print-directory views-only
+	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(MIRROR_BUILD)
+
+views-only:
 	LIB_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
 	LIB_CORNER=typ $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_typ.log 2>&1
 	LIB_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_fast.log 2>&1
@@ -189,7 +194,7 @@ check-floorplan: place
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
-# Every part runs, and the target fails at the end if any part failed.
+# Every part runs, and the target fails at the end if any part failed. Revision B's patched copy is judged too.
 ci:
 	@status=0; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci || status=1; \
@@ -198,16 +203,38 @@ ci:
 	$(MAKE) --no-print-directory check-flow || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory mirror-source || status=1; \
+	signoff run signoff/overfall_mirror.toml --only lock,design,bench --out build/signoff/ci_mirror || status=1; \
+	$(PYTHON) $(MIRROR_SOURCE)/model/test_model.py || status=1; \
 	exit $$status
 
-# The whole sign-off: every stage to the GDS, the sign-off command with every check, the shift IR runs and the
-# project's own scripts. Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-signoff: gds
+# The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, and for each
+# revision the sign-off command with every check, the shift IR runs and the project's own scripts. The two
+# revisions are judged side by side, each with half of THREADS. Every part runs, and the target fails at the end if
+# any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+signoff: gds mirror
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -j 2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS)
+
+.PHONY: signoff-a signoff-b
+signoff-a:
 	@status=0; \
-	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
+	cat build/signoff/full.log; \
 	$(MAKE) --no-print-directory ir-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-b:
+	@status=0; \
+	signoff run signoff/overfall_mirror.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mirror \
+	  > build/signoff/mirror.log 2>&1 || status=1; \
+	cat build/signoff/mirror.log; \
+	$(MAKE) --no-print-directory ir-shift FLOW_BUILD=$(MIRROR_BUILD) IR_REVISION=overfall_mirror IR_OUT=build/signoff/mirror_ir \
+	  || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts FLOW_BUILD=$(MIRROR_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/mirror || status=1; \
 	exit $$status
 
 clean:
@@ -215,6 +242,7 @@ clean:
 
 include flow/signoff.mk
 include flow/ir.mk
+include flow/mirror.mk
 
 # RC FIT
 # Per-layer wire RC for the global route stage, fitted to the extraction of a routed build (after make eco, which

@@ -156,3 +156,83 @@ changed this table.
      - The SRAM wrappers hold every ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low in scan mode. ``rst_n`` clears the
        memory enables at once and ``BIST_EN`` two ``clk_core`` edges later, synchronously.
      - Bench runs ``mbist`` and ``shift_power`` pass. The quiet-cycle assertion runs in the test unit bench only.
+
+Revision B
+----------
+
+The plan of revision B (a mirror added to the quarter turn as a functional ECO on revision A's routed database) was
+read against the requirements in the same way and gave DR19 to DR23. Building it gave DR24 and DR25. Figures are
+from the mirror stages of run r22 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR19
+     - ``mirror`` placed beside ``turn`` in the packed ``tile_t`` shifts the bit index of the members on one side, so
+       register matching pairs A's ``queue_tile[i][k]`` with another field of B's, and an ECO that picks the new bit
+       by index wires a clip bit into it.
+     - High
+     - ``mirror`` is the first member of ``tile_t`` (bit 46). Before the ECO, ``flow/mirror_names.py`` compares the
+       synthesized register names of A and B and stops on any difference but the new flops and two listed pairs of
+       merged registers (DR25).
+     - The name comparison in ``make mirror-synth`` (passes, and fails with the merged pairs left out of the list),
+       and sign-off's equivalence on revision B.
+   * - DR20
+     - Synthesis shares turn[1] between page row and page column, so an XOR on all of turn[1]'s loads gives the
+       q = 2 image for q = 0 with the mirror and q = 3 for q = 1.
+     - Medium
+     - The edit is made on the six nets where A's netlist forms the page column after the swap mux: bits 0 of the
+       even and odd pixel (``beat_issue[6]``, ``beat_issue[4]``), and bits 1 to 4, which the two pixels share
+       (``beat_issue[5]``, ``page_column_even[2:4]``). Each was found by evaluating A's netlist over all 2^19
+       values of the issued descriptor's turn bits, the queue pointer and the sheet counters.
+     - ``flow/mirror_check.py`` in ``make mirror-edit``: every register whose D logic the edit touches equals the
+       patched synthesis on 16,384 random states, and the same check fails on DR20's faulty edit (17 registers
+       differ). The bench's ``mirror`` run on B's final netlist and sign-off's equivalence.
+   * - DR21
+     - A new flop on the nearest leaf can land on a ``li_clk`` or ``apb_pclk`` leaf, or on the early SRAM branch
+       0.85 ns ahead, against 0.056 ns of hold margin.
+     - Medium
+     - Each new flop takes the clock, reset and scan enable of its sibling bit (``turn[1]``, ``tile[21]``,
+       ``queue_tile[i][21]``) and is stitched into the chain right after it.
+     - Sign-off's crossings, clocks and hold checks on B, and the scan simulation on B's final netlist.
+   * - DR22
+     - Fillers placed at global route give way to the new cells, and each could count as a start cell removed or a
+       cell added against caps of a few tens.
+     - Medium
+     - The frozen check was first run on A's own ECO stage (``signoff/overfall_eco_trial.toml``, from r20's routed
+       database to its final one). It counted no filler as added or removed (cells_added 497, cells_removed 0 with
+       every filler taken out and placed again), and fillers only in ``base_layers``. B's configuration leaves
+       ``base_layers`` out with its reason and excepts ``FILLER_*``.
+     - That trial's record (run r22), and the frozen check on B.
+   * - DR23
+     - The plan counted about six flops and one XOR, then seven flops and 20 to 25 cells.
+     - Low
+     - The issue descriptor is read from the queue without a register, so B's synthesis adds six flops. The edit
+       list holds 32 cells: 6 flops, 14 gates of their load logic, the issue mux, 6 XORs, 4 IDCODE gates and the
+       inverter of DR24. B's goals cap cells added and nets rerouted at the edit list plus an allowance for repair.
+     - The frozen check's figures against B's goals.
+   * - DR24
+     - A swath whose last position holds two page tiles, followed by another swath. ``ovf_seq`` sets ``swath_last``
+       on the last page tile only, while ``ovf_comp`` keeps a position's marks from its first page tile, so row
+       shear 1 never sees the swath end and writes the next swath to the other half of the line buffer. Revision A
+       has this fault. Its cases never send a swath after one that ends on two page tiles.
+     - High
+     - Revision B sets ``swath_last`` on every page tile of the swath's last position (``rtl.patch``). The ECO gives
+       ``tile[38]``'s load logic the inverted load enable in place of the term that holds ``last_tile``. Revision A
+       keeps the fault, which the integration notes list.
+     - Bench run ``mirror`` (its first swath ends on a position with two page tiles) on B's RTL, synthesis and final
+       netlist. It fails on A's RTL with the mirror bits cleared.
+   * - DR25
+     - Synthesis merges registers that always hold one value (row shear 2's ``tap_b0`` and ``tap_a1``, and the
+       ``expect_access`` flags of BIST checkers 6 and 7) and keeps one name of each pair by merge order, which
+       differs between A's run and B's, so a strict name comparison stops the ECO.
+     - Low
+     - The pairs are listed in ``MIRROR_MERGED`` with their reason. B's database keeps A's names, and equivalence
+       pairs merged registers.
+     - The name comparison and sign-off's equivalence on revision B.

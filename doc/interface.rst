@@ -6,6 +6,9 @@ skew-corrected sheet swath over a 16-bit output link. An 8-bit APB slave holds t
 what is seen at the pins. The arithmetic that turns input words into output words is in the specification, under
 "Pixel arithmetic", and the reference model computes it.
 
+Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12]) and changes the IDCODE. Everything
+else at the pins is the same in revisions A and B.
+
 Pins
 ----
 
@@ -132,6 +135,9 @@ its page tiles:
    * -
      - [11:10]
      - Merge rule
+   * -
+     - [12]
+     - ``mirror``, page column reversed after the turn (revision B)
    * - Tile word 1
      - [4:0]
      - First row of the clip, in the page frame
@@ -148,21 +154,44 @@ word and changes nothing. A page edge at an odd column is sent by widening the c
 for the extra pixel, the value that the position already holds there (``BACKGROUND`` or the earlier page tile's
 pixel), which every merge rule leaves unchanged.
 
-The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as follows.
+The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as the rows with ``mirror`` 0
+below give. In revision B, a tile with ``mirror`` set takes for sheet pixel (r, c) the page pixel of the same turn
+with its page column pc replaced by 31 - pc. The clip, the order of the pixel words and the pair numbers stay in the
+page frame as sent. The four turns with and without the mirror give the eight orientations of a square.
 
 .. list-table::
    :header-rows: 1
 
    * - q
+     - ``mirror``
      - Page pixel for sheet (r, c)
    * - 0
+     - 0
      - (r, c)
+   * - 0
+     - 1
+     - (r, 31 - c)
    * - 1
+     - 0
      - (31 - c, r)
+   * - 1
+     - 1
+     - (31 - c, 31 - r)
    * - 2
+     - 0
      - (31 - r, 31 - c)
+   * - 2
+     - 1
+     - (31 - r, c)
    * - 3
+     - 0
      - (c, 31 - r)
+   * - 3
+     - 1
+     - (c, r)
+
+Revision A ignores bit [12], so an FPGA that sets it on a revision A chip gets the tile unmirrored, in the turn alone.
+With ``mirror`` 0 every output word of revision B equals revision A's.
 
 The position starts as ``BACKGROUND`` in every pixel. Each page tile then changes, in its order on the link, the
 pixels inside its clip: the pixel becomes rule(old, new).
@@ -388,7 +417,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - Boundary-scan register
    * - ``IDCODE``
      - 0010
-     - 32-bit identification, 0x1A5E_A04F (version 1, part 0xA5EA, manufacturer 0x027, bit 0 set)
+     - 32-bit identification, 0x1A5E_A04F in revision A and 0x2A5E_A04F in revision B (version 1 or 2, part
+       0xA5EA, manufacturer 0x027, bit 0 set)
    * - ``MBIST_CONTROL``
      - 1000
      - 13 bits: [0] run, [12:1] fail injection for memories 0 to 11
@@ -399,9 +429,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111 and every other code
      - 1 bit
 
-``IDCODE`` is loaded on Test-Logic-Reset. The boundary-scan register holds one cell for each signal pad but the
-clocks (``clk_core``, ``li_clk``, ``apb_pclk``, ``test_clk``), ``test_mode`` and the five TAP pins. Its order, from
-``jtag_tdi`` to ``jtag_tdo``, is given in the test document under "Boundary-scan register".
+``IDCODE`` is loaded on Test-Logic-Reset. Its version field tells the revisions apart, since ``REVISION`` reads 0x01
+in both, and a controller reads it before it sets ``mirror``. The boundary-scan register holds one cell for each
+signal pad but the clocks (``clk_core``, ``li_clk``, ``apb_pclk``, ``test_clk``), ``test_mode`` and the five TAP
+pins. Its order, from ``jtag_tdi`` to ``jtag_tdo``, is given in the test document under "Boundary-scan register".
 
 Memory BIST
 ~~~~~~~~~~~

@@ -248,3 +248,49 @@ pixel, and the join at W + 2 must not.
 Each check was also seen to fail outside its ``assertRaises``: the drift check with 1/64-pixel steps, the join at
 W + 2, the window distance with a base moved 400 columns, the unserved band with every base moved by ``FAR``, and the
 case test on a copy of ``turns`` with one output bit flipped.
+
+Revision B
+----------
+
+``eco/mirror/model.patch`` gives revision B's copy of the model the mirror bit. ``take_position`` reads bit [12] of
+tile word 0, and ``turn_source`` and ``turn_target`` take it as a fourth argument that reverses the page column after
+the turn. ``Page`` has a ``mirror`` field, which ``Page.source`` applies to the page's own width, and the packer sets
+bit [12] from it. With the bit clear every function gives revision A's result, and the patched generator writes every
+case of ``tests/cases/`` bit for bit as committed.
+
+The patched ``make_cases.py`` writes the ``mirror`` case only when it is named, into the folder that ``--folder``
+gives (``make mirror-cases`` writes it to ``eco/mirror/cases/``). It builds page tiles directly rather than from a
+sheet, so that it can send clips with odd edges and empty clips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Angle
+     - Bands
+     - Content
+     - Input words
+     - Output words
+   * - ``mirror``
+     - +2 and -2
+     - 2 and 2
+     - Two swaths, ``DIRECTION`` 1 then 0, each holding all eight orientations with clips whose first and last pairs
+       and rows are odd, empty clips by pairs and by rows, an empty position and positions with two page tiles under
+       each merge rule. The first swath ends on a position with two page tiles.
+     - 6,035
+     - 8,192
+
+The patched ``test_model.py`` adds four tests to the 19, and runs from the project root because it reads
+``eco/mirror/cases/``. ``python3 build/mirror/src/model/test_model.py`` runs the 23 in about 70 s.
+
+- ``test_eight_orientations`` checks every sheet pixel of a full tile against the interface document's table of
+  eight orientations, that the eight images differ, and that ``mirror`` 0 gives the quarter turn alone.
+- ``test_mirror_keeps_page_frame`` checks, for each turn, that a mirrored tile with a random clip equals the
+  unmirrored tile of the column-reversed page with the clip's pairs reversed.
+- ``test_mirrored_packer_matches_composition`` mirrors the four pages of ``test_packer_matches_composition`` and
+  reads the packed words back against the composed sheet at +3 and -3 degrees.
+- ``test_mirror_case`` reproduces the ``mirror`` case word for word, and checks that it holds all eight orientations
+  in both directions, odd clips, empty clips and positions with two page tiles.
+
+The new tests failed on the unpatched model, on a copy whose ``turn_target`` reverses the page row instead of the
+column, and on a copy of the ``mirror`` case with one output bit flipped.

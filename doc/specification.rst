@@ -452,3 +452,32 @@ rising edge and the falling edge after it. The window lies after 16.6 us, when r
 state in every chain, and the whole shift load (``signoff/overfall_shift.toml``) is judged over the 85 shift rounds
 from 16,605 ns to 20,005 ns. ``make ir-shift`` runs the five configurations and fails if a run lacks its figures or
 if a group's window finds the scan flop power in another group.
+
+Revision B
+----------
+
+Revision B adds a mirror to the page tile's quarter turn, so that the FPGA can place a page in any of the eight
+orientations of a square. Tile word 0 bit [12] selects it. The rule and the table of the eight orientations are in the
+interface document under "Input link", and the IDCODE version under "Test access port". Ports, registers,
+throughput, resets, clocks, modes and budgets are revision A's.
+
+We build revision B as a functional ECO on revision A's routed database (``make mirror``). ``rtl/``, ``model/`` and
+``tests/`` stay revision A. ``make mirror-source`` copies them to ``build/mirror/src`` and applies the patches in
+``eco/mirror/`` there. Revision B's design description and sign-off configuration read that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``rtl.patch``
+     - ``tile_t`` gains ``mirror`` as its first member, so that every bit of A's descriptor keeps its index and name.
+       ``ovf_seq`` takes bit [12] with the turn, and an empty position carries 0. ``ovf_xpose`` inverts the page
+       column when turn[1] xor ``mirror`` is 1. ``ovf_tap`` gives IDCODE version 2.
+   * - ``model.patch``
+     - The reference model, its case generator and its tests with the mirror bit
+   * - ``bench.patch``
+     - The ``mirror`` run, and the IDCODE that the ``tap`` run expects
+
+The transposer's clip compare and byte select already work on the mapped page column, so only that column's
+inversion changes, and the clip and the pixel words stay in the page frame.

@@ -310,3 +310,94 @@ Limits of these checks:
 - The reset bench judges the outputs only. A reset missing from logic that settles from known inputs is not found.
 - The chain trace passes buffers and delay cells only, so an inverter in a chain reads as a break.
 - The notch check looks at instances and supply shapes, not at signal wires.
+
+Revision B bench
+----------------
+
+``eco/mirror/bench.patch`` makes two changes to revision B's copy of the bench. The ``tap`` run expects IDCODE
+0x2A5E_A04F, and a new ``+test=mirror`` run takes the ``mirror`` case from ``eco/mirror/cases/mirror/`` with both
+links at full rate, bit-exact against the model. The case has two swaths, at ``DIRECTION`` 1 and 0, and each holds
+the eight orientations (the model document describes it). A's other runs are unchanged.
+
+Revision B's design description keeps twelve runs, A's without ``+test=resets +seed=2`` and with ``+test=mirror``.
+The seed 2 resets run moves to the extra bench of revision B's sign-off configuration, beside ``scan_hold``. The
+command then takes it into coverage and mutants, but not into its bench and gatesim checks.
+
+We ran ``make mirror-cases`` (which runs ``make mirror-source``) and then ``signoff run signoff/overfall_mirror.toml
+--only design,bench``. The design check passed, and 11 of the 12 bench runs. The two extra bench runs were built and
+run outside the command with Verilator on the same patched copy. Times are Verilator's wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result on revision B's RTL
+     - Time (s)
+   * - ``+test=workload``
+     - pass, row_cycles 74
+     - 0.52
+   * - ``+test=workload_negative``
+     - pass, row_cycles 74
+     - 0.59
+   * - ``+test=turns``
+     - pass
+     - 0.39
+   * - ``+test=mirror``
+     - fail at output word 4,113 (second swath, row 0, word 17)
+     - 0.20
+   * - ``+test=residues``
+     - pass
+     - 0.38
+   * - ``+test=backpressure``
+     - pass
+     - 0.55
+   * - ``+test=overwrite``
+     - pass
+     - 5.49
+   * - ``+test=registers``
+     - pass
+     - 0.21
+   * - ``+test=resets +seed=1``
+     - pass
+     - 8.03
+   * - ``+test=tap``
+     - pass, IDCODE 0x2A5E_A04F
+     - 0.40
+   * - ``+test=mbist``
+     - pass
+     - 0.59
+   * - ``+test=shift_power``
+     - pass
+     - 0.01
+   * - ``+test=resets +seed=2`` (extra bench)
+     - pass
+     - 6.53
+   * - ``+test=scan_hold`` (extra bench)
+     - pass
+     - 0.35
+
+The command gave ``rtl_simulation_s`` 17.35 for the twelve runs, under the 40 s that the design description allows.
+
+The mirror run is bit-exact through the case's first swath, which holds all eight orientations at ``DIRECTION`` 1,
+and it fails in the second. The cause is not the mirror:
+
+- The second swath alone passes.
+- A case with no mirror bit set fails the same way on revision A's RTL when its first swath ends on a position with
+  two page tiles, and passes when the two page tiles sit in an earlier position.
+- ``ovf_seq`` sets ``swath_last`` only on the last page tile of the swath's last position, while ``ovf_comp`` keeps
+  a position's marks from its first page tile. The end of the first swath then never reaches row shear 1, which does
+  not restart its band count and shift, so the second swath's rows are written to line-buffer rows 64 to 127 while
+  the column pass reads rows 0 to 63. When both swaths have the same settings, the second swath's output equals the
+  first one's word for word.
+- A's own cases never send a swath after one that ends on two page tiles. ``small`` has one page tile in every
+  position, and each workload is a single swath.
+
+On a copy of revision B's RTL in which ``ovf_seq`` sets ``swath_last`` on every page tile of the last position,
+the mirror run passes in 0.41 s, and so do the other eleven runs and the seed 2 resets run. That copy is not part
+of ``rtl.patch``, so the mirror run fails on revision B as it stands, and the fault is in revision A too.
+
+The mirror run was also seen to fail on a design without the mirror. With the same patched bench on revision A's
+RTL, it fails at the first output word (expected 0x5967, seen 0x79AC), and the ``tap`` run fails on IDCODE
+0x1A5E_A04F.
+
+Not run yet on revision B: gatesim on its synthesized and final netlists, coverage and mutants.

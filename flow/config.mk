@@ -174,3 +174,13 @@ export KLAYOUT_TECH_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 export TYP_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export TYP_IO_LIB = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export TYP_MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+# MIRROR ECO
+# Revision B's registers are A's and these six flops. The issue descriptor is read from the queue without a
+# register, so there is no issue flop.
+export MIRROR_NEW_FLOPS = u_core.u_seq.mirror_reg u_core.u_seq.tile[46]_reg \
+	$(foreach entry,0 1 2 3,u_core.u_xpose.queue_tile[$(entry)][46]_reg)
+# Pairs of registers with one value each (row shear 2's two copies of a tap pixel, and two BIST checkers'
+# expected-access flags) that synthesis merges, keeping the first name in A's run and the second in B's.
+export MIRROR_MERGED = u_core.u_rotate.u_rs2.tap_b0[*]_reg u_core.u_rotate.u_rs2.tap_a1[*]_reg \
+	u_core.u_mbist.g_bank[6].u_check.expect_access_reg u_core.u_mbist.g_bank[7].u_check.expect_access_reg

@@ -190,7 +190,7 @@ if {[llength $pads] != 98} {
 }
 
 # LIST
-set list [open doc/pin_list.txt w]
+set list [open [expr {[info exists ::env(PIN_LIST_FILE)] ? $::env(PIN_LIST_FILE) : "doc/pin_list.txt"}] w]
 puts $list "# Pin list of $::env(DESIGN_TOP), written by flow/pin_list.tcl from $database"
 puts $list "# with $::env(SDC) and $::env(SHIFT_SDC). Do not edit."
 puts $list "# Pads are numbered counterclockwise seen from above, from the west end of the south edge:"

@@ -9,7 +9,13 @@ CHECK_LAYOUT = mkdir -p $(CHECKS_BUILD) && { $(OPENROAD) flow/check_layout.tcl >
 	layout_status=$$?; grep -v '^\[' $(CHECKS_BUILD)/check_layout.log; [ $$layout_status -eq 0 ] \
 	|| { [ $$layout_status -eq 2 ] || echo "LAYOUT CHECK FAIL: the script stopped"; false; }; }
 
-.PHONY: signoff-scripts scan-sim reset-xcheck check-layout check-layout-probe
+# The pin list is written again from the final database and held to the pad settings and the constraints, and the
+# check must fail on a copy of the list with two pads swapped and one delay changed.
+PIN_LIST_CHECK = FLOW_BUILD=$(FLOW_BUILD) CHECKS_BUILD=$(CHECKS_BUILD) THREADS=$(THREADS) PYTHON=$(PYTHON) \
+	bash tests/pin_list/run_check.sh
+PIN_LIST_PROBE = CHECKS_BUILD=$(CHECKS_BUILD) PYTHON=$(PYTHON) bash tests/pin_list/probe.sh
+
+.PHONY: signoff-scripts scan-sim reset-xcheck check-layout check-layout-probe check-pin-list
 
 # The scripts read the final netlist, database and chain description of FLOW_BUILD and build nothing of the flow.
 # Every script runs, and the target fails at the end if any failed.
@@ -19,7 +25,13 @@ signoff-scripts:
 	$(RESET_XCHECK) || status=1; \
 	$(CHECK_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory check-layout-probe || status=1; \
+	$(PIN_LIST_CHECK) || status=1; \
+	$(PIN_LIST_PROBE) || status=1; \
 	exit $$status
+
+check-pin-list:
+	@$(PIN_LIST_CHECK)
+	@$(PIN_LIST_PROBE)
 
 scan-sim:
 	@$(SCAN_SIM)

@@ -1,4 +1,7 @@
-include = "signoff/overfall.toml"
+include = "signoff/$revision.toml"
+
+[vars]
+revision = "overfall"               # or overfall_mirror for revision B
 
 # SHIFT LOAD
 # The window skips the first 16.6 us, while random fill is still entering the chains of up to 411 flops behind the

@@ -1,4 +1,7 @@
-include = "signoff/overfall.toml"
+include = "signoff/$revision.toml"
+
+[vars]
+revision = "overfall"               # or overfall_mirror for revision B
 
 # GROUP 1 PHASE
 # test_mode falls once at the start of the shift_power run, so the phase counter starts at zero and group 1 takes the

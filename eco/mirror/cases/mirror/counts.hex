@@ -1,0 +1,3 @@
+00000040
+00001793
+00002000
