@@ -276,4 +276,15 @@ results:
 	@test -n "$(RESULTS_RUN)" -a -n "$(RESULTS_COMMIT)" || { echo "results: give RESULTS_RUN and RESULTS_COMMIT"; exit 1; }
 	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/full \
 	  --ir $(addprefix $(RESULTS_SIGNOFF)/ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD) \
-	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --out doc/results.rst
+	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision A \
+	  --out doc/results.rst
+
+# Revision B's results, from what make signoff left in its own folders, into doc/mirror/results.rst.
+.PHONY: mirror-results
+mirror-results:
+	@test -n "$(RESULTS_RUN)" -a -n "$(RESULTS_COMMIT)" || { echo "results: give RESULTS_RUN and RESULTS_COMMIT"; exit 1; }
+	mkdir -p doc/mirror
+	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/mirror \
+	  --ir $(addprefix $(RESULTS_SIGNOFF)/mirror_ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD)/mirror \
+	  --layout-log $(CHECKS_BUILD)/mirror/check_layout.log --flow $(MIRROR_BUILD) --top $(DESIGN_TOP) --revision B \
+	  --out doc/mirror/results.rst

@@ -162,7 +162,7 @@ Revision B
 
 The plan of revision B (a mirror added to the quarter turn as a functional ECO on revision A's routed database) was
 read against the requirements in the same way and gave DR19 to DR23. Building it gave DR24 and DR25. Figures are
-from the mirror stages of run r22 unless a row says otherwise.
+from runs r22 and r22b unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,10 @@ from the mirror stages of run r22 unless a row says otherwise.
      - A new flop on the nearest leaf can land on a ``li_clk`` or ``apb_pclk`` leaf, or on the early SRAM branch
        0.85 ns ahead, against 0.056 ns of hold margin.
      - Medium
-     - Each new flop takes the clock, reset and scan enable of its sibling bit (``turn[1]``, ``tile[21]``,
-       ``queue_tile[i][21]``) and is stitched into the chain right after it.
+     - Each new flop takes the reset and scan enable of its sibling bit (``turn[1]``, ``tile[21]``,
+       ``queue_tile[i][21]``) and is stitched into the chain right after it. It takes the sibling's clock leaf where
+       that leaf drives fewer than the kit's eight loads, and otherwise the leaf with the most room under the same
+       parent buffer, which has the sibling's domain, group and depth (r22 put four leaves at 9 and 10 loads).
      - Sign-off's crossings, clocks and hold checks on B, and the scan simulation on B's final netlist.
    * - DR22
      - Fillers placed at global route give way to the new cells, and each could count as a start cell removed or a
@@ -208,14 +210,17 @@ from the mirror stages of run r22 unless a row says otherwise.
      - The frozen check was first run on A's own ECO stage (``signoff/overfall_eco_trial.toml``, from r20's routed
        database to its final one). It counted no filler as added or removed (cells_added 497, cells_removed 0 with
        every filler taken out and placed again), and fillers only in ``base_layers``. B's configuration leaves
-       ``base_layers`` out with its reason and excepts ``FILLER_*``.
+       ``base_layers`` out with its reason and needs no filler exception (r22's ``FILLER_*`` matched nothing, which
+       the check fails).
      - That trial's record (run r22), and the frozen check on B.
    * - DR23
      - The plan counted about six flops and one XOR, then seven flops and 20 to 25 cells.
      - Low
      - The issue descriptor is read from the queue without a register, so B's synthesis adds six flops. The edit
        list holds 32 cells: 6 flops, 14 gates of their load logic, the issue mux, 6 XORs, 4 IDCODE gates and the
-       inverter of DR24. B's goals cap cells added and nets rerouted at the edit list plus an allowance for repair.
+       inverter of DR24. B's goals cap cells added at 45 and nets rerouted at 150: the edit list, a buffer for each
+       start net that the edit loads past the fanout limit, slew repair, antenna diodes, and the neighbours that the
+       detailed router moves (36 in r22).
      - The frozen check's figures against B's goals.
    * - DR24
      - A swath whose last position holds two page tiles, followed by another swath. ``ovf_seq`` sets ``swath_last``

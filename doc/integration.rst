@@ -296,6 +296,30 @@ temperature sensor. The database holds its box as the block property ``notch`` (
 
 The routing blockage came after r18b, whose Metal5 signal wires still cross the notch.
 
+Revision B
+----------
+
+Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12], interface document under "Input
+link") and corrects fault DR24 of revision A (below). It is a functional ECO on revision A's final database, so the
+die, the pads and their order, the pin list's places, the supplies and the clock and reset plans are A's. Pins,
+registers, budgets and loads are unchanged.
+
+Software tells the revisions apart by the TAP's ``IDCODE``, whose version field is 1 in revision A (0x1A5E_A04F)
+and 2 in revision B (0x2A5E_A04F). ``REVISION`` reads 0x01 in both. A controller should read ``IDCODE`` before it
+sends a tile with bit [12] set, since revision A ignores the bit and places the tile unmirrored.
+
+Revision A has one known functional fault (design review DR24). When a swath's last position holds two page tiles,
+the end of that swath is lost on its way to row shear 1, and the next swath is written to the wrong half of the line
+buffer, so its output is wrong. On revision A a controller should send at most one page tile in the last position
+of a swath that another swath follows, or pulse ``rst_n`` and commit the settings again before the next swath, since
+a core reset clears row shear 1. Both ways follow from the fault's cause and were not simulated. Revision B ends the
+swath correctly, and its bench's ``mirror`` run covers the case.
+
+Revision B's views are built like A's (``make views`` writes both, B's in ``build/mirror/views``), and its pin list,
+chain description and results are ``doc/mirror/pin_list.txt``, ``doc/mirror/scan_chains.txt`` and
+``doc/mirror/results.rst``. Its chains hold the six new flops next to their sibling bits, so chain 0 holds 415 flops
+and chain 1 412, where A's chains hold 410 and 411. The scan patterns of revision A do not apply to B.
+
 Not signed off
 --------------
 

@@ -191,7 +191,9 @@ page frame as sent. The four turns with and without the mirror give the eight or
      - (c, r)
 
 Revision A ignores bit [12], so an FPGA that sets it on a revision A chip gets the tile unmirrored, in the turn alone.
-With ``mirror`` 0 every output word of revision B equals revision A's.
+With ``mirror`` 0 every output word of revision B equals revision A's, with one exception. When a swath's last
+position holds two page tiles, revision A misses the end of that swath and writes the next swath to the wrong half of
+the line buffer. Revision B ends the swath there as this document describes (design review DR24).
 
 The position starts as ``BACKGROUND`` in every pixel. Each page tile then changes, in its order on the link, the
 pixels inside its clip: the pixel becomes rule(old, new).

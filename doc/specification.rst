@@ -473,7 +473,8 @@ We build revision B as a functional ECO on revision A's routed database (``make 
    * - ``rtl.patch``
      - ``tile_t`` gains ``mirror`` as its first member, so that every bit of A's descriptor keeps its index and name.
        ``ovf_seq`` takes bit [12] with the turn, and an empty position carries 0. ``ovf_xpose`` inverts the page
-       column when turn[1] xor ``mirror`` is 1. ``ovf_tap`` gives IDCODE version 2.
+       column when turn[1] xor ``mirror`` is 1. ``ovf_tap`` gives IDCODE version 2. ``ovf_seq`` also sets
+       ``swath_last`` on every page tile of the swath's last position, which corrects revision A's fault DR24.
    * - ``model.patch``
      - The reference model, its case generator and its tests with the mirror bit
    * - ``bench.patch``

@@ -210,33 +210,83 @@ a march with a line-buffer enable raised, toggles ``test_se`` for 200 ``test_clk
 one inside line-buffer bank 6 between the march's write and read of them, and expects both memories flagged. The
 script puts one macro at a time behind a changed copy of its wrapper and fails unless the named run fails.
 
-Two survivors remain:
+The release mutants check left two survivors. One is now proved equivalent and the other stays open.
 
-- An empty position's turn, rule and clip fields (``ovf_seq.sv``, ``next_tile``) left at the registers' values
-  instead of zero. No unit reads those fields of an empty position, and we take the mutant as equivalent at the
-  ports. Its proof (below) was undecided when PDR reached its limit, so the mutant stays open. The proof
-  needs the invariants that tie the transposer's queued descriptors to the beats in its output buffer, and the
-  compositor's open position to a page tile at the transposer's output.
-- Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``) recorded only when the head segment's own
-  clearance was recorded ahead. The record is lost only if the column shear withdraws a clearance from an unchanged
-  request, which it does only at the end of a swath (``clear`` and ``closed``). The sequencer reads a swath's first
-  band word only after the last output word of the swath before, so row shear 1 is never inside a segment then.
-  A proof needs the core level for that rule. A miter of the rotation unit alone kept 7,345 of its 7,398 latches
-  after signal correspondence, and one of row shear 1 with a stand-in check that keeps each answer until the
-  request changes was undecided after 1,200 s of PDR. Neither is kept, and the mutant stays open.
+- An empty position's turn, rule and clip fields (``ovf_seq.sv``, ``next_tile``, mutant 0) left at the registers'
+  values instead of zero. This mutant is equivalent at the ports of the sequencer, transposer and compositor, and so
+  at the chip's ports. ``empty_fields_induction`` below proves it. Revision B's draw is expected to hold the same
+  mutant, with the mirror bit among the fields, and ``mirror_empty_fields_induction`` proves that case.
+- Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``, mutant 111) recorded only when the head
+  segment's own clearance was recorded ahead. ``ahead_induction`` proves the mutant equivalent at row shear 1's ports
+  under one rule of the core. The rule is that a clearance seen for the next segment, while the head segment was
+  cleared only at its first beat, still stands at the head segment's last beat. The rule needs the column shear and
+  the sequencer, and it is not proved, so the mutant stays open.
+
+We also checked that rule in simulation. A monitor was bound to row shear 1 in a separate build of the main bench and
+was not committed. Over the bench's twelve runs a clearance for the next segment was recorded in 686 segments that
+were cleared only at their first beat, and none was lost by the segment's last beat. Neither ``clear`` nor ``closed``
+rose inside a segment. At the 124 swath ends that carried tiles, the sequencer ended each swath at least 2,362 cycles
+after row shear 1 took its last beat (the mbist run). We found no stimulus at the chip's ports that shows the mutant
+at an output.
 
 Equivalence proofs
 ------------------
 
-``tests/equiv/run_equiv.sh`` builds a miter of two copies of the sequencer, transposer and compositor
-(``tests/equiv/tiles_copy.sv``, wired as in ``ovf_core``) with Yosys and ``read_slang``. One copy is read from
-``rtl/`` and the other with a changed copy of ``ovf_seq.sv``. The script writes that copy from ``rtl/`` at run
-time, and stops unless the line it changes occurs exactly once. The harness (``tests/equiv/tiles_equiv.v``) starts
-both copies from all-zero flops, resets them together in the first cycle and shares every input, the RAM read data
-included. It compares every output, and a RAM port on ``MEN`` and on what the macro acts on: the other enables
-and the address while ``MEN`` is high, and data under the mask on a write. ABC's ``dprove`` then runs, with PDR
-limited to ``LIMIT`` seconds (2,700 by default). A proof passes only on its expected verdict, so an undecided one
-fails.
+``tests/equiv/run_equiv.sh`` runs every proof, each under a time limit, and passes a proof only on its expected
+verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, in about 3 minutes.
+The revision B proofs read the patched copy, so ``make mirror-source`` must run first. Without it they fail.
+The script is not part of CI.
+
+The first proof is the PDR miter of release 1.0. It builds two copies of the sequencer, transposer and
+compositor (``tests/equiv/tiles_copy.sv``) with Yosys and ``read_slang``. One copy reads ``rtl/`` and the other a
+changed copy of ``ovf_seq.sv``, which the script writes at run time. It stops unless the line it changes occurs
+exactly once. The harness (``tests/equiv/tiles_equiv.v``) starts both copies from all-zero flops, resets them
+together in the first cycle and shares every input, the RAM read data included. It compares every output. A RAM
+port is compared on ``MEN`` and on what the macro acts on, which is the other enables and the address while
+``MEN`` is high, and data under the mask on a write. ABC's ``dprove`` then runs, with PDR limited to ``LIMIT``
+seconds (1,200 by default). On mutant 0 that proof (``empty_fields``, which still runs when named) was undecided
+after 2,785 s with the earlier limit of 2,700 s.
+
+The other proofs run in SymbiYosys, k-induction with smtbmc and Yices, and bounded checks with ABC's ``bmc3``.
+Each proof is limited to ``SBY_LIMIT`` seconds (1,200 by default). Mutant 0 is proved in two steps.
+
+- ``xpose_stream`` proves on the transposer alone, from any state after a reset, that an empty position leaves as
+  one beat marked first and last, and a page tile as 512 beats with first on the first beat and last on the last.
+  The harness (``tests/equiv/xpose_stream.sv``) counts the beats taken at the output. Its invariant walks the
+  beats in the read pipeline and the output buffer from the head descriptor back to the issue point.
+- ``empty_fields_induction`` joins two copies of the three units (``tests/equiv/tiles_empty.sv``, with
+  ``tests/equiv/tiles_units.sv``), the second with the mutant. It assumes the stream rules on the first copy's
+  transposer, starts both copies from all-zero flops and compares the same outputs as the PDR miter. Its invariant
+  states that every register is equal in the two copies, with a few exceptions, listed below.
+
+  - An empty position's turn, rule and clip in the descriptor registers.
+  - The byte selects and pixels of an empty position's one beat.
+  - A RAM address while ``MEN`` is low.
+  - The compositor's write data while no write is enabled.
+  - A read-modify-write slot outside the words in flight.
+
+  The compositor's beat count must also equal the count in the stream rules.
+
+The invariant must allow a slot that differs, because the unit harness leaves the output word count free. A swath
+could then end after the first page tile of a two-tile position, and the open position would take an empty
+position's beat into a slot. The proof shows that no write uses such a slot before it is written again. We did not
+check whether the core can reach that case. As in the PDR miter, the RTL's own assertions are left out.
+
+Mutant 111 is reduced, not proved. ``ahead_induction`` joins two copies of row shear 1
+(``tests/equiv/rowshear_ahead.sv``), the second with the mutant. It assumes the clearance rule above on the first
+copy and proves every output equal. ``ahead_bmc`` drops the rule, and the copies part at ``in_ready`` in step 17,
+after ``check_allowed`` falls inside a segment.
+
+The rule does not hold for the rotation unit alone. ``ahead_rotate_bmc`` (``tests/equiv/rotate_rule.sv``) holds the
+settings for the whole run and the descriptor for each position, and still breaks the rule in step 19. Its swath
+has zero bands, so the column shear counts the swath as written at its first write and ``closed`` rises inside row
+shear 1's first segment. In the core the sequencer sends no tile for a swath of zero bands. A proof of the rule
+therefore needs the sequencer's framing together with the rotation unit, which is the size of the core.
+
+Each proof has a check that must fail. ``xpose_stream_broken`` runs the stream rules on a transposer whose head
+descriptor moves on at every beat. ``page_rule_bmc`` runs the two-copy harness on a page tile's merge rule with its
+low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction``. We also ran ``empty_fields_induction`` and
+``xpose_stream`` by hand with smtbmc on Z3, and both passed.
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +296,47 @@ fails.
      - Expected
      - Result
    * - ``page_rule``
+     - A page tile's merge rule with its low bit inverted (PDR miter)
+     - differs
+     - counterexample in frame 19, 12 s
+   * - ``xpose_stream``
+     - None, the transposer's stream rules
+     - proved
+     - k-induction at depth 4, 4 s
+   * - ``xpose_stream_broken``
+     - The head descriptor moves on at every beat
+     - differs
+     - counterexample in step 7, 1 s
+   * - ``empty_fields_induction``
+     - Mutant 0, with the stream rules assumed
+     - proved
+     - k-induction at depth 3, 20 s
+   * - ``page_rule_bmc``
      - A page tile's merge rule with its low bit inverted
      - differs
-     - counterexample in frame 19, 11 s
-   * - ``empty_fields``
-     - An empty position's fields left at the registers' values (the survivor above)
-     - equivalent
-     - undecided, PDR stopped at its limit in frame 32 after 2,785 s: FAIL
+     - counterexample in step 19, 18 s
+   * - ``mirror_xpose_stream``
+     - None, revision B's transposer
+     - proved
+     - k-induction at depth 4, 4 s
+   * - ``mirror_empty_fields_induction``
+     - Mutant 0 in revision B, mirror bit included
+     - proved
+     - k-induction at depth 3, 21 s
+   * - ``ahead_induction``
+     - Mutant 111, with the clearance rule assumed
+     - proved
+     - k-induction at depth 4, 23 s
+   * - ``ahead_bmc``
+     - Mutant 111, with no rule
+     - differs
+     - counterexample in step 17, 2 s
+   * - ``ahead_rotate_bmc``
+     - None, the clearance rule on the rotation unit alone
+     - differs
+     - counterexample in step 19, 16 s
 
-``BUILD=build/equiv bash tests/equiv/run_equiv.sh`` runs both, in about 47 minutes. It is not part of CI, and
-``empty_fields`` stands as a miss.
+Mutant 111 stays a miss until the clearance rule is proved at the core.
 
 Assertions
 ----------
@@ -323,81 +404,39 @@ Revision B's design description keeps twelve runs, A's without ``+test=resets +s
 The seed 2 resets run moves to the extra bench of revision B's sign-off configuration, beside ``scan_hold``. The
 command then takes it into coverage and mutants, but not into its bench and gatesim checks.
 
-We ran ``make mirror-cases`` (which runs ``make mirror-source``) and then ``signoff run signoff/overfall_mirror.toml
---only design,bench``. The design check passed, and 11 of the 12 bench runs. The two extra bench runs were built and
-run outside the command with Verilator on the same patched copy. Times are Verilator's wall time.
+The mirror run first failed in the case's second swath, at output word 4,113, and the cause was not the mirror:
+
+- ``ovf_seq`` set ``swath_last`` only on the last page tile of the swath's last position, while ``ovf_comp`` keeps a
+  position's marks from its first page tile. When the last position holds two page tiles, the end of the swath never
+  reaches row shear 1, which does not restart its band count and shift, so the next swath's rows are written to
+  line-buffer rows 64 to 127 while the column pass reads rows 0 to 63.
+- A case with no mirror bit set fails the same way on revision A's RTL when its first swath ends on a position with
+  two page tiles, and passes when the two page tiles sit in an earlier position. A's own cases never send a swath
+  after one that ends on two page tiles (``small`` has one page tile in every position, and each workload is a
+  single swath), so revision A keeps this fault (design review DR24).
+
+Revision B's ``rtl.patch`` therefore sets ``swath_last`` on every page tile of the last position. With it,
+``signoff run signoff/overfall_mirror.toml --only lock,design,bench`` passed every item: lock, the design check and
+all twelve runs, in 55 s at four jobs. The two extra bench runs passed in Verilator builds of the copy before and after the fix
+(``+test=resets +seed=2`` in 6.5 s, ``+test=scan_hold`` in 0.35 s). Before the fix, the other eleven runs passed
+with these times (Verilator's wall time):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result on revision B's RTL
      - Time (s)
-   * - ``+test=workload``
-     - pass, row_cycles 74
-     - 0.52
-   * - ``+test=workload_negative``
-     - pass, row_cycles 74
-     - 0.59
-   * - ``+test=turns``
-     - pass
-     - 0.39
-   * - ``+test=mirror``
-     - fail at output word 4,113 (second swath, row 0, word 17)
-     - 0.20
-   * - ``+test=residues``
-     - pass
-     - 0.38
-   * - ``+test=backpressure``
-     - pass
-     - 0.55
-   * - ``+test=overwrite``
-     - pass
-     - 5.49
-   * - ``+test=registers``
-     - pass
-     - 0.21
-   * - ``+test=resets +seed=1``
-     - pass
-     - 8.03
-   * - ``+test=tap``
-     - pass, IDCODE 0x2A5E_A04F
-     - 0.40
-   * - ``+test=mbist``
-     - pass
-     - 0.59
-   * - ``+test=shift_power``
-     - pass
-     - 0.01
-   * - ``+test=resets +seed=2`` (extra bench)
-     - pass
-     - 6.53
-   * - ``+test=scan_hold`` (extra bench)
-     - pass
-     - 0.35
-
-The command gave ``rtl_simulation_s`` 17.35 for the twelve runs, under the 40 s that the design description allows.
-
-The mirror run is bit-exact through the case's first swath, which holds all eight orientations at ``DIRECTION`` 1,
-and it fails in the second. The cause is not the mirror:
-
-- The second swath alone passes.
-- A case with no mirror bit set fails the same way on revision A's RTL when its first swath ends on a position with
-  two page tiles, and passes when the two page tiles sit in an earlier position.
-- ``ovf_seq`` sets ``swath_last`` only on the last page tile of the swath's last position, while ``ovf_comp`` keeps
-  a position's marks from its first page tile. The end of the first swath then never reaches row shear 1, which does
-  not restart its band count and shift, so the second swath's rows are written to line-buffer rows 64 to 127 while
-  the column pass reads rows 0 to 63. When both swaths have the same settings, the second swath's output equals the
-  first one's word for word.
-- A's own cases never send a swath after one that ends on two page tiles. ``small`` has one page tile in every
-  position, and each workload is a single swath.
-
-On a copy of revision B's RTL in which ``ovf_seq`` sets ``swath_last`` on every page tile of the last position,
-the mirror run passes in 0.41 s, and so do the other eleven runs and the seed 2 resets run. That copy is not part
-of ``rtl.patch``, so the mirror run fails on revision B as it stands, and the fault is in revision A too.
+   * - ``+test=workload``, ``+test=workload_negative``
+     - 0.52, 0.59 (row_cycles 74)
+   * - ``+test=turns``, ``+test=residues``, ``+test=backpressure``
+     - 0.39, 0.38, 0.55
+   * - ``+test=overwrite``, ``+test=registers``
+     - 5.49, 0.21
+   * - ``+test=resets +seed=1``, ``+test=tap``, ``+test=mbist``, ``+test=shift_power``
+     - 8.03, 0.40 (IDCODE 0x2A5E_A04F), 0.59, 0.01
 
 The mirror run was also seen to fail on a design without the mirror. With the same patched bench on revision A's
 RTL, it fails at the first output word (expected 0x5967, seen 0x79AC), and the ``tap`` run fails on IDCODE
 0x1A5E_A04F.
 
-Not run yet on revision B: gatesim on its synthesized and final netlists, coverage and mutants.
+Gate-level runs, coverage and mutants on revision B are those of its sign-off (the results document of revision B).

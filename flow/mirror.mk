@@ -39,7 +39,7 @@ mirror-synth: mirror-source synth
 # The edit on A's final database, then the comparison of every register that it touches with the synthesis, and
 # the same comparison on the plan review's faulty edit, which must fail.
 mirror-edit: mirror-synth final
-	$(call stage,mirror_edit,$(MIRROR_BUILD)/mirror_synth.stamp $(FLOW_BUILD)/final.stamp flow/setup.tcl flow/eco_record.tcl flow/mirror.tcl flow/mirror_commit.tcl flow/mirror_check.py flow/extract.tcl,$(ROUTE_SETTINGS) MIRROR_NEW_FLOPS RCX_RULES RCX_CUT_OHMS RCX_C_SLOW RCX_C_FAST,\
+	$(call stage,mirror_edit,$(MIRROR_BUILD)/mirror_synth.stamp $(FLOW_BUILD)/final.stamp flow/setup.tcl flow/eco_record.tcl flow/mirror.tcl flow/mirror_commit.tcl flow/mirror_check.py flow/extract.tcl,$(ROUTE_SETTINGS) MIRROR_NEW_FLOPS CTS_CLUSTER_SIZE RCX_RULES RCX_CUT_OHMS RCX_C_SLOW RCX_C_FAST,\
 	  ( MIRROR_TARGET=mirror_edit MIRROR_START=$(FLOW_BUILD)/final/$(DESIGN_TOP).odb MIRROR_START_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
 	  $(MIRROR_OPENROAD) flow/mirror.tcl \
 	  && $(MIRROR_CHECK) --edited $(MIRROR_BUILD)/mirror_edit.v \

@@ -69,8 +69,8 @@ proc reconnect {term net reason} {
 }
 
 # NEW FLOPS
-# Each new bit is a copy of its sibling bit in the same register: the same scan flop on the same clock leaf,
-# reset and scan enable. Synthesis of the patched RTL names the registers as below.
+# Each new bit is a copy of its sibling bit in the same register: the same scan flop with the same reset and scan
+# enable, on the sibling's clock leaf where it has room. Synthesis of the patched RTL names the registers as below.
 set flops {
   u_core.u_seq.mirror_reg               u_core.u_seq.turn[1]_reg               u_core.u_seq.mirror
   u_core.u_seq.tile[46]_reg             u_core.u_seq.tile[21]_reg              u_core.tile[46]
@@ -79,11 +79,49 @@ set flops {
   u_core.u_xpose.queue_tile[2][46]_reg  u_core.u_xpose.queue_tile[2][21]_reg   u_core.u_xpose.queue_tile[2][46]
   u_core.u_xpose.queue_tile[3][46]_reg  u_core.u_xpose.queue_tile[3][21]_reg   u_core.u_xpose.queue_tile[3][46]
 }
+# A leaf that already drives as many sinks as the kit's fanout limit allows (CTS_CLUSTER_SIZE) passes the new flop
+# to the leaf with the most room under the same parent buffer, which has the sibling's domain, group and depth.
+proc sinks {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_leaf {sibling} {
+  set leaf [pin_net $sibling CLK]
+  if {[sinks $leaf] < $::env(CTS_CLUSTER_SIZE)} {
+    return $leaf
+  }
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set best ""
+  foreach term [$parent getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$best eq "" || [sinks $net] < [sinks $best]} {
+      set best $net
+    }
+  }
+  if {$best eq "" || [sinks $best] >= $::env(CTS_CLUSTER_SIZE)} {
+    error "mirror: no clock leaf with room beside [$leaf getName]"
+  }
+  return $best
+}
+
 set output_of [dict create]
 foreach {flop sibling output} $flops {
   set master_name [[[find_inst $sibling] getMaster] getName]
   set inst [new_cell $master_name $flop $sibling "mirror bit beside $sibling"]
-  foreach pin {CLK RESET_B SCE} {
+  set leaf [clock_leaf $sibling]
+  [$inst findITerm CLK] connect $leaf
+  puts $record "connected $flop/CLK to [$leaf getName], sibling's leaf [[pin_net $sibling CLK] getName]"
+  foreach pin {RESET_B SCE} {
     [$inst findITerm $pin] connect [pin_net $sibling $pin]
   }
   set net [new_net $output]

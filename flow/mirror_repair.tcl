@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 
 # Repair after the mirror edit, timed on the edit's own extraction at sign-off's RC. Only the cells that the
-# edit added and the nets that they drive may change, so every other cell and net is marked dont_touch.
+# edit added and the nets that they drive or load may change, so every other cell and net is marked dont_touch.
 load_stage mirror_edit
 set block [ord::get_db_block]
 set_mode func
@@ -57,13 +57,19 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner func_$corner $build_dir/mirror_edit_$corner.spef
 }
-set free_nets [get_nets -of_objects [get_pins -of_objects $added_cells -filter "direction == output"]]
+# The nets that the new cells drive, and the nets that they load, which may now exceed the fanout limit.
+set free_nets [get_nets -of_objects [get_pins -of_objects $added_cells]]
 set_dont_touch [get_cells * -filter "is_hierarchical == false"]
 unset_dont_touch $added_cells
 set_dont_touch [get_nets *]
 unset_dont_touch $free_nets
 puts "mirror repair: [llength $added] cells and [llength $free_nets] nets free"
+# As in A's ECO, test_mode and test_se are freed, so that the scan enable trees that the new flops load are repaired
+# too (r22 left fanout17814/X at 11 loads in shift).
+set test_ports [get_ports {test_mode test_se}]
+unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_worst_slack -max

@@ -3,7 +3,9 @@ set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=${BUILD:-build/equiv}
-LIMIT=${LIMIT:-2700}
+LIMIT=${LIMIT:-1200}
+SBY_LIMIT=${SBY_LIMIT:-1200}
+MIRROR_RTL=${MIRROR_RTL:-build/mirror/src/rtl}
 mkdir -p "$BUILD"
 
 # COPIES
@@ -113,8 +115,179 @@ run_page_rule() {
   prove page_rule differs tiles_copy tests/equiv/tiles_equiv.v rtl/ovf_seq.sv "$BUILD/ovf_seq_page_rule.sv" $TILES
 }
 
+# INDUCTION PROOFS
+# SymbiYosys. prove is k-induction to DEPTH with smtbmc and Yices and passes only as "successful proof". bmc runs
+# ABC's bmc3, whose structural hashing merges the two copies wherever they agree, and must end in a counterexample.
+# The harness's own wires become checks by name (ASSUMED, ASSERTED). ZERO starts every register at zero, which the
+# two copies of a miter need.
+sby_run() {
+  local name=$1 expect=$2 mode=$3 depth=$4 top=$5 assumed=$6 asserted=$7 zero=$8
+  shift 8
+  local dir="$BUILD/$name"
+  local start=$(date +%s)
+  rm -rf "$dir" "$dir.sby"
+  {
+    echo "[options]"
+    echo "mode $mode"
+    echo "depth $depth"
+    echo "timeout $SBY_LIMIT"
+    echo
+    echo "[engines]"
+    if [ "$mode" = bmc ]; then
+      echo "abc bmc3"
+    else
+      echo "smtbmc yices"
+    fi
+    echo
+    echo "[script]"
+    echo "plugin -i slang"
+    echo "read_slang --ignore-assertions --top $top $(for file in "$@"; do basename "$file"; done | tr '\n' ' ')"
+    echo "hierarchy -top $top"
+    for wire in $assumed; do echo "add -assume $wire"; done
+    for wire in $asserted; do echo "add -assert $wire"; done
+    echo "prep -top $top"
+    if [ "$zero" = zero ]; then
+      echo "memory_map"
+      echo "opt -fast"
+      echo "setundef -zero -init"
+    fi
+    echo
+    echo "[files]"
+    for file in "$@"; do realpath "$file"; done
+  } > "$dir.sby"
+  timeout $((SBY_LIMIT + 300)) nice -n 19 sby -f -d "$dir" "$dir.sby" > "$dir.log" 2>&1
+  local seconds=$(( $(date +%s) - start ))
+  local verdict=undecided
+  grep -q "DONE (PASS" "$dir.log" && grep -q "successful proof" "$dir.log" && verdict=proved
+  grep -q "DONE (FAIL" "$dir.log" && grep -q "counterexample trace" "$dir.log" && verdict=differs
+  if [ "$verdict" = "$expect" ]; then
+    echo "$name: PASS, $verdict in $seconds s"
+    return 0
+  fi
+  echo "$name: FAIL, $verdict where $expect was expected, $seconds s (see $dir.log)"
+  return 1
+}
+
+# The transposer alone, from any state after a reset: an empty position leaves as one beat marked first and last,
+# and a page tile as 512 beats with first on the first and last on the last.
+stream_proof() {
+  local name=$1 expect=$2 mode=$3 depth=$4 xpose=$5 package=$6 asserted=$7
+  sby_run "$name" "$expect" "$mode" "$depth" xpose_stream "" "$asserted" free \
+    "$package" "$xpose" tests/equiv/xpose_stream.sv
+}
+
+# Two copies of the sequencer, transposer and compositor, the second with the changed sequencer SEQ. The stream
+# rules are assumed on the first copy's transposer.
+tiles_proof() {
+  local name=$1 expect=$2 mode=$3 depth=$4 rtl=$5 seq=$6 asserted=$7
+  mkdir -p "$BUILD/$name.src"
+  sed 's/^module ovf_seq (/module ovf_seq_gate (/' "$seq" > "$BUILD/$name.src/ovf_seq_gate.sv"
+  sed 's/^module tiles_units (/module tiles_units_gate (/; s/^  ovf_seq u_seq (/  ovf_seq_gate u_seq (/' \
+    tests/equiv/tiles_units.sv > "$BUILD/$name.src/tiles_units_gate.sv"
+  if [ "$(grep -c '^module ovf_seq_gate (' "$BUILD/$name.src/ovf_seq_gate.sv")" != 1 ] \
+     || [ "$(grep -c '^  ovf_seq_gate u_seq (' "$BUILD/$name.src/tiles_units_gate.sv")" != 1 ]; then
+    echo "$name: FAIL, the second copy was not renamed"
+    return 1
+  fi
+  sby_run "$name" "$expect" "$mode" "$depth" tiles_empty rules_kept "$asserted" zero \
+    "$rtl/ovf_pkg.sv" "$rtl/ovf_sync.sv" "$rtl/ovf_seq.sv" "$rtl/ovf_xpose.sv" "$rtl/ovf_comp.sv" \
+    tests/equiv/tiles_units.sv "$BUILD/$name.src/ovf_seq_gate.sv" "$BUILD/$name.src/tiles_units_gate.sv" \
+    tests/equiv/tiles_empty.sv
+}
+
+EMPTY_FIELDS="    next_tile.turn = turn;\n    next_tile.rule = rule;\n    next_tile.pair_first = pair_first;"
+EMPTY_FIELDS+="\n    next_tile.pair_last = pair_last;\n    next_tile.row_first = word_data[4:0];"
+EMPTY_FIELDS+="\n    next_tile.row_last = word_data[9:5];\n    if (parse_state == PARSE_POSITION) begin"
+
+need_mirror() {
+  [ -f "$MIRROR_RTL/ovf_seq.sv" ] && grep -q "next_tile.mirror = mirror;" "$MIRROR_RTL/ovf_seq.sv" && return 0
+  echo "$1: FAIL, no revision B source in $MIRROR_RTL (make mirror-source)"
+  return 1
+}
+
+# xpose_stream: the stream rules, by k-induction.
+# xpose_stream_broken: the same check on a transposer whose head tile moves on at every beat, which must fail.
+# empty_fields_induction: mutant 0 against rtl/, with the stream rules assumed, by k-induction.
+# page_rule_bmc: the same miter on a page tile's merge rule with its low bit inverted, which must fail.
+# mirror_xpose_stream, mirror_empty_fields_induction: the same two proofs on revision B, whose empty positions
+# also leave the mirror register in place.
+run_xpose_stream() {
+  stream_proof xpose_stream proved prove 4 rtl/ovf_xpose.sv rtl/ovf_pkg.sv "rules_kept invariants_kept"
+}
+
+run_xpose_stream_broken() {
+  changed_copy rtl/ovf_xpose.sv "$BUILD/ovf_xpose_broken.sv" "      if (pop && out_last) begin" \
+    "      if (pop) begin" || return 1
+  stream_proof xpose_stream_broken differs bmc 16 "$BUILD/ovf_xpose_broken.sv" rtl/ovf_pkg.sv rules_kept
+}
+
+run_empty_fields_induction() {
+  changed_copy rtl/ovf_seq.sv "$BUILD/ovf_seq_empty_fields_induction.sv" \
+    "    if (parse_state == PARSE_POSITION) begin" "$EMPTY_FIELDS" || return 1
+  tiles_proof empty_fields_induction proved prove 3 rtl "$BUILD/ovf_seq_empty_fields_induction.sv" \
+    "same relations_kept"
+}
+
+run_page_rule_bmc() {
+  changed_copy rtl/ovf_seq.sv "$BUILD/ovf_seq_page_rule_bmc.sv" "      next_tile.rule = rule;" \
+    "      next_tile.rule = rule ^ 2'd1;" || return 1
+  tiles_proof page_rule_bmc differs bmc 24 rtl "$BUILD/ovf_seq_page_rule_bmc.sv" same
+}
+
+run_mirror_xpose_stream() {
+  need_mirror mirror_xpose_stream || return 1
+  stream_proof mirror_xpose_stream proved prove 4 "$MIRROR_RTL/ovf_xpose.sv" "$MIRROR_RTL/ovf_pkg.sv" \
+    "rules_kept invariants_kept"
+}
+
+run_mirror_empty_fields_induction() {
+  need_mirror mirror_empty_fields_induction || return 1
+  changed_copy "$MIRROR_RTL/ovf_seq.sv" "$BUILD/ovf_seq_mirror_empty_fields.sv" \
+    "    if (parse_state == PARSE_POSITION) begin" "    next_tile.mirror = mirror;\n$EMPTY_FIELDS" || return 1
+  tiles_proof mirror_empty_fields_induction proved prove 3 "$MIRROR_RTL" \
+    "$BUILD/ovf_seq_mirror_empty_fields.sv" "same relations_kept"
+}
+
+# Two copies of row shear 1, the second with mutant 111 (ovf_rowshear.sv line 338). ahead_induction assumes the
+# clearance rule on the first copy. ahead_bmc leaves the rule out, so check_allowed may fall within a segment and
+# the copies must part at in_ready.
+ahead_proof() {
+  local name=$1 expect=$2 mode=$3 depth=$4 assumed=$5 asserted=$6
+  changed_copy rtl/ovf_rowshear.sv "$BUILD/$name.sv" \
+    "      end else if (ahead && ((beat != 4'd0) || head_cleared)) begin" \
+    "      end else if (ahead && (1'b0 || head_cleared)) begin" || return 1
+  mkdir -p "$BUILD/$name.src"
+  sed 's/^module ovf_rowshear #(/module ovf_rowshear_gate #(/' "$BUILD/$name.sv" \
+    > "$BUILD/$name.src/ovf_rowshear_gate.sv"
+  if [ "$(grep -c '^module ovf_rowshear_gate #(' "$BUILD/$name.src/ovf_rowshear_gate.sv")" != 1 ]; then
+    echo "$name: FAIL, the second copy was not renamed"
+    return 1
+  fi
+  sby_run "$name" "$expect" "$mode" "$depth" rowshear_ahead "$assumed" "$asserted" zero \
+    rtl/ovf_pkg.sv rtl/ovf_rowshear.sv "$BUILD/$name.src/ovf_rowshear_gate.sv" tests/equiv/rowshear_ahead.sv
+}
+
+run_ahead_induction() {
+  ahead_proof ahead_induction proved prove 4 clearance_kept "same relations_kept"
+}
+
+run_ahead_bmc() {
+  ahead_proof ahead_bmc differs bmc 24 "" ready_same
+}
+
+# ahead_rotate_bmc: the clearance rule on the rotation unit alone. It fails, as a swath of zero bands closes the
+# line buffer at its first write, so the rule must come from the sequencer.
+run_ahead_rotate_bmc() {
+  sby_run ahead_rotate_bmc differs bmc 24 rotate_rule inputs_held clearance_kept free \
+    rtl/ovf_pkg.sv rtl/ovf_colshear_pkg.sv rtl/ovf_rowshear.sv rtl/ovf_colshear_pairs.sv \
+    rtl/ovf_colshear_space.sv rtl/ovf_colshear.sv rtl/ovf_rotate.sv tests/equiv/rotate_rule.sv
+}
+
+PROOFS="page_rule xpose_stream xpose_stream_broken empty_fields_induction page_rule_bmc mirror_xpose_stream"
+PROOFS+=" mirror_empty_fields_induction ahead_induction ahead_bmc ahead_rotate_bmc"
+
 status=0
-for proof in ${@:-page_rule empty_fields}; do
+for proof in ${@:-$PROOFS}; do
   run_$proof || status=1
 done
 exit $status
