@@ -400,8 +400,11 @@ We ran ``make views`` at two threads in a clean checkout of commit f1d1699, on t
 closing run r20 (``make signoff``). Every flow stage was reported up to date, so none ran again, and the three corner
 sessions and the copies took 151 s. The views were then compared with the files that sign-off exported and judged in
 the same run. ``make pin-list`` on r20's database, in a checkout of commit e069ba3 whose stage inputs are those of
-f1d1699, wrote a pin list identical to the committed one. The pin list's own check in the table below was made on
-r18b's database and was not repeated.
+f1d1699, wrote a pin list identical to the committed one. The pin list's own check in the table below is
+``tests/pin_list/run_check.sh``, which ``make signoff-scripts`` runs on the final database of each revision. It
+writes the list again from the database and holds it to the pad settings and to the func and shift constraints, and
+its probe (``tests/pin_list/probe.sh``) must see it fail on a copy with two pads swapped and one delay changed. It
+passed on r20's database (revision A) and on r22's (revision B).
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +441,11 @@ r18b's database and was not repeated.
      - the description that the stitching stage of r20 wrote
      - the same as ``doc/scan_chains.txt``
    * - Pin list
-     - the flow's pad settings (``PADS_*``) and sign-off's constraints as read in func and shift
-     - 98 pads, each edge in the listed order, every pin's delays and clock the same, loads the same but ``jtag_tdo``
+     - the flow's pad settings (``PADS_*``), ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the loads of
+       the locked limits
+     - 98 pads, each edge in the listed order, every pin's direction, clock, delays and load the same. ``jtag_tdo``
+       carries 8 pF against the 10 pF of the other outputs, which the check prints as its one listed exception (the
+       TAP header's load, inside the tri-state pad's tables)
 
 Not checked:
 
@@ -447,4 +453,3 @@ Not checked:
 - the abstract in any tool but OpenROAD, whose obstructions are the layout's shapes widened and merged by the tool's
   default, so that on TopMetal2 they also cover the bond pads that hold the terminals
 - a DRC or LVS run of its own on the GDS in the ``views`` folder, which is the same file as the one judged
-- the pin list against the pad settings and constraints of r20 (it was only compared with the committed file)

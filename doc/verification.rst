@@ -214,8 +214,8 @@ The release mutants check left two survivors. One is now proved equivalent and t
 
 - An empty position's turn, rule and clip fields (``ovf_seq.sv``, ``next_tile``, mutant 0) left at the registers'
   values instead of zero. This mutant is equivalent at the ports of the sequencer, transposer and compositor, and so
-  at the chip's ports. ``empty_fields_induction`` below proves it. Revision B's draw is expected to hold the same
-  mutant, with the mirror bit among the fields, and ``mirror_empty_fields_induction`` proves that case.
+  at the chip's ports. ``empty_fields_induction`` below proves it. Revision B's draw holds the same two survivors
+  (r22), the mirror bit among the empty position's fields, and ``mirror_empty_fields_induction`` proves that case.
 - Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``, mutant 111) recorded only when the head
   segment's own clearance was recorded ahead. ``ahead_induction`` proves the mutant equivalent at row shear 1's ports
   under one rule of the core. The rule is that a clearance seen for the next segment, while the head segment was
@@ -233,7 +233,8 @@ Equivalence proofs
 ------------------
 
 ``tests/equiv/run_equiv.sh`` runs every proof, each under a time limit, and passes a proof only on its expected
-verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, in about 3 minutes.
+verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, and all ten passed in
+119 s at commit ae9d312.
 The revision B proofs read the patched copy, so ``make mirror-source`` must run first. Without it they fail.
 The script is not part of CI.
 

@@ -1,6 +1,7 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 
@@ -69,9 +70,15 @@ def main():
         if status != "pass":
             problems.append(f"{name}: ir {status}")
 
-        # A group's window must hold that group's edge and no other.
+        # A group's window must hold that group's edge and no other. The load is told by its output folder,
+        # ir_shift or ir_groupN, since both revisions' runs carry their configuration's name.
         share = ""
-        match = re.search(r"_group(\d+)$", name)
+        load = os.path.basename(os.path.normpath(out))
+        name = f"{name} {load}"
+        match = re.search(r"_group(\d+)$", load)
+        if not match and not load.endswith("_shift"):
+            problems.append(f"{out}: the folder names neither the whole shift load nor a group")
+            continue
         if match:
             group = int(match.group(1))
             try:

@@ -24,3 +24,7 @@ r19c,2026-12-25,b569911 flow on r19's build (third ECO round and two shift-hold 
 r19d,2026-12-25,fbc1553 (signoff run on r19c's build),signoff,0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF OPEN: 28 checks passed; open only routing's top_layer under its tool: row; record renewed from r19c
 r20,2026-12-25,f1d1699 (make signoff from a clean checkout),signoff,0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF OPEN: 28 checks passed and only routing's top_layer open under its tool: row; own scripts and layout probe pass; every figure as r19c; 2 h 54 min at 8 threads
 r21,2026-12-25,e069ba3 (signoff run --release on r20's build),signoff (release),0.175,0.000,0.056,0 (global route),0,888310,54.4,SIGNOFF FAIL: 29 checks passed (lock included); routing's top_layer fails since a release takes no pending row; doc/results.rst generated from it
+r22,2026-12-25,8dc2434 (work tree; make mirror on r20's build of A),signoff (revision B),0.175,0.000,0.056,0 (global route),0,889014,54.4,first ECO of revision B: 32 cells and 78 nets edited; SIGNOFF FAIL with 26 passed: fanout over 8 on leaves and enables the new flops loaded; filler exception matched nothing; no tool: row or record row for overfall-mirror; nets_rerouted 117 over its first goal
+r22b,2026-12-25,ae9d312 (make mirror in build/mirror2 on r20's build of A),mirror stages (revision B),0.175,0.000,0.052 (flow report),n/a,not run,889071,54.4,new flops on a leaf with room under the same parent; repair on the nets the new cells load with the test ports freed; electrical 37 of 37 and frozen pass; 43 cells added and 133 nets rerouted within B's goals
+r23,2026-12-25,ae9d312 (make signoff from a clean checkout; A's stages up to date from r20),signoff (A and B),0.175,0.000,0.056,0 (global route),0,889085,54.4,SIGNOFF OPEN for both: A 28 and B 29 checks passed; only routing's top_layer open under each tool: row; own scripts and probes pass on both; B frozen 5 of 5 with 43 cells added and 133 nets rerouted; 1 h 50 min at 8 threads; figures recorded
+r24,2026-12-25,ae9d312 (signoff run --release on r23's build of B),signoff (release B),0.175,0.000,0.056,0 (global route),0,889085,54.4,SIGNOFF FAIL: 30 checks passed (lock and record included); routing's top_layer fails since a release takes no pending row

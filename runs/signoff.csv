@@ -1,7 +1,7 @@
 name,figure,value
 overfall,bench_pixels_per_clock,2
 overfall,bench_row_cycles,74
-overfall,cell_area_um2,873860
+overfall,cell_area_um2,888310
 overfall,core_area_um2,5.61761e+06
 overfall,die_area_um2,9.7969e+06
 overfall,excepted_endpoints,15780
@@ -10,9 +10,26 @@ overfall,hold_slack_ns,0.055759
 overfall,max_delays_ns,8
 overfall,multicycles,2
 overfall,period_ns,8.695
-overfall,power_mw,84.8163
+overfall,power_mw,85.465
 overfall,row_cycles_x_p,148
 overfall,setup_slack_ns,0.17492
 overfall,synth_cells,40092
 overfall,timed_endpoints,84928
-overfall,wire_length_um,3.82609e+06
+overfall,wire_length_um,3.82607e+06
+overfall-mirror,bench_pixels_per_clock,2
+overfall-mirror,bench_row_cycles,74
+overfall-mirror,cell_area_um2,889085
+overfall-mirror,core_area_um2,5.61761e+06
+overfall-mirror,die_area_um2,9.7969e+06
+overfall-mirror,excepted_endpoints,15788
+overfall-mirror,exceptions,29
+overfall-mirror,hold_slack_ns,0.055759
+overfall-mirror,max_delays_ns,8
+overfall-mirror,multicycles,2
+overfall-mirror,period_ns,8.695
+overfall-mirror,power_mw,85.5118
+overfall-mirror,row_cycles_x_p,148
+overfall-mirror,setup_slack_ns,0.17492
+overfall-mirror,synth_cells,40012
+overfall-mirror,timed_endpoints,84996
+overfall-mirror,wire_length_um,3.83328e+06

@@ -25,9 +25,10 @@ plusargs = ["+test=scan_hold", "+test=resets +seed=2"]
 
 # GOALS
 # The ECO's edit list holds 32 cells and reroutes 78 nets (the record of flow/mirror.tcl). Its repair may add a
-# buffer on each start net that the edit loads past the fanout limit (seven), two for slew and up to four antenna
-# diodes. The check also counts the neighbours that the detailed router moves while it clears the new routes: 36 on
-# top of the scripts' 81 nets in r22, so the nets get half as many again. No start cell moves, goes or changes size.
+# buffer on each start net that the edit loads past the fanout limit (nine in r22b) and two for slew. The check
+# counts no antenna diode, but it counts the neighbours that the detailed router moves while it clears the new
+# routes: 36 on top of the scripts' 81 nets in r22, so the nets get half as many again. No start cell moves, goes or
+# changes size.
 [[goal]]
 figure = "cells_added"
 max = 45
