@@ -447,6 +447,11 @@ passed on r20's database (revision A) and on r22's (revision B).
        carries 8 pF against the 10 pF of the other outputs, which the check prints as its one listed exception (the
        TAP header's load, inside the tri-state pad's tables)
 
+For revision B we ran the views recipe (``make views-only FLOW_BUILD=build/mirror``, which ``make views`` runs for B
+after A) on r23's build in 2 min. Its GDS is byte for byte the file that r23's sign-off of B judged (the SHA-256 in
+its report), and its abstract lists the same pins with the same directions and uses as A's. B's other views were not
+compared one by one as A's were.
+
 Not checked:
 
 - the models' setup and hold checks at the inputs, and the models in any timer other than OpenSTA

@@ -114,9 +114,10 @@ Open:
   `overfall-mirror`, and skipped their window check without failing. It now tells a load by its output folder and
   fails on a folder that names neither. It was run again on r23's reports (B's group shares 95.8% to 99.6%), but
   `make signoff` has not run end to end with it.
-- `duplicates` pairs B's repair script with A's ECO script (their timing set-up) and the record of start locations
-  in B's two scripts, and flow/clock_groups.tcl with flow/test_clock.tcl. A's scripts are left as they are so that
-  its stages keep their inputs, and B's were not changed after r23.
+- `duplicates` pairs B's repair script with A's ECO script (their timing set-up), flow/clock_groups.tcl with
+  flow/test_clock.tcl, and the proof harnesses in `tests/equiv/` with the unit wiring of `rtl/ovf_core.sv` and with
+  each other. A's scripts are left as they are so that its stages keep their inputs, and B's were not changed after
+  r23.
 
 ## Documents
 
