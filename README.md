@@ -49,8 +49,8 @@ ones. Revision B's are r23's at commit ae9d312.
 | Hold buffers | under 8% of cell area | 1.29% (703 cells) | 1.29% (703 cells) |
 | Utilization over the notched core | 53% | 54.4% | 54.4% |
 | Die area | at most 9,990,000 um2 | 9,796,900 um2 (3.13 mm square) | the same die |
-| ECO against A's database (B) | no start cell moved; caps from the edit list | | 0 moved, removed or resized; 43 cells added (at most 45), 133 nets rerouted (at most 150) |
-| Pin list against pads and constraints | the same | pass (r23) | pass (r23) |
+| ECO against A's database (B) | no start cell moved, caps from the edit list | not an ECO | 0 moved, removed or resized; 43 cells added (at most 45), 133 nets rerouted (at most 150) |
+| Pin list | pads in the settings' order, each pin's timing as the constraints give it | pass (r23) | pass (r23) |
 | Notch | no cells, straps or signal wires | none; routing blocked on Metal1 to Metal5 | none |
 | No unknown control output after reset | none | none (final netlist) | none (final netlist) |
 | Antennas, DRC, LVS | clean | clean, clean, clean | clean, clean, clean |
