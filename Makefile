@@ -243,6 +243,8 @@ clean:
 include flow/signoff.mk
 include flow/ir.mk
 include flow/mirror.mk
+include flow/spare.mk
+include flow/metal.mk
 
 # RC FIT
 # Per-layer wire RC for the global route stage, fitted to the extraction of a routed build (after make eco, which

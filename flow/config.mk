@@ -184,3 +184,26 @@ export MIRROR_NEW_FLOPS = u_core.u_seq.mirror_reg u_core.u_seq.tile[46]_reg \
 # expected-access flags) that synthesis merges, keeping the first name in A's run and the second in B's.
 export MIRROR_MERGED = u_core.u_rotate.u_rs2.tap_b0[*]_reg u_core.u_rotate.u_rs2.tap_a1[*]_reg \
 	u_core.u_mbist.g_bank[6].u_check.expect_access_reg u_core.u_mbist.g_bank[7].u_check.expect_access_reg
+
+# SPARE ISLANDS
+# Revision C's islands, on a grid of SPARE_PITCH over the standard-cell rows. From the core's lower left corner,
+# offsets of 120 to 168 um in x and 132 to 144 in y all put 48 points on rows clear of the macros' halos, and 132 in
+# both leaves the fewest islands without room for their flops within SPARE_RADIUS (three, all in the dense rows
+# between the line buffer and the swath RAMs). The recipe gives kind, cell and count, 21 cells and 316 um2 an
+# island, so that a metal-only ECO finds gates, flops, buffers, delays and diodes near any point.
+export SPARE_PITCH = 240
+export SPARE_OFFSET = 132 132
+export SPARE_RADIUS = 20                 # cells within this of the grid point, in x and in y, where room allows
+export SPARE_REACH = 50                  # and never beyond this
+export SPARE_TIE_LOADS = 8               # the kit's fanout limit
+export SPARE_UTILIZATION_LIMIT = 55      # the floorplan's
+export SPARE_RECIPE = flop sg13g2_sdfrbpq_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 2 inv sg13g2_inv_2 1 \
+	aoi sg13g2_a22oi_1 1 mux sg13g2_mux2_1 1 xor sg13g2_xor2_1 1 buf sg13g2_buf_4 2 delay sg13g2_dlygate4sd3_1 2 \
+	diode sg13g2_antennanp 2 tielo sg13g2_tielo 4 tiehi sg13g2_tiehi 1
+
+# METAL ECO
+# Revision C1's registers are B's and these three flops, each a spare of revision C.
+export METAL_NEW_FLOPS = u_core.u_regs.bist_seen_previous_reg u_core.u_regs.irq_status[2]_reg u_core.u_regs.irq_enable[2]_reg
+# Two BIST checkers' expected-access flags have one value, and synthesis keeps the first name in B's run and the
+# second in C1's.
+export METAL_MERGED = u_core.u_mbist.g_bank[7].u_check.expect_access_reg u_core.u_mbist.g_bank[6].u_check.expect_access_reg

@@ -1,0 +1,126 @@
+{
+  "top": "overfall",
+  "files": [
+    "build/metal/src/rtl/ovf_pkg.sv",
+    "build/metal/src/rtl/ovf_sync.sv",
+    "build/metal/src/rtl/ovf_reset_sync.sv",
+    "build/metal/src/rtl/ovf_clock_gate.sv",
+    "build/metal/src/rtl/ovf_clock_mux.sv",
+    "build/metal/src/rtl/ovf_async_fifo.sv",
+    "build/metal/src/rtl/ovf_sram_2p_256x32.sv",
+    "build/metal/src/rtl/ovf_sram_1p_512x32.sv",
+    "build/metal/src/rtl/ovf_sram_2p_512x32.sv",
+    "build/metal/src/rtl/ovf_link_rx.sv",
+    "build/metal/src/rtl/ovf_link_tx.sv",
+    "build/metal/src/rtl/ovf_regs.sv",
+    "build/metal/src/rtl/ovf_seq.sv",
+    "build/metal/src/rtl/ovf_xpose.sv",
+    "build/metal/src/rtl/ovf_comp.sv",
+    "build/metal/src/rtl/ovf_colshear_pkg.sv",
+    "build/metal/src/rtl/ovf_rowshear.sv",
+    "build/metal/src/rtl/ovf_colshear_pairs.sv",
+    "build/metal/src/rtl/ovf_colshear_space.sv",
+    "build/metal/src/rtl/ovf_colshear.sv",
+    "build/metal/src/rtl/ovf_rotate.sv",
+    "build/metal/src/rtl/ovf_tap.sv",
+    "build/metal/src/rtl/ovf_mbist_memory.sv",
+    "build/metal/src/rtl/ovf_mbist.sv",
+    "build/metal/src/rtl/ovf_dft.sv",
+    "build/metal/src/rtl/ovf_core.sv",
+    "build/metal/src/rtl/overfall.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "li_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "overfall_tb",
+    "files": [
+      "build/metal/src/tests/overfall_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "eco/mirror/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_negative",
+      "+test=turns",
+      "+test=mirror",
+      "+test=residues",
+      "+test=backpressure",
+      "+test=overwrite",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=tap",
+      "+test=mbist",
+      "+test=shift_power"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/metal/src/model/ovf_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "row_cycles_x_p",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
