@@ -274,6 +274,40 @@ Shift and capture read the same constraints. Capture uses the same staggered gro
 enables are registers that change on those edges, so no case value can tell the two modes apart. Both modes time
 the union of the shift and capture paths.
 
+Settings paths
+--------------
+
+The worst setup path of both revisions, +0.175 ns at the slow corner in func and mbist, starts at the sequencer's
+settings register (``u_core.u_seq.settings[163]_reg``, bit 0 of ``ROW1_STEP``) and ends at
+``u_core.u_rotate.u_colshear.u_pairs.stage5_distance[17]_reg``. It runs through the pair generator's window
+distance, where ``ROW1_STEP`` and twice it are added to the tracked shift and the 24-bit carry enters the nine-bit
+floor. Its capture clock also arrives 0.53 ns before its launch clock.
+
+The path is timed as a single-cycle path, but it is not exercised every cycle. The settings register loads only when
+a swath starts and keeps its value for the whole swath. At that load the pair generator holds no pair, because the
+last output word of the swath before has already left. The swath's first pair reaches stage 5 only after row shear
+1's first write and the row preparation, which alone takes more than 40 cycles.
+
+We timed the path on each revision's final database with its hand-off parasitics (OpenROAD, slow corner, 5% derate),
+once as the SDC has it and once with a two-cycle setup multicycle from all 228 settings flops (hold kept on the
+launch edge). The multicycle was set in that timing session only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at the slow corner (ns)
+     - Single cycle
+     - Settings at two cycles
+   * - This path
+     - +0.175
+     - +8.870
+   * - Worst setup path of ``clk_core``
+     - +0.175 (this path)
+     - +0.216 (to ``u_core.u_mbist.g_bank[5].u_check.fail_reg``), +0.215 in revision B
+
+A multicycle would raise the worst setup slack by about 0.04 ns, since the next path is a single-cycle one. We
+therefore set none, and the constraints and the figures of both revisions stay as they are.
+
 Known gaps
 ----------
 

@@ -256,8 +256,8 @@ clock tree to the next and holds its bit for half a ``test_clk`` period.
 Memory BIST and boundary scan
 -----------------------------
 
-Both run through the IEEE 1149.1 TAP (4-bit instruction register, ``IDCODE`` 0x1A5E_A04F). The instruction codes and
-data registers are in the interface document under "Test access port".
+Both run through the IEEE 1149.1 TAP with its 4-bit instruction register. The instruction codes and data registers
+are in the interface document under "Test access port".
 
 A memory BIST run goes as follows:
 
@@ -266,6 +266,9 @@ A memory BIST run goes as follows:
    the twelve SRAMs. Its length is in the test document under "Memory BIST".
 #. Read ``MBIST_STATUS`` (1001) until ``done`` is 1, then read the twelve fail flags.
 #. Load ``MBIST_CONTROL`` with ``run`` = 0 to release the core. The next commit starts a swath without a reset.
+
+On revision C1 the release sets ``IRQ_STATUS.BIST_END``, so the controller on the APB can wait for ``irq`` instead of
+polling ``STATUS.BIST`` before it commits.
 
 Commits are rejected while BIST holds the core. ``jtag_trst_n``, a TAP reset by ``jtag_tms`` and ``rst_n`` each end a
 run through the quiet sequence that the SRAMs need around ``BIST_EN``. The injection bits flag a memory at its first
@@ -304,9 +307,8 @@ link") and corrects fault DR24 of revision A (below). It is a functional ECO on 
 die, the pads and their order, the pin list's places, the supplies and the clock and reset plans are A's. Pins,
 registers, budgets and loads are unchanged.
 
-Software tells the revisions apart by the TAP's ``IDCODE``, whose version field is 1 in revision A (0x1A5E_A04F)
-and 2 in revision B (0x2A5E_A04F). ``REVISION`` reads 0x01 in both. A controller should read ``IDCODE`` before it
-sends a tile with bit [12] set, since revision A ignores the bit and places the tile unmirrored.
+A controller should find the revision (see "Telling the revisions apart") before it sends a tile with bit [12] set,
+since revision A ignores the bit and places the tile unmirrored.
 
 Revision A has one known functional fault (design review DR24). When a swath's last position holds two page tiles,
 the end of that swath is lost on its way to row shear 1, and the next swath is written to the wrong half of the line
@@ -319,6 +321,131 @@ Revision B's views are built like A's (``make views`` writes both, B's in ``buil
 chain description and results are ``doc/mirror/pin_list.txt``, ``doc/mirror/scan_chains.txt`` and
 ``doc/mirror/results.rst``. Its chains hold the six new flops next to their sibling bits, so chain 0 holds 415 flops
 and chain 1 412, where A's chains hold 410 and 411. The scan patterns of revision A do not apply to B.
+
+Revisions C and C1
+------------------
+
+Revision C is revision B with islands of spare cells in its filler space. It is built on revision B's final
+database, and no cell of B moves, changes or goes, so its function, pins, pad places, budgets, loads and scan chains
+are B's. The fillers are placed again around the islands, and only the islands and their tie nets are added.
+
+Revision C1 is a metal-only ECO on revision C. Only metal and vias change, and its new logic is made of C's spare
+cells. Against revision B it changes the following:
+
+- ``IDCODE`` version 3 and a new ``REVISION`` value, as the table below gives.
+- ``IRQ_STATUS`` bit [2] ``BIST_END``, with its enable in ``IRQ_ENABLE`` bit [2], is set when memory BIST releases the
+  core, and ``irq`` includes it. Its outcome for a short hold and across ``apb_presetn`` is in the interface document
+  under "Registers".
+
+Everything else is revision B's, the mirror included. The three flops of the change are spare flops stitched by
+metal into a chain of the APB registers' scan group, so revision C1 needs scan patterns of its own.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``REVISION``
+     - ``IDCODE``
+   * - A
+     - 1.0
+     - 0x01
+     - 0x1A5E_A04F
+   * - B
+     - 1.1
+     - 0x01
+     - 0x2A5E_A04F
+   * - C
+     - 1.2
+     - 0x01
+     - 0x2A5E_A04F
+   * - C1
+     - 1.2
+     - 0x03
+     - 0x3A5E_A04F
+
+Software on the APB reads ``REVISION``, which tells C1 from the others without the TAP. The version field of
+``IDCODE`` tells A from B and C. Software cannot tell B from C and does not need to, because C differs from B only in
+spare cells that nothing uses. A controller uses the mirror on B, C and C1, and ``BIST_END`` on C1 only.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision C carries the spare cells for a later metal-only fix. They stand in islands on a grid of about 240 um over
+the standard-cell rows, each island within about 20 um of its grid point. No island lies in the notch or under a
+macro or its halo. Every island holds the same 21 cells, 316 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's scan flop, so that a used spare can join a chain
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 2
+     -
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 2
+     -
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+     -
+   * - ``aoi``
+     - ``sg13g2_a22oi_1``
+     - 1
+     -
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     -
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     -
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 2
+     - a new branch for a net that has no room for more loads
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold delay
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - antenna diode, left open
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - ties the island's inputs low
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - ties the flops' ``RESET_B`` high
+
+- Every spare and tie cell is named ``spare_<row>_<column>_<kind><n>``. Row and column place the island on the grid,
+  counted from 0 at the south-west corner of the core, kind is the first column of the table and n counts the cells
+  of that kind in the island from 0. The tie nets are ``spare_<row>_<column>_low<n>`` and
+  ``spare_<row>_<column>_high<n>``.
+- Every spare input is tied by its island's own tie cells. Data, scan and clock inputs are tied low and the flops'
+  reset high. The 30 inputs tied low are shared by the four ``tielo`` cells, so no tie net has more than eight loads,
+  the kit's fanout limit.
+- Outputs are left open. The spare flops have no clock and are in no scan chain.
+
+The island map is ``doc/spare/islands.txt``, which the flow writes from revision C's database. A metal-only fix may
+use only the cells of these islands and the tie cells already there, since it can add no cell. A spare is taken into
+use by moving its inputs from the tie net to the new nets, and any input that it does not need stays tied.
 
 Not signed off
 --------------

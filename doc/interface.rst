@@ -6,8 +6,9 @@ skew-corrected sheet swath over a 16-bit output link. An 8-bit APB slave holds t
 what is seen at the pins. The arithmetic that turns input words into output words is in the specification, under
 "Pixel arithmetic", and the reference model computes it.
 
-Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12]) and changes the IDCODE. Everything
-else at the pins is the same in revisions A and B.
+Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12]) and changes the IDCODE. Revision C
+has revision B's function. Revision C1 changes the IDCODE and the ``REVISION`` value again and adds the ``BIST_END``
+interrupt. Everything else at the pins is the same in all four revisions.
 
 Pins
 ----
@@ -229,7 +230,8 @@ Registers
 
 APB transfers take no wait state, except a write to ``COMMIT`` (see below). A read or write of an address that is not
 listed, a write to a read-only register and a rejected commit complete with ``apb_pslverr`` high and change nothing.
-Multi-byte settings are little-endian, lowest address first. Settings registers are read as written.
+Multi-byte settings are little-endian, lowest address first. Settings registers are read as written. Bits that are not
+named read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +249,7 @@ Multi-byte settings are little-endian, lowest address first. Settings registers 
    * - 0x01
      - ``REVISION``
      - RO
-     - 0x01
+     - 0x01 (A, B, C), 0x03 (C1)
      - Design revision
    * - 0x02
      - ``STATUS``
@@ -259,12 +261,13 @@ Multi-byte settings are little-endian, lowest address first. Settings registers 
      - ``IRQ_STATUS``
      - RW1C
      - 0x00
-     - [0] ``SWATH_DONE`` a swath's last output word has left, [1] ``REJECT`` a commit was rejected
+     - [0] ``SWATH_DONE`` a swath's last output word has left, [1] ``REJECT`` a commit was rejected,
+       [2] ``BIST_END`` memory BIST has released the core (C1 only)
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
      - 0x00
-     - [1:0], one bit for each ``IRQ_STATUS`` bit
+     - One bit for each ``IRQ_STATUS`` bit, [1:0] or [2:0] in C1
    * - 0x05
      - ``COMMIT``
      - WO
@@ -326,6 +329,17 @@ by two or three ``apb_pclk`` cycles.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit are both set. Writing a 1 clears an
 ``IRQ_STATUS`` bit. When a set bit is cleared in the same cycle as its event sets it again, it stays set.
+
+In revision C1 the event of ``BIST_END`` is the fall of ``STATUS.BIST``. The bit is set one ``apb_pclk`` cycle after
+``STATUS.BIST`` first reads 0, and ``irq`` rises with it when ``IRQ_ENABLE`` bit [2] is set. The outcome at the edges
+is as follows.
+
+- ``BIST_END`` is set exactly once for each hold of the core that ``STATUS.BIST`` shows, whatever ends it (an update
+  of ``MBIST_CONTROL.run`` to 0, a TAP reset or ``rst_n``).
+- A hold shorter than two ``apb_pclk`` periods may or may not pass the synchronizer into ``STATUS.BIST``, so it may
+  or may not set ``BIST_END``. A hold of two periods or more always sets it.
+- The synchronizer and the flops behind ``BIST_END`` reset with ``apb_presetn``, so a fall while ``apb_presetn`` is
+  low is not reported. A hold that goes on after ``apb_presetn`` rises is shown again, and its end sets the bit.
 
 Settings commit
 ---------------
@@ -419,8 +433,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - Boundary-scan register
    * - ``IDCODE``
      - 0010
-     - 32-bit identification, 0x1A5E_A04F in revision A and 0x2A5E_A04F in revision B (version 1 or 2, part
-       0xA5EA, manufacturer 0x027, bit 0 set)
+     - 32-bit identification, 0x1A5E_A04F (A), 0x2A5E_A04F (B, C) or 0x3A5E_A04F (C1), which is version 1, 2 or
+       3, part 0xA5EA, manufacturer 0x027 and bit 0 set
    * - ``MBIST_CONTROL``
      - 1000
      - 13 bits: [0] run, [12:1] fail injection for memories 0 to 11
@@ -431,8 +445,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111 and every other code
      - 1 bit
 
-``IDCODE`` is loaded on Test-Logic-Reset. Its version field tells the revisions apart, since ``REVISION`` reads 0x01
-in both, and a controller reads it before it sets ``mirror``. The boundary-scan register holds one cell for each
+``IDCODE`` is loaded on Test-Logic-Reset. Its version field tells revision A from B and C, which read the same
+``REVISION``, so a controller reads it before it sets ``mirror``. The boundary-scan register holds one cell for each
 signal pad but the clocks (``clk_core``, ``li_clk``, ``apb_pclk``, ``test_clk``), ``test_mode`` and the five TAP
 pins. Its order, from ``jtag_tdi`` to ``jtag_tdo``, is given in the test document under "Boundary-scan register".
 
@@ -451,11 +465,11 @@ Link words that the FPGA sends meanwhile wait in the receive FIFO, and words of 
 output FIFO leave as ``lo_ready`` allows.
 
 ``MBIST_STATUS.done`` rises when every memory has finished, and BIST holds the core until ``run`` is updated to 0.
-The core then needs no reset, and the next commit starts a swath. A fail flag is set when a read differs from the
-expected word, or, for a memory whose injection bit is set, at its first read. ``done`` and the fail flags are
-cleared when the next run starts and by ``rst_n``. A run ended early leaves ``done`` low and the fail flags as far as
-the run went. The memory numbers are: 0 and 1 the transposer RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the
-line-buffer banks 0 to 7.
+The core then needs no reset, and the next commit starts a swath. In revision C1 the end of every hold sets
+``IRQ_STATUS.BIST_END`` (see "Registers"). A fail flag is set when a read differs from the expected word, or, for a
+memory whose injection bit is set, at its first read. ``done`` and the fail flags are cleared when the next run
+starts and by ``rst_n``. A run ended early leaves ``done`` low and the fail flags as far as the run went. The memory
+numbers are: 0 and 1 the transposer RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the line-buffer banks 0 to 7.
 
 TAP access during operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

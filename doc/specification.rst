@@ -482,3 +482,34 @@ We build revision B as a functional ECO on revision A's routed database (``make 
 
 The transposer's clip compare and byte select already work on the mapped page column, so only that column's
 inversion changes, and the clip and the pixel words stay in the page frame.
+
+Revisions C and C1
+------------------
+
+Revision C is revision B with islands of spare cells in its filler space, so that a later fix can be made in metal
+alone. Its function, RTL, model and bench are revision B's. We build it on revision B's final database
+(``make spare``, in ``build/spare``). No cell of B moves, changes or goes. The fillers make way and are placed again,
+and only the islands' tie nets are routed. The island recipe and the rules for using the spares are in the
+integration notes under "Spare cells".
+
+Revision C1 is a metal-only ECO on revision C (``make metal``, in ``build/metal``). Against revision B it changes the
+IDCODE version and the ``REVISION`` value and adds the ``BIST_END`` interrupt, as the interface document gives under
+"Registers" and "Test access port". Everything else is revision B's, the mirror included. ``make metal-source``
+copies revision B's patched copy to ``build/metal/src`` and applies the patches in ``eco/metal/`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``rtl.patch``
+     - ``ovf_regs`` gives C1's ``REVISION`` value and widens ``IRQ_STATUS`` and ``IRQ_ENABLE`` to three bits. A new
+       flop, ``bist_seen_previous``, holds the synchronized BIST status of the last ``apb_pclk`` cycle, and
+       ``IRQ_STATUS`` bit [2] is set when that flop is 1 and the status is 0. ``ovf_tap`` gives IDCODE version 3.
+
+The change adds no clock crossing, since ``BIST_END`` is taken from the BIST status that ``ovf_regs`` already
+synchronizes for ``STATUS``. It adds three flops on ``apb_pclk``, reset by ``apb_presetn``: ``bist_seen_previous``
+and bit [2] of ``irq_status`` and ``irq_enable``. In the layout they are spare flops of the islands nearest the APB
+registers, clocked from an ``apb_pclk`` leaf and stitched by metal into a chain of the APB registers' scan group. The
+edit adds, removes, moves and resizes no cell, fillers and antenna diodes included, and every other gate that it
+needs is a spare.

@@ -218,9 +218,10 @@ The release mutants check left two survivors. One is now proved equivalent and t
   (r22), the mirror bit among the empty position's fields, and ``mirror_empty_fields_induction`` proves that case.
 - Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``, mutant 111) recorded only when the head
   segment's own clearance was recorded ahead. ``ahead_induction`` proves the mutant equivalent at row shear 1's ports
-  under one rule of the core. The rule is that a clearance seen for the next segment, while the head segment was
-  cleared only at its first beat, still stands at the head segment's last beat. The rule needs the column shear and
-  the sequencer, and it is not proved, so the mutant stays open.
+  under one rule. The rule is that a clearance seen for the next segment, while the head segment was cleared only at
+  its first beat, still stands at the head segment's last beat. ``ahead_space_induction`` proves the rule as long as
+  the column shear's ``closed`` does not rise while a segment streams. The core breaks that premise after a swath
+  ends early (see "Early swath end"), so the rule does not hold in the core and the mutant stays open.
 
 We also checked that rule in simulation. A monitor was bound to row shear 1 in a separate build of the main bench and
 was not committed. Over the bench's twelve runs a clearance for the next segment was recorded in 686 segments that
@@ -233,8 +234,8 @@ Equivalence proofs
 ------------------
 
 ``tests/equiv/run_equiv.sh`` runs every proof, each under a time limit, and passes a proof only on its expected
-verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, and all ten passed in
-119 s at commit ae9d312.
+verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, and all twelve passed in
+88 s on revision A's RTL and revision B's patched copy.
 The revision B proofs read the patched copy, so ``make mirror-source`` must run first. Without it they fail.
 The script is not part of CI.
 
@@ -281,13 +282,25 @@ after ``check_allowed`` falls inside a segment.
 The rule does not hold for the rotation unit alone. ``ahead_rotate_bmc`` (``tests/equiv/rotate_rule.sv``) holds the
 settings for the whole run and the descriptor for each position, and still breaks the rule in step 19. Its swath
 has zero bands, so the column shear counts the swath as written at its first write and ``closed`` rises inside row
-shear 1's first segment. In the core the sequencer sends no tile for a swath of zero bands. A proof of the rule
-therefore needs the sequencer's framing together with the rotation unit, which is the size of the core.
+shear 1's first segment. In the core the sequencer sends no tile for a swath of zero bands, but ``closed`` can
+still rise inside a segment after a swath ends early.
+
+``ahead_space_induction`` (``tests/equiv/rowshear_space.sv``) narrows the rule down to ``closed``. It takes row
+shear 1 and the clearance unit (``ovf_colshear_space``) alone, and leaves the column pass's side of the clearance
+free: the snapshot of the pass, the band bases, ``free``, ``clear`` and ``closed``. The settings are held, the
+descriptor changes only between positions, a position's last beat is its 512th, and ``clear`` comes only with
+``closed`` high, as in the column shear. With the premise that ``closed`` does not rise once a segment has taken its
+first beat, k-induction proves the rule together with its invariant: such a clearance stands for as long as it is
+recorded. ``ahead_space_bmc`` drops the premise and breaks the rule in step 19, where ``closed`` rises inside a
+segment. We also ran a bounded check by hand with both assumptions, whose target was the rule's case itself (a
+clearance recorded ahead at the last beat of a segment cleared at its first beat). It reached the case in step 19,
+so the assumptions do not rule it out.
 
 Each proof has a check that must fail. ``xpose_stream_broken`` runs the stream rules on a transposer whose head
 descriptor moves on at every beat. ``page_rule_bmc`` runs the two-copy harness on a page tile's merge rule with its
-low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction``. We also ran ``empty_fields_induction`` and
-``xpose_stream`` by hand with smtbmc on Z3, and both passed.
+low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction`` and ``ahead_space_bmc`` for
+``ahead_space_induction``. We also ran ``empty_fields_induction``, ``xpose_stream`` and ``ahead_space_induction`` by
+hand with smtbmc on Z3, and all three passed.
 
 .. list-table::
    :header-rows: 1
@@ -299,11 +312,11 @@ low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction``. We also ra
    * - ``page_rule``
      - A page tile's merge rule with its low bit inverted (PDR miter)
      - differs
-     - counterexample in frame 19, 12 s
+     - counterexample in frame 19, 8 s
    * - ``xpose_stream``
      - None, the transposer's stream rules
      - proved
-     - k-induction at depth 4, 4 s
+     - k-induction at depth 4, 3 s
    * - ``xpose_stream_broken``
      - The head descriptor moves on at every beat
      - differs
@@ -311,33 +324,84 @@ low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction``. We also ra
    * - ``empty_fields_induction``
      - Mutant 0, with the stream rules assumed
      - proved
-     - k-induction at depth 3, 20 s
+     - k-induction at depth 3, 13 s
    * - ``page_rule_bmc``
      - A page tile's merge rule with its low bit inverted
      - differs
-     - counterexample in step 19, 18 s
+     - counterexample in step 19, 12 s
    * - ``mirror_xpose_stream``
      - None, revision B's transposer
      - proved
-     - k-induction at depth 4, 4 s
+     - k-induction at depth 4, 3 s
    * - ``mirror_empty_fields_induction``
      - Mutant 0 in revision B, mirror bit included
      - proved
-     - k-induction at depth 3, 21 s
+     - k-induction at depth 3, 12 s
    * - ``ahead_induction``
      - Mutant 111, with the clearance rule assumed
      - proved
-     - k-induction at depth 4, 23 s
+     - k-induction at depth 4, 19 s
    * - ``ahead_bmc``
      - Mutant 111, with no rule
      - differs
-     - counterexample in step 17, 2 s
+     - counterexample in step 17, 1 s
    * - ``ahead_rotate_bmc``
      - None, the clearance rule on the rotation unit alone
      - differs
-     - counterexample in step 19, 16 s
+     - counterexample in step 19, 12 s
+   * - ``ahead_space_induction``
+     - None, the clearance rule on row shear 1 and the clearance unit, ``closed`` not rising inside a segment
+     - proved
+     - k-induction at depth 8, 1 s
+   * - ``ahead_space_bmc``
+     - The same without the premise on ``closed``
+     - differs
+     - counterexample in step 19, 3 s
 
-Mutant 111 stays a miss until the clearance rule is proved at the core.
+Mutant 111 stays a miss. The premise of ``ahead_space_induction`` does not hold in the core, so no proof of the
+clearance rule can pass there as the RTL stands.
+
+Early swath end
+---------------
+
+A swath ends on its output count alone. The column pass waits for a tap only where the tap lies inside its row's
+window, and for a band's base until the base has come. A band that serves no read, whose base the specification's
+rule places 200 columns away, is therefore waited for only until its first beat, and the rest of it can still be on
+the input link when the swath's last output word leaves. The sequencer then ends the swath. With a set pending it
+starts the next swath at once and reads the words left over as that swath's band and position words. The new
+settings reach the rotation unit while row shear 1 and the column shear still hold the old swath, and ``closed``
+follows the new band count. This is how ``closed`` rises inside a segment in the core. Revision B changes neither the
+swath end nor the rotation unit, and behaves the same.
+
+We showed it with a copy of the main bench that was built outside the repository and not committed. The copy can
+hold the input link from a given word for a given time, and a monitor bound to row shear 1 reports each break of
+the clearance rule. Band 7 of ``workload_neg45`` serves no read. It is five words from word 14,593 (the band word and
+four empty positions), and the link was held from word 14,595, after the first position word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input link held
+     - Result
+   * - ``workload_neg45``
+     - from word 14,595 to the end
+     - All 16,384 output words are bit-exact and the swath ends at 287.9 us, with row shear 1 inside band 7 and the
+       column shear active. The chip has taken 14,595 of 14,598 input words.
+   * - ``workload_neg45`` twice, on A and on B
+     - 100 us from word 14,595
+     - The first swath ends as above. The second gives no output word, and the progress watch stops the run with
+       14,855 input words taken.
+   * - ``workload_neg45``, then its first seven bands as a second swath, on A, on A with mutant 111 and on B
+     - 66.0 to 79.5 us from word 14,595, in steps of 0.5 us
+     - The rule breaks at the first swath's end in 6 of the 28 runs on A (68.0 to 71.0 us, except 69.5 us) and in
+       the same runs on B. In every run the design with the mutant stops at the same input and output word as A,
+       with the same words, so the mutant does not show at the ports.
+
+The interface document sets no limit on a pause of the input link, so the stimulus is legal and the fault is the
+design's. It affects any swath whose last positions hold nothing that a read waits for. A swath end that also waits
+until the rotation unit has written the swath's last beat would remove this case. No such change has been made, and
+whether the clearance rule could then be proved has not been checked.
 
 Assertions
 ----------

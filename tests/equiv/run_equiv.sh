@@ -283,8 +283,23 @@ run_ahead_rotate_bmc() {
     rtl/ovf_colshear_space.sv rtl/ovf_colshear.sv rtl/ovf_rotate.sv tests/equiv/rotate_rule.sv
 }
 
+# ahead_space_induction: the clearance rule on row shear 1 and the clearance unit, by k-induction, with the column
+# pass's side free except that closed does not rise while a segment streams. ahead_space_bmc drops that premise
+# and must fail.
+run_ahead_space_induction() {
+  sby_run ahead_space_induction proved prove 8 rowshear_space "inputs_held closed_held" \
+    "clearance_kept clearance_standing" free rtl/ovf_pkg.sv rtl/ovf_rowshear.sv rtl/ovf_colshear_space.sv \
+    tests/equiv/rowshear_space.sv
+}
+
+run_ahead_space_bmc() {
+  sby_run ahead_space_bmc differs bmc 30 rowshear_space inputs_held clearance_kept free \
+    rtl/ovf_pkg.sv rtl/ovf_rowshear.sv rtl/ovf_colshear_space.sv tests/equiv/rowshear_space.sv
+}
+
 PROOFS="page_rule xpose_stream xpose_stream_broken empty_fields_induction page_rule_bmc mirror_xpose_stream"
-PROOFS+=" mirror_empty_fields_induction ahead_induction ahead_bmc ahead_rotate_bmc"
+PROOFS+=" mirror_empty_fields_induction ahead_induction ahead_bmc ahead_rotate_bmc ahead_space_induction"
+PROOFS+=" ahead_space_bmc"
 
 status=0
 for proof in ${@:-$PROOFS}; do
