@@ -135,10 +135,12 @@ final: eco
 
 # Hand-off views of the final database in $(FLOW_BUILD)/views: parasitics and a timing view for each sign-off
 # corner, one session a corner, the abstract, both netlists, the constraints of every mode and the filled GDS.
-# make views writes them for revision A and for revision B (in $(MIRROR_BUILD)/views).
-views: gds mirror
+# make views writes them for revision A and, in their own build folders, for revisions B, C and C1.
+views: gds mirror spare metal
 	@$(MAKE) --no-print-directory views-only
 	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(MIRROR_BUILD)
+	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(SPARE_BUILD)
+	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(METAL_BUILD)
 
 views-only:
 	LIB_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
@@ -194,7 +196,8 @@ check-floorplan: place
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
-# Every part runs, and the target fails at the end if any part failed. Revision B's patched copy is judged too.
+# Every part runs, and the target fails at the end if any part failed. Revision B's and C1's patched copies are
+# judged too. Revision C has B's function.
 ci:
 	@status=0; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci || status=1; \
@@ -206,19 +209,22 @@ ci:
 	$(MAKE) --no-print-directory mirror-source || status=1; \
 	signoff run signoff/overfall_mirror.toml --only lock,design,bench --out build/signoff/ci_mirror || status=1; \
 	$(PYTHON) $(MIRROR_SOURCE)/model/test_model.py || status=1; \
+	$(MAKE) --no-print-directory metal-source || status=1; \
+	signoff run signoff/overfall_metal.toml --only lock,design,bench --out build/signoff/ci_metal || status=1; \
 	exit $$status
 
-# The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, and for each
-# revision the sign-off command with every check, the shift IR runs and the project's own scripts. The two
-# revisions are judged side by side, each with half of THREADS. Every part runs, and the target fails at the end if
-# any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, revision C's
+# spare islands on B's, revision C1's metal-only ECO on C's, and for each revision the sign-off command with every
+# check, the shift IR runs and the project's own scripts. The four revisions are judged side by side, each with a
+# quarter of THREADS. Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 3) / 4 )))
 
-signoff: gds mirror
+signoff: gds mirror spare metal
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS)
+	@$(MAKE) --no-print-directory -j 4 signoff-a signoff-b signoff-c signoff-c1 THREADS=$(SIGNOFF_THREADS)
 
-.PHONY: signoff-a signoff-b
+.PHONY: signoff-a signoff-b signoff-c signoff-c1
 signoff-a:
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
@@ -227,15 +233,25 @@ signoff-a:
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-signoff-b:
+# $(call revision_signoff,CONFIGURATION,FOLDER,BUILD)
+define revision_signoff
 	@status=0; \
-	signoff run signoff/overfall_mirror.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mirror \
-	  > build/signoff/mirror.log 2>&1 || status=1; \
-	cat build/signoff/mirror.log; \
-	$(MAKE) --no-print-directory ir-shift FLOW_BUILD=$(MIRROR_BUILD) IR_REVISION=overfall_mirror IR_OUT=build/signoff/mirror_ir \
-	  || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts FLOW_BUILD=$(MIRROR_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/mirror || status=1; \
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) \
+	  > build/signoff/$(2).log 2>&1 || status=1; \
+	cat build/signoff/$(2).log; \
+	$(MAKE) --no-print-directory ir-shift FLOW_BUILD=$(3) IR_REVISION=$(1) IR_OUT=build/signoff/$(2)_ir || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts FLOW_BUILD=$(3) CHECKS_BUILD=$(CHECKS_BUILD)/$(2) || status=1; \
 	exit $$status
+endef
+
+signoff-b:
+	$(call revision_signoff,overfall_mirror,mirror,$(MIRROR_BUILD))
+
+signoff-c:
+	$(call revision_signoff,overfall_spare,spare,$(SPARE_BUILD))
+
+signoff-c1:
+	$(call revision_signoff,overfall_metal,metal,$(METAL_BUILD))
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/ci build/signoff/early
@@ -281,12 +297,23 @@ results:
 	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision A \
 	  --out doc/results.rst
 
-# Revision B's results, from what make signoff left in its own folders, into doc/mirror/results.rst.
-.PHONY: mirror-results
-mirror-results:
+# Revision B's, C's and C1's results, from what make signoff left in their own folders, beside A's in doc/.
+# $(call revision_results,FOLDER,BUILD,REVISION,DOCUMENT FOLDER)
+define revision_results
 	@test -n "$(RESULTS_RUN)" -a -n "$(RESULTS_COMMIT)" || { echo "results: give RESULTS_RUN and RESULTS_COMMIT"; exit 1; }
-	mkdir -p doc/mirror
-	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/mirror \
-	  --ir $(addprefix $(RESULTS_SIGNOFF)/mirror_ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD)/mirror \
-	  --layout-log $(CHECKS_BUILD)/mirror/check_layout.log --flow $(MIRROR_BUILD) --top $(DESIGN_TOP) --revision B \
-	  --out doc/mirror/results.rst
+	mkdir -p $(4)
+	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/$(1) \
+	  --ir $(addprefix $(RESULTS_SIGNOFF)/$(1)_ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD)/$(1) \
+	  --layout-log $(CHECKS_BUILD)/$(1)/check_layout.log --flow $(2) --top $(DESIGN_TOP) --revision $(3) \
+	  --out $(4)/results.rst
+endef
+
+.PHONY: mirror-results spare-results metal-results
+mirror-results:
+	$(call revision_results,mirror,$(MIRROR_BUILD),B,doc/mirror)
+
+spare-results:
+	$(call revision_results,spare,$(SPARE_BUILD),C,doc/spare)
+
+metal-results:
+	$(call revision_results,metal,$(METAL_BUILD),C1,doc/metal)

@@ -350,6 +350,36 @@ foreach inst [$block getInsts] {
 }
 puts "      $on_chains of $scan_flops scan flops on the chains, lengths $lengths"
 
+# SPARE CELLS
+# Spare cells of revision C and later are named spare_*. They count in the cell area and utilization above, and a
+# spare flop stays off the chains until a metal-only ECO takes it.
+set chained [dict create]
+dict for {chain order} $traced {
+  foreach element $order {
+    dict set chained [lindex $element 1] 1
+  }
+}
+set spare_cells 0
+set spare_area 0.0
+set spare_flops 0
+set spare_flops_chained 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spare_cells
+  set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
+  if {[[$inst getMaster] getName] in $::scan_masters} {
+    incr spare_flops
+    if {[dict exists $chained [plain [$inst getName]]]} {
+      incr spare_flops_chained
+    }
+  }
+}
+check {$on_chains + $spare_flops - $spare_flops_chained == $scan_flops} [format \
+  "every scan flop but the free spares is on a chain (spare cells spare_*: %d, %.0f um2 in the cell area, %d flops, %d of them on chains)" \
+  $spare_cells $spare_area $spare_flops $spare_flops_chained]
+
 # The description handed off with the design must give the traced lengths and lockup counts, and list the same
 # elements in the same order.
 set listed [dict create]

@@ -58,3 +58,9 @@ metal-final: metal-report
 
 metal-gds: metal-final
 	$(call stage,gds,$(METAL_BUILD)/final.stamp flow/gds.py flow/fill.py,$(GDS_SETTINGS),$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) gds-stream,$(METAL_BUILD))
+
+# PICTURE
+# The spares that C1 uses and the nets that it connected, over its placement, for runs/.
+metal-picture: metal-final
+	klayout -zz -r flow/spare_picture.py -rd def_file=$(METAL_BUILD)/final/$(DESIGN_TOP).def \
+	  -rd edits=$(METAL_BUILD)/reports/metal_edits.txt -rd picture=$(METAL_BUILD)/used_spares.png

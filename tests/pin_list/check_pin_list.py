@@ -1007,7 +1007,7 @@ def main():
     if report.failures:
         print(f"PIN LIST FAIL: {report.failures} item{'' if report.failures == 1 else 's'} failed")
         return 1
-    print("PIN LIST PASS")
+    print("PIN LIST PASS (pads and ports only, so spare cells spare_* do not enter the list)")
     return 0
 
 

@@ -50,4 +50,8 @@ verdict=$(grep -E "^SCAN SIM (PASS|FAIL)" "$BUILD/sim.log" | tail -1)
 if [ $status -ne 0 ] || [ "$verdict" != "SCAN SIM PASS" ]; then
   fail "exit $status, ${verdict:-no verdict}, see $BUILD/sim.log"
 fi
-echo "SCAN SIM PASS: 16 chains of $DESCRIPTION flushed and captured on $NETLIST in $(( $(date +%s) - start )) s"
+# Spare flops (spare_*) outside the chains keep their tied inputs and are not observed.
+spare_flops=$(grep -cE '^ *sg13g2_sdfrbpq_1 +\\?spare_' "$NETLIST" || true)
+spare_chained=$(grep -cE '^  flop \\?spare_' "$DESCRIPTION" || true)
+echo "SCAN SIM PASS: 16 chains of $DESCRIPTION flushed and captured on $NETLIST in $(( $(date +%s) - start )) s" \
+  "(spare flops spare_*: $spare_flops, $spare_chained of them on chains and simulated with them)"

@@ -50,4 +50,7 @@ verdict=$(grep -E "^XCHECK (PASS|FAIL)" "$BUILD/sim.log" | tail -1)
 if [ $status -ne 0 ] || [ "$verdict" != "XCHECK PASS" ]; then
   fail "exit $status, ${verdict:-no verdict}, see $BUILD/sim.log"
 fi
-echo "XCHECK PASS: no control output unknown after reset on $NETLIST ($delayed flop and latch outputs delayed), $(( $(date +%s) - start )) s"
+# Spare cells (spare_*) are simulated as the netlist has them, with their tied inputs.
+spares=$(grep -cE '^ *sg13g2_\w+ +\\?spare_' "$NETLIST" || true)
+echo "XCHECK PASS: no control output unknown after reset on $NETLIST ($delayed flop and latch outputs delayed," \
+  "$spares spare cells spare_* simulated as placed), $(( $(date +%s) - start )) s"
