@@ -46,7 +46,7 @@ metal-edit: metal-synth spare-gds
 # No repair runs on a metal-only change. Timing and electrical figures of every mode and corner are read on the
 # edit's own extraction, and the stage stops on a violation.
 metal-report: metal-edit
-	$(call stage,metal_report,$(METAL_BUILD)/metal_edit.stamp flow/setup.tcl flow/metal_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(METAL_MODES))),TIMING_DERATE CTS_CLUSTER_SIZE,\
+	$(call stage,metal_report,$(METAL_BUILD)/metal_edit.stamp flow/setup.tcl flow/metal_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(METAL_MODES))),TIMING_DERATE CTS_CLUSTER_SIZE ANTENNA_CELL,\
 	  ( status=0; for mode in $(METAL_MODES); do for corner in slow fast; do \
 	    METAL_MODE=$$mode LIB_CORNER=$$corner $(METAL_OPENROAD) flow/metal_report.tcl > $(METAL_BUILD)/logs/metal_report_$${mode}_$$corner.log 2>&1 \
 	      || { status=1; echo "metal report: $$mode $$corner failed, log $(METAL_BUILD)/logs/metal_report_$${mode}_$$corner.log"; }; \
@@ -64,3 +64,12 @@ metal-gds: metal-final
 metal-picture: metal-final
 	klayout -zz -r flow/spare_picture.py -rd def_file=$(METAL_BUILD)/final/$(DESIGN_TOP).def \
 	  -rd edits=$(METAL_BUILD)/reports/metal_edits.txt -rd picture=$(METAL_BUILD)/used_spares.png
+
+# HAND-OFF
+# Revision C1's pin list and chain description, and the edit's record, beside the other revisions' in doc/.
+.PHONY: metal-handoff
+metal-handoff: metal-gds
+	mkdir -p doc/metal
+	PIN_LIST_FILE=doc/metal/pin_list.txt $(METAL_OPENROAD) flow/pin_list.tcl > $(METAL_BUILD)/logs/pin_list.log 2>&1
+	sed -e 's/\\\[/[/g' -e 's/\\\]/]/g' $(METAL_BUILD)/scan_chains.txt > doc/metal/scan_chains.txt
+	grep -v '^rerouted ' $(METAL_BUILD)/reports/metal_edits.txt > doc/metal/edits.txt

@@ -12,17 +12,46 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 read_spef $build_dir/eco_$corner.spef
-set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 
 # FIGURES
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set fanout [sta::max_fanout_violation_count]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slew and capacitance are counted from the violators' report (the violation counters of this OpenROAD stop with a
+# segmentation fault here), less the output pads' pad pins, whose board loads lie above their Liberty limits and
+# which the sign-off configuration lists under timing.macro_pin.
+set violators $report_dir/metal_violators_${mode}_$corner.txt
+foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
+  report_check_types $option -violators > $violators
+  set file [open $violators]
+  set $kind 0
+  foreach line [split [read $file] "\n"] {
+    if {[string match *VIOLATED* $line] && ![string match {u_pad_*/pad} [lindex $line 0]]} {
+      incr $kind
+    }
+  }
+  close $file
+}
+
+# Fanout is counted as sign-off counts it, without antenna diodes.
+set fanout 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} {
+      incr loads
+    }
+  }
+  if {$loads > $::env(CTS_CLUSTER_SIZE)} {
+    puts "metal report: [$net getName] has $loads loads"
+    incr fanout
+  }
+}
 
 set verdict [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 ? "pass" : "FAIL"}]
 set line [format "%-5s %-8s %-5s setup %7.3f hold %7.3f slew %d capacitance %d fanout %d" $verdict $mode $corner \

@@ -37,3 +37,12 @@ spare-gds: spare-final
 # The islands over revision C's placement, for runs/.
 spare-picture: spare-final
 	klayout -zz -r flow/spare_picture.py -rd def_file=$(SPARE_BUILD)/final/$(DESIGN_TOP).def -rd picture=$(SPARE_BUILD)/islands.png
+
+# HAND-OFF
+# Revision C's pin list, chain description and island map, beside A's and B's in doc/.
+.PHONY: spare-handoff
+spare-handoff: spare-gds
+	mkdir -p doc/spare
+	PIN_LIST_FILE=doc/spare/pin_list.txt $(SPARE_OPENROAD) flow/pin_list.tcl > $(SPARE_BUILD)/logs/pin_list.log 2>&1
+	sed -e 's/\\\[/[/g' -e 's/\\\]/]/g' $(SPARE_BUILD)/scan_chains.txt > doc/spare/scan_chains.txt
+	cp $(SPARE_BUILD)/reports/spare_islands.txt doc/spare/islands.txt
