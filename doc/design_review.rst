@@ -241,3 +241,68 @@ from runs r22 and r22b unless a row says otherwise.
      - The pairs are listed in ``MIRROR_MERGED`` with their reason. B's database keeps A's names, and equivalence
        pairs merged registers.
      - The name comparison and sign-off's equivalence on revision B.
+
+Revisions C and C1
+------------------
+
+The plan of release 1.2 (spare-cell islands on revision B's database as revision C, and a metal-only ECO on them as
+revision C1) was read against the requirements and gave DR26 to DR30. The study of mutant 111 gave DR31, which
+concerns every revision. Figures are from run r25 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR26
+     - One tie cell per island would drive about 30 inputs against the kit's fanout limit of 8, and ties split by
+       the flow would fall outside the spare name pattern.
+     - High
+     - Four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` per island, each tie net at most eight loads
+       (``SPARE_TIE_LOADS``), all named ``spare_<row>_<column>_<kind><n>``. 48 islands of 21 cells, 1008 cells and
+       15,154 um2, utilization 54.43% to 54.77% against the stage's stop at 55%.
+     - Sign-off's electrical check on C (37 of 37), the frozen check with the spare exception (9 of 9), and the
+       stage's summary.
+   * - DR27
+     - A metal-only edit that loads full nets cannot meet fanout, slew and hold without repair, which adds cells.
+     - High
+     - ``flow/metal.tcl`` picks every net that it loads by room (under eight loads, the same tree for clock, reset
+       and scan enable, data after its hold delay), puts a spare delay in front of ``bist_seen_previous``, and runs
+       no repair. ``flow/metal_report.tcl`` reads every mode at both corners on the edit's own extraction and stops
+       on a violation. The trial edit on C's first database passed all eight reports with no cell added, so C's
+       recipe and places were kept.
+     - The trial's record (r25), C1's timing and electrical checks, and its frozen figures.
+   * - DR28
+     - Antenna repair after detailed routing inserts diodes, a base-layer change.
+     - Medium
+     - Two open ``sg13g2_antennanp`` per island. The edit's loop connects the nearest spare diode to a net that
+       ``check_antennas`` still names, and inserts none. C1's 47 routed nets had no violation, so no diode was used.
+     - C1's antenna check and its frozen ``base_layers`` check.
+   * - DR29
+     - ``BIST_END`` is undefined for a hold shorter than the synchronizer and across ``apb_presetn``.
+     - Medium
+     - The interface states the outcome at the edges (set once for each hold that ``STATUS.BIST`` shows, either
+       value for a hold under two ``apb_pclk`` periods, nothing for a fall while ``apb_presetn`` is low), and the new
+       flops reset with ``apb_presetn``.
+     - Bench runs ``mbist`` and ``resets`` on C1's RTL, synthesis and final netlist.
+   * - DR30
+     - A new bench run would be the thirteenth, over the command's twelve.
+     - Medium
+     - The change is covered inside the twelve runs (``mbist``, ``resets``, ``registers`` and ``tap``).
+     - C1's design and bench checks.
+   * - DR31
+     - A swath ends when its output word count is reached. A band that no output reads is waited for only at its
+       first beat, so with the input link paused the last output word can leave while the rest of that band is
+       still to come. The sequencer then ends the swath, and a pending set takes the leftover input words as the
+       next swath's first. Row shear 1 then sees ``closed`` rise inside a segment, which is why mutant 111's
+       clearance rule does not hold in the core.
+     - High
+     - Not fixed in any revision. A swath end that also waits for the rotation unit to take the swath's last input
+       beat would remove the case. Until then the integration notes ask the controller not to pause the input link
+       within a swath.
+     - A simulation with an input-link hold, not committed, broke the rule in 6 of 28 runs on A and on B. No
+       committed test covers it.

@@ -317,6 +317,12 @@ of a swath that another swath follows, or pulse ``rst_n`` and commit the setting
 a core reset clears row shear 1. Both ways follow from the fault's cause and were not simulated. Revision B ends the
 swath correctly, and its bench's ``mirror`` run covers the case.
 
+Every revision has a second known fault (design review DR31). A swath ends when its output word count is reached,
+and a band that no output reads is waited for only at its first beat. If the input link pauses inside a swath, the
+last output word can leave while the rest of such a band is still to come, and with a set pending the next swath
+takes those words as its first. A controller should send each swath's input words without a pause of its own. This
+rule follows from the fault's cause and was not simulated. Only the failing case was.
+
 Revision B's views are built like A's (``make views`` writes both, B's in ``build/mirror/views``), and its pin list,
 chain description and results are ``doc/mirror/pin_list.txt``, ``doc/mirror/scan_chains.txt`` and
 ``doc/mirror/results.rst``. Its chains hold the six new flops next to their sibling bits, so chain 0 holds 415 flops

@@ -64,6 +64,8 @@ metal-gds: metal-final
 metal-picture: metal-final
 	klayout -zz -r flow/spare_picture.py -rd def_file=$(METAL_BUILD)/final/$(DESIGN_TOP).def \
 	  -rd edits=$(METAL_BUILD)/reports/metal_edits.txt -rd picture=$(METAL_BUILD)/used_spares.png
+	klayout -zz -r flow/spare_picture.py -rd def_file=$(METAL_BUILD)/final/$(DESIGN_TOP).def \
+	  -rd edits=$(METAL_BUILD)/reports/metal_edits.txt -rd window=auto -rd picture=$(METAL_BUILD)/used_spares_detail.png
 
 # HAND-OFF
 # Revision C1's pin list and chain description, and the edit's record, beside the other revisions' in doc/.

@@ -59,7 +59,14 @@ view.add_missing_layers()
 show_layers(view, {"OUTLINE": "#b0b0b0", "SPARE": "#2060e0", "USED": "#e03020", "WIRES": "#109030"},
             solid=("SPARE", "USED", "WIRES"))
 
+# window=auto frames the used spares with 150 um around them.
 window = globals().get("window", "")
+if window == "auto":
+    frame = db.Box()
+    for shape in top.shapes(used_layer).each():
+        frame += shape.bbox()
+    frame = frame.enlarged(int(150 / layout.dbu))
+    window = ",".join(str(value * layout.dbu) for value in (frame.left, frame.bottom, frame.right, frame.top))
 if window:
     x0, y0, x1, y1 = (float(value) for value in window.split(","))
     view.zoom_box(db.DBox(x0, y0, x1, y1))
