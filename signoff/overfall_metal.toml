@@ -23,8 +23,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 reason = "netlist, logic and clock_tree are left out because the change connects spare gates and three spare flops into the APB registers' logic, moves the loads of prdata[2:1], irq and the IDCODE bit 28 capture onto them, and puts the three flops on apb_pclk leaves and into a scan chain; the spares keep their spare_* names, so the three registers of the RTL stand in the netlist under spare names."
 
 # GOALS
-# Nothing of the base layers changes. The edit's own record lists the nets whose pins changed, and the router
-# moves neighbours' wires as it clears them, so the cap allows as many again.
+# Nothing of the base layers changes. The edit's own record lists 47 nets whose pins changed (build/metal/reports/
+# metal_edits.txt). In r25 the detailed router moved the wires of 14 neighbours as it cleared them and three nets
+# were taken out, so the cap is twice the record.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,4 +44,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 94
