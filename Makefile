@@ -215,14 +215,17 @@ ci:
 
 # The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, revision C's
 # spare islands on B's, revision C1's metal-only ECO on C's, and for each revision the sign-off command with every
-# check, the shift IR runs and the project's own scripts. The four revisions are judged side by side, each with a
-# quarter of THREADS. Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 3) / 4 )))
+# check, the shift IR runs and the project's own scripts. Two revisions are judged side by side, each with half of
+# THREADS, A with B and then C with C1: all four at once ran out of memory in r26 (48 GB). Every part runs, and the
+# target fails at the end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff: gds mirror spare metal
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 4 signoff-a signoff-b signoff-c signoff-c1 THREADS=$(SIGNOFF_THREADS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-c signoff-c1 THREADS=$(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 .PHONY: signoff-a signoff-b signoff-c signoff-c1
 signoff-a:

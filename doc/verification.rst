@@ -505,3 +505,44 @@ RTL, it fails at the first output word (expected 0x5967, seen 0x79AC), and the `
 0x1A5E_A04F.
 
 Gate-level runs, coverage and mutants on revision B are those of its sign-off (the results document of revision B).
+
+Revision C1 bench
+-----------------
+
+Revision C has B's function and runs B's bench. ``eco/metal/bench.patch`` changes C1's copy of B's bench inside the
+same twelve runs, so the design description keeps B's run list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added checks
+   * - ``tap`` (and the IDCODE reads of ``resets`` and ``mbist``)
+     - IDCODE reads 0x3A5E_A04F
+   * - ``registers``
+     - ``REVISION`` reads 0x03 at reset and after a write to a read-only address. ``IRQ_ENABLE`` reads back bits
+       [2:0]. A write of 1 to ``IRQ_STATUS`` bit 2 leaves it clear, and ``irq`` stays low.
+   * - ``mbist``
+     - After a normal run ``IRQ_STATUS`` reads exactly 0x04, and ``irq`` follows ``IRQ_ENABLE`` bit 2 (low at 0x00
+       and 0x03, high at 0x04). Writes of 0x00 and 0x03 leave the bit set, 0x04 clears it. The next swath sets only
+       ``SWATH_DONE``, so the bit is set once. Injected runs and a long run ended by TAP reset each set it.
+   * - ``mbist``, short holds
+     - Five runs are ended by ``jtag_trst_n`` 1 to 5 ``clk_core`` periods after their start, so the hold lasts
+       under two ``apb_pclk`` periods. Either value of ``BIST_END`` is accepted here only, and every other bit,
+       ``irq`` and the core's state must be exact.
+   * - ``resets``
+     - ``rst_n`` ends a hold and ``BIST_END`` is set with ``irq``. A fall while ``apb_presetn`` is low is not
+       reported, and a hold that outlasts an ``apb_presetn`` pulse is shown again and reported at its end.
+
+On C1's RTL the twelve runs pass in 14.4 s of simulation. The same patched bench on revision B's RTL fails in
+``registers`` (REVISION reads 0x01), ``tap`` and ``resets`` (IDCODE 0x2A5E_A04F) and ``mbist`` (no ``BIST_END``
+after the run). With B's IDCODE and REVISION values put into a scratch copy, ``registers``, ``resets`` and ``mbist``
+still fail on the new bit. Mutants and coverage on the C1 copy (the sign-off's draw): lines 98.99%, branches 97.83%,
+29 of 30 mutants caught and 19 of 20 in control. The survivors are B's mutants 0 and 111, and no mutant was drawn in
+the changed logic.
+
+A second draw (``--seed 2``), run to look for mutants in the change, misses the bars: 23 of 30 overall and 13 of 20
+in control. None of its 14 survivors lies in the change. They are in B's column shear, test logic, row shear, reset
+synchronizers and clock cells, and two in B's register decode, and no test was added for them in this release. A
+mutant that reversed the priority of a ``BIST_END`` set over a write-1 clear in the same cycle would survive if it
+were drawn, because APB writes cannot be timed to that cycle from the pins, as for the other interrupt bits.
