@@ -551,13 +551,33 @@ foreach line $chain_lines {
 close $chains_out
 
 # TIE NETS
-# A tie net whose loads all moved is taken out, and its tie cell is left open like the other spares.
+# A tie net whose loads all moved would leave its tie cell with no connection, which the frozen check counts as a
+# cell removed (two in r28), and a net of one pin, which the detailed router refuses (DRT-0222). It takes one input
+# of a free spare of its island from a tie net of the same level that keeps another load.
 foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]] && [llength [$net getITerms]] == 1} {
-    puts $record "removed net [$net getName], no load left"
-    [lindex [$net getITerms] 0] disconnect
-    odb::dbNet_destroy $net
+  if {![regexp {^(spare_\d+_\d+)_(low|high)\d+$} [$net getName] -> island level] || [llength [$net getITerms]] != 1} {
+    continue
   }
+  set moved ""
+  foreach inst [$block getInsts] {
+    if {![string match ${island}_* [$inst getName]] || [$inst getName] in $taken || $moved ne ""} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set other [$term getNet]
+      if {[$term isInputSignal] && $other ne "NULL" && [regexp "^${island}_${level}\\d+\$" [$other getName]]
+          && [llength [$other getITerms]] > 2} {
+        $term disconnect
+        $term connect $net
+        set moved "[$inst getName]/[[$term getMTerm] getName] from [$other getName]"
+        break
+      }
+    }
+  }
+  if {$moved eq ""} {
+    error "metal: no free spare input of $island to keep [$net getName] loaded"
+  }
+  puts $record "connected $moved to [$net getName], keeps the tie cell loaded"
 }
 
 # NO CELL CHANGES

@@ -28,3 +28,6 @@ r22,2026-12-25,8dc2434 (work tree; make mirror on r20's build of A),signoff (rev
 r22b,2026-12-25,ae9d312 (make mirror in build/mirror2 on r20's build of A),mirror stages (revision B),0.175,0.000,0.052 (flow report),n/a,not run,889071,54.4,new flops on a leaf with room under the same parent; repair on the nets the new cells load with the test ports freed; electrical 37 of 37 and frozen pass; 43 cells added and 133 nets rerouted within B's goals
 r23,2026-12-25,ae9d312 (make signoff from a clean checkout; A's stages up to date from r20),signoff (A and B),0.175,0.000,0.056,0 (global route),0,889085,54.4,SIGNOFF OPEN for both: A 28 and B 29 checks passed; only routing's top_layer open under each tool: row; own scripts and probes pass on both; B frozen 5 of 5 with 43 cells added and 133 nets rerouted; 1 h 50 min at 8 threads; figures recorded
 r24,2026-12-25,ae9d312 (signoff run --release on r23's build of B),signoff (release B),0.175,0.000,0.056,0 (global route),0,889085,54.4,SIGNOFF FAIL: 30 checks passed (lock and record included); routing's top_layer fails since a release takes no pending row
+r25,2026-12-25,277b6d2 to fa69024 (make spare and make metal on r23's build of A and B),spare and metal stages (revisions C and C1),0.173,0.000,0.051,0 (tie nets only),0,904239,54.8,48 islands of 21 cells (1008 cells; 15154 um2; utilization 54.43% to 54.77%); C1's trial edit on C used 16 spares of four islands; routed 47 nets; every mode and corner passed the report stage with no cell added; development sign-off of C: frozen 9 of 9; goals first missed (912 cells and 549 nets counted)
+r26,2026-12-25,84f4c94 (make signoff from a clean checkout; all stages up to date),signoff (A; B; C and C1 side by side),n/a,n/a,n/a,n/a,n/a,n/a,n/a,stopped: B's sign-off killed by the out-of-memory killer with four sign-offs and a CI trial on the machine; 82 checks completed with no failure; make signoff now runs two at a time
+r28,2026-12-25,395227d (signoff run --release on the session's build of C1),signoff (release C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF FAIL: 28 checks passed; routing's top_layer (no pending row in a release); goals cells_removed 2 (two tie cells left with no connection by the edit); record had no C1 row yet

@@ -16,6 +16,23 @@ overfall,setup_slack_ns,0.17492
 overfall,synth_cells,40092
 overfall,timed_endpoints,84928
 overfall,wire_length_um,3.82607e+06
+overfall-metal,bench_pixels_per_clock,2
+overfall-metal,bench_row_cycles,74
+overfall-metal,cell_area_um2,904239
+overfall-metal,core_area_um2,5.61761e+06
+overfall-metal,die_area_um2,9.7969e+06
+overfall-metal,excepted_endpoints,15800
+overfall-metal,exceptions,29
+overfall-metal,hold_slack_ns,0.055243
+overfall-metal,max_delays_ns,8
+overfall-metal,multicycles,2
+overfall-metal,period_ns,8.695
+overfall-metal,power_mw,85.5224
+overfall-metal,row_cycles_x_p,148
+overfall-metal,setup_slack_ns,0.173054
+overfall-metal,synth_cells,40038
+overfall-metal,timed_endpoints,85038
+overfall-metal,wire_length_um,3.84962e+06
 overfall-mirror,bench_pixels_per_clock,2
 overfall-mirror,bench_row_cycles,74
 overfall-mirror,cell_area_um2,889085
@@ -33,3 +50,20 @@ overfall-mirror,setup_slack_ns,0.17492
 overfall-mirror,synth_cells,40012
 overfall-mirror,timed_endpoints,84996
 overfall-mirror,wire_length_um,3.83328e+06
+overfall-spare,bench_pixels_per_clock,2
+overfall-spare,bench_row_cycles,74
+overfall-spare,cell_area_um2,904239
+overfall-spare,core_area_um2,5.61761e+06
+overfall-spare,die_area_um2,9.7969e+06
+overfall-spare,excepted_endpoints,15788
+overfall-spare,exceptions,29
+overfall-spare,hold_slack_ns,0.055218
+overfall-spare,max_delays_ns,8
+overfall-spare,multicycles,2
+overfall-spare,period_ns,8.695
+overfall-spare,power_mw,85.515
+overfall-spare,row_cycles_x_p,148
+overfall-spare,setup_slack_ns,0.173086
+overfall-spare,synth_cells,40012
+overfall-spare,timed_endpoints,84996
+overfall-spare,wire_length_um,3.84314e+06
