@@ -229,6 +229,7 @@ signoff: gds mirror spare metal
 
 .PHONY: signoff-a signoff-b signoff-c signoff-c1
 signoff-a:
+	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
 	cat build/signoff/full.log; \
@@ -238,6 +239,7 @@ signoff-a:
 
 # $(call revision_signoff,CONFIGURATION,FOLDER,BUILD)
 define revision_signoff
+	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) \
 	  > build/signoff/$(2).log 2>&1 || status=1; \
