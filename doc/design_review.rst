@@ -247,7 +247,7 @@ Revisions C and C1
 
 The plan of release 1.2 (spare-cell islands on revision B's database as revision C, and a metal-only ECO on them as
 revision C1) was read against the requirements and gave DR26 to DR30. The study of mutant 111 gave DR31, which
-concerns every revision. Figures are from run r25 unless a row says otherwise.
+concerns every revision. Figures are from runs r25 and r27 unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,8 @@ concerns every revision. Figures are from run r25 unless a row says otherwise.
      - Antenna repair after detailed routing inserts diodes, a base-layer change.
      - Medium
      - Two open ``sg13g2_antennanp`` per island. The edit's loop connects the nearest spare diode to a net that
-       ``check_antennas`` still names, and inserts none. C1's 47 routed nets had no violation, so no diode was used.
+       ``check_antennas`` still names, and inserts none. C1's edit routed 47 nets in r25 and 49 after the tie fix
+       of r28, with no violation either time, so no diode was used.
      - C1's antenna check and its frozen ``base_layers`` check.
    * - DR29
      - ``BIST_END`` is undefined for a hold shorter than the synchronizer and across ``apb_presetn``.
