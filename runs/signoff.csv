@@ -23,7 +23,7 @@ overfall-metal,core_area_um2,5.61761e+06
 overfall-metal,die_area_um2,9.7969e+06
 overfall-metal,excepted_endpoints,15800
 overfall-metal,exceptions,29
-overfall-metal,hold_slack_ns,0.055243
+overfall-metal,hold_slack_ns,0.055251
 overfall-metal,max_delays_ns,8
 overfall-metal,multicycles,2
 overfall-metal,period_ns,8.695
@@ -32,7 +32,7 @@ overfall-metal,row_cycles_x_p,148
 overfall-metal,setup_slack_ns,0.173054
 overfall-metal,synth_cells,40038
 overfall-metal,timed_endpoints,85038
-overfall-metal,wire_length_um,3.84962e+06
+overfall-metal,wire_length_um,3.84966e+06
 overfall-mirror,bench_pixels_per_clock,2
 overfall-mirror,bench_row_cycles,74
 overfall-mirror,cell_area_um2,889085

@@ -7,132 +7,166 @@ row, column, row shear rotation and returns 128-pixel sheet swath rows over a se
 IHP SG13G2 at 115 MHz: 98 pads, twelve SRAMs, about 40,000 cells, a notched core, staggered-clock scan in four
 groups, memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/r23_mirror_route.png" width="420" alt="Routed overfall revision B from run r23: line buffer in the north-west with its 200 um column gap, tile RAMs in the south-west, the notch in the south-east with its routing blockage and no wire">
+<img src="runs/r29_metal_spares.png" width="420" alt="Revision C1 from run r29: the spare islands in blue, the sixteen spares that the metal-only ECO uses in red and the nets that it connected in green, near the APB registers">
 
-There are two revisions. Revision A (release 1.0) is the layout of run r20, built from the RTL in `rtl/`. Revision B
-(release 1.1) adds tile word 0 bit [12], a mirror of the page column after the quarter turn, so that the FPGA can
-place a page in all eight orientations of a square, corrects revision A's fault DR24 (a lost swath end, below) and
-reads IDCODE 0x2A5E_A04F. B is a functional ECO on A's final database: its RTL, model and bench are the patches in
-`eco/mirror/`, and `make mirror` places and routes only the changed logic, with no cell of A moved.
+There are four revisions, each with its own build folder and sign-off configuration.
 
-Both revisions are built by one `make signoff` from a clean checkout. In run r23 (commit ae9d312) each sign-off gives
-`SIGNOFF OPEN`, A with 28 checks passed and B with 29 (B adds the frozen check of its ECO), and the only open item
-of each is the `tool:` row on bond-pad terminals above Metal5, for which the project's layout check stands in and
-passes. The release runs cannot pass with that item: r21 gave A `SIGNOFF FAIL` with 29 checks passed, and r24
-(`signoff run signoff/overfall_mirror.toml --release` on r23's build) gave B `SIGNOFF FAIL` with 30 checks passed,
-the record and lock among them. **Neither revision is signed off by the command, whose only sign-off is
-`SIGNOFF PASS`.** Commits after ae9d312 change no stage input and no configuration key (a clean clone of the
-release commit finds every stage of r23's build up to date); they change documents, records, the IR table and
-results scripts, and the picture scripts.
+| Revision | Release | What it is | Built by | Configuration |
+|---|---|---|---|---|
+| A | 1.0 | the layout of run r20, from the RTL in `rtl/` | `make gds` | `signoff/overfall.toml` |
+| B | 1.1 | tile word 0 bit [12] mirrors the page column, fault DR24 corrected, IDCODE 0x2A5E_A04F; a functional ECO on A's final database | `make mirror` (`eco/mirror/`) | `signoff/overfall_mirror.toml` |
+| C | 1.2 | B with 48 spare-cell islands in its filler space, B's function | `make spare` | `signoff/overfall_spare.toml` |
+| C1 | 1.2 | a metal-only ECO on C: IDCODE 0x3A5E_A04F, `REVISION` 0x03, `IRQ_STATUS` bit [2] `BIST_END` | `make metal` (`eco/metal/`) | `signoff/overfall_metal.toml` |
+
+`make signoff` builds and judges all four from a clean checkout. In run r27 (commit 395227d) A, B and C each gave
+`SIGNOFF OPEN` and C1 `SIGNOFF FAIL`: its edit had left two tie cells with no connection, which the frozen goals
+count as removed. After the fix, `make metal` rebuilt C1's stages in the session's build, and r29, a clean checkout of
+commit 16d7f9a on that build, found every stage up to date and ran C1's part of `make signoff`, which gives
+`SIGNOFF OPEN`. In each `SIGNOFF OPEN` the only open item is the `tool:` row on bond-pad terminals above
+Metal5, for which the project's layout check stands in and passes. A single run of all four with the corrected C1 is
+still to be made. The release runs cannot pass with the `tool:` item: r21 gave A `SIGNOFF FAIL` with 29 checks
+passed, r24 gave B the same with 30, and r28 (`signoff run signoff/overfall_metal.toml --release`, on r27's C1) gave
+C1 `SIGNOFF FAIL` with 28, where the goals also found the removed cells. **No revision is signed off by the command,
+whose only sign-off is `SIGNOFF PASS`.** Commits after 16d7f9a change no stage input and no configuration key; they
+add records, results and documents.
 
 ## Targets and results
 
-Revision A's figures are r20's, a `make signoff` from an empty build folder at commit f1d1699, and r23 found the same
-ones. Revision B's are r23's at commit ae9d312.
+A's, B's and C's figures are r27's, a `make signoff` from a clean checkout of commit 395227d (A's and B's equal
+r20's and r23's). C1's are r29's at commit 16d7f9a, its part of `make signoff` after the edit was corrected.
 
-| Target | Specification | Revision A (r20, r23) | Revision B (r23) |
-|---|---|---|---|
-| Bench on RTL and netlists | every run passes | every run on the RTL, the synthesized and the final netlist (24 of 24 gate-level items) | the same with the `mirror` run (24 of 24) |
-| Eight orientations (B) | mirror of the page column after the turn, bit-exact | bit [12] ignored | `mirror` run bit-exact on RTL, synthesis and final netlist |
-| Throughput | row_cycles x P <= 160 at +45 and -45 degrees | 74 x 2 = 148 | 74 x 2 = 148 |
-| Coverage | 90% of lines and branches | 98.7% and 97.6% | 98.7% and 97.6% |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 and 19 of 20 by the bench; 29 of 30 with the extra bench | the same |
-| Cells | about 30,000 planned, P = 2, ceiling 60,000 | 40,092 after synthesis | 40,012 after synthesis; 43 added by the ECO |
-| Routed setup, func and mbist | no negative slack | +0.175 ns slow, +2.014 typical, +2.450 fast | +0.175, +2.011, +2.450 |
-| Routed hold, func and mbist | no negative slack | +0.171 ns slow, +0.142 typical, +0.056 fast | +0.176, +0.142, +0.056 |
-| Routed setup and hold, shift and capture | no negative slack | setup +0.541 ns; hold +0.209, +0.130, +0.077 | setup +0.541; hold +0.209, +0.129, +0.077 |
-| Slew, load and fanout, every mode and corner | within limits, RAM pins to their own | 37 of 37 items; `jtag_tdo` at 8 pF inside its pad's tables | 37 of 37 items |
-| Clock slew at typical | 150 ps | 115 ps (`link_ready_reg/CLK`) | 115 ps |
-| Static IR, functional workload | under 1.6% | 1.06% (12.8 mV, VSS), 85.5 mW | 1.06% (12.8 mV, VSS), 85.5 mW |
-| Static IR, shift, whole and per group | under 1.6% | 0.39% whole (4.7 mV, 55.6 mW), 0.90% worst group (group 0, VDD, 10.8 mV) | 0.39% whole (4.7 mV, 55.6 mW), 0.82% worst group (group 0, VDD, 9.9 mV) |
-| Scan chains | 16, lengths within 2% | 410 to 411 flops (0.24%), 12 lockups; flush and capture pass | 411 to 415 (0.97%); flush and capture pass |
-| Hold buffers | under 8% of cell area | 1.29% (703 cells) | 1.29% (703 cells) |
-| Utilization over the notched core | 53% | 54.4% | 54.4% |
-| Die area | at most 9,990,000 um2 | 9,796,900 um2 (3.13 mm square) | the same die |
-| ECO against A's database (B) | no start cell moved, caps from the edit list | not an ECO | 0 moved, removed or resized; 43 cells added (at most 45), 133 nets rerouted (at most 150) |
-| Pin list | pads in the settings' order, each pin's timing as the constraints give it | pass (r23) | pass (r23) |
-| Notch | no cells, straps or signal wires | none; routing blocked on Metal1 to Metal5 | none |
-| No unknown control output after reset | none | none (final netlist) | none (final netlist) |
-| Antennas, DRC, LVS | clean | clean, clean, clean | clean, clean, clean |
+| Target | Specification | A (r27) | B (r27) | C (r27) | C1 (r29) |
+|---|---|---|---|---|---|
+| Bench on RTL and netlists | every run passes | every run on the RTL, the synthesized and the final netlist (24 of 24 gate-level items) | the same with the `mirror` run | B's bench on B's synthesis and C's final netlist (24 of 24) | C1's bench on its RTL, synthesis and final netlist (24 of 24) |
+| Eight orientations | B on: mirror of the page column after the turn, bit-exact | bit [12] ignored | `mirror` run bit-exact | as B | as B |
+| IDCODE, `REVISION`, `BIST_END` | C1: 0x3A5E_A04F, 0x03, `IRQ_STATUS` bit [2] | 0x1A5E_A04F, 0x01, none | 0x2A5E_A04F, 0x01, none | as B | `tap`, `registers`, `mbist` and `resets` pass; four runs fail on B's RTL |
+| Throughput | row_cycles x P <= 160 at +45 and -45 degrees | 74 x 2 = 148 | 148 | 148 | 148 |
+| Coverage | 90% of lines and branches | 98.7% and 97.6% | 98.7% and 97.6% | as B | 99.0% and 97.8% |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 and 19 of 20 by the bench; 29 of 30 with the extra bench | the same | as B | 29 of 30 and 19 of 20 |
+| Cells | about 30,000 planned, P = 2, ceiling 60,000 | 40,092 after synthesis | 40,012; 43 added by the ECO | B's and 1008 spares (912 as the frozen check counts, without diodes) | 40,038 after synthesis; 16 spares used, none added |
+| Routed setup, func and mbist (slow, typical, fast) | no negative slack | +0.175, +2.014, +2.450 ns | +0.175, +2.011, +2.450 | +0.173, +2.011, +2.450 | +0.173, +2.010, +2.450 |
+| Routed hold, func and mbist | no negative slack | +0.171, +0.142, +0.056 ns | +0.176, +0.142, +0.056 | +0.177, +0.141, +0.055 | +0.178, +0.141, +0.055 |
+| Routed setup and hold, shift and capture | no negative slack | setup +0.541 ns; hold +0.209, +0.130, +0.077 | setup +0.541; hold +0.209, +0.129, +0.077 | setup +0.539; hold +0.201, +0.125, +0.074 | setup +0.539; hold +0.202, +0.125, +0.075 |
+| Slew, load and fanout, every mode and corner | within limits, RAM pins to their own | 37 of 37 items; `jtag_tdo` at 8 pF inside its pad's tables | 37 of 37 | 37 of 37 | 37 of 37 |
+| Static IR, functional workload | under 1.6% | 1.06% (12.8 mV, VSS), 85.5 mW | 1.06%, 85.5 mW | 1.06%, 85.5 mW | 1.06%, 85.5 mW |
+| Static IR, shift, whole and worst group | under 1.6% | 0.39% whole (55.6 mW), 0.90% group 0 | 0.39%, 0.82% group 0 | 0.39%, 0.82% group 0 | 0.39%, 0.82% group 0 |
+| Scan chains | 16, lengths within 2% | 410 to 411 flops (0.24%); flush and capture pass | 411 to 415 (0.97%); pass | 411 to 415, 96 spare flops on no chain; pass | 411 to 415 (chain 12: 414 with the three new flops); pass |
+| Hold buffers | under 8% of cell area | 1.29% (703 cells) | 1.29% | 1.27% | 1.27% |
+| Utilization over the notched core | 53% (C: the stage stops above 55%) | 54.4% | 54.4% | 54.8% (54.77%) | 54.8% |
+| Die area | at most 9,990,000 um2 | 9,796,900 um2 (3.13 mm square) | the same die | the same die | the same die |
+| Frozen against the revision before | no start cell moved; goals from the edit's record | not an ECO | 0 moved, removed or resized; 43 added (at most 45), 133 nets (at most 150) | netlist, logic and clock tree pass with `spare_*` excepted; 912 added, 0 moved, removed or resized, 549 nets (at most 600) | base layers pass; 0 added, removed, moved or resized; 64 nets (at most 94) |
+| Pin list | pads in the settings' order, each pin's timing as the constraints give it | pass | pass | pass | pass |
+| Notch | no cells, straps or signal wires | none | none | none | none |
+| No unknown control output after reset | none | none | none | none | none |
+| Antennas, DRC, LVS | clean | clean | clean | clean | clean |
 
-The results by mode and corner are in `doc/results.rst` (A) and `doc/mirror/results.rst` (B), generated from
-r23's reports, shift IR runs and own scripts.
+The results by mode and corner are in `doc/results.rst` (A), `doc/mirror/results.rst` (B), `doc/spare/results.rst`
+(C) and `doc/metal/results.rst` (C1), each generated from its run's reports, shift IR runs and own scripts. C1's
+worst paths are excerpted in `runs/r29.rst`, and its used spares and new wires are pictured in
+`runs/r29_metal_spares.png`. C's islands are in
+`runs/r25_islands.png`, and C's and C1's routed layouts in `runs/r27_spare_route.png` and `runs/r29_metal_route.png`.
 
 ## Closed and open
 
 RTL freeze: revision A's RTL is that of commit 566f6f5 and stays as it is. Revision B's RTL is A's with
-`eco/mirror/rtl.patch`.
+`eco/mirror/rtl.patch`, C's is B's, and C1's is B's with `eco/metal/rtl.patch`. `rtl/`, `eco/mirror/` and the
+scripts of A's and B's stages kept their content in release 1.2, so every stage of A and B stayed up to date.
 
-Closed for both revisions (r23 unless named):
+Closed for every revision (r27 unless named):
 
-- Closure: one `make signoff` from a clean checkout of commit ae9d312 (r23) gives `SIGNOFF OPEN` for both
-  `signoff/overfall.toml` and `signoff/overfall_mirror.toml`, each with only its `tool:` row open, and the project's
-  own scripts pass on both final databases (scan flush and capture, reset X check, layout check and its probe,
-  pin list check and its probe, hold-buffer and utilization figures). Its build folder held r20's build of revision
-  A, whose every stage was up to date by content, so A's stages did not run again (r20 built them from an empty
-  folder at the same inputs and thread count).
-- Timing, electrical, IR, DRC, LVS and antennas are met in every mode and corner for both revisions.
-- The pin list's own check now runs in `make signoff-scripts` against the pad settings, the constraints and the
-  locked loads, with a probe that must fail (A and B in r23).
-- Mutant 0 (an empty position's fields) is proved equivalent at the ports of the sequencer, transposer and
-  compositor by k-induction, for A and for B (`tests/equiv/run_equiv.sh`, ten proofs in 2 min).
-- The cause of A's ECO round 1 loss is found (`runs/r20_eco_round1.rst`): repair counted antenna diodes against the
-  fanout limit and split three nets of the column shear's store address. A's scripts are left as they are.
+- Closure: `make signoff` from a clean checkout of commit 395227d (r27) gives `SIGNOFF OPEN` for A (28 checks
+  passed), B (29) and C (29), each with only its `tool:` row open, and the own scripts pass on their final
+  databases (scan flush and capture, reset X check, layout check and its probe, pin list check and its probe,
+  hold-buffer and utilization figures). Its build folder held the session's build, whose every stage was up to
+  date by content. C1 in r27 gave `SIGNOFF FAIL`, with goals failing on two cells removed (below); after the fix
+  r29, a clean checkout of commit 16d7f9a whose build held the rebuilt C1, ran C1's part of `make signoff`
+  (`make signoff-c1`), which gives `SIGNOFF OPEN` with only its `tool:` row, and the own scripts pass on C1.
+- Timing, electrical, IR, DRC, LVS and antennas are met in every mode and corner for all four revisions.
+- The IR table of `make ir-shift` now runs inside `make signoff` and tells each revision's group runs apart by
+  folder (A, B and C in r27, C1 in r29).
+- Mutant 0 is proved equivalent by k-induction for A and B, and the clearance rule behind mutant 111 is proved for
+  row shear 1 and its clearance unit under a stated segment condition (`tests/equiv/run_equiv.sh`, twelve proofs in
+  90 s).
+- The +0.175 ns setup path (settings[163] to the column shear's stage5_distance[17]) is a single-cycle path that is
+  exercised only at a swath start. A two-cycle multicycle would raise the worst setup slack to +0.216 ns only, so
+  none is set and nothing in A or B changed (`doc/constraints.rst`, "Settings paths").
 
-Closed for revision B:
+Closed for revision C:
 
-- The mirror: the bench's `mirror` run (every turn and mirror, odd and empty clips, both directions, two pages
-  composited, full link rate) passes bit-exact on the patched RTL, its synthesis and B's final netlist, and A's
-  other eleven runs pass unchanged. The twelfth, `resets +seed=2`, runs in the extra bench because the bench takes
-  twelve runs at most. equiv against the patched synthesis and rtl against the patched RTL pass.
-- The ECO: the register names of A and B are compared before it (six new flops, nine merged pairs listed), the edit
-  is checked against the patched synthesis on every register that it touches, and that check fails on the plan
-  review's faulty edit. No start cell moved, changed size or went. The ECO added 43 cells and rerouted 133 nets
-  against goals of 45 and 150, with one repair round on the edit's own extraction.
-- Review findings DR19 to DR25 each have their covering test or run (`doc/design_review.rst`).
+- 48 islands on a 240 um grid, each the recipe of 21 cells (two `sg13g2_sdfrbpq_1`, two `sg13g2_nand2_1`, two
+  `sg13g2_nor2_1`, `sg13g2_inv_2`, `sg13g2_a22oi_1`, `sg13g2_mux2_1`, `sg13g2_xor2_1`, two `sg13g2_buf_4`, two
+  `sg13g2_dlygate4sd3_1`, two open `sg13g2_antennanp`, four `sg13g2_tielo`, one `sg13g2_tiehi`), named
+  `spare_<row>_<column>_<kind><n>`. 1008 cells and 15,154 um2, utilization 54.43% to 54.77% (the stage stops above
+  55%). Every input is tied by its island's ties, at most eight loads a tie net, and the spare flops are in no chain.
+- No cell of B moved, changed or went: C's frozen check passes netlist, logic and clock tree with `spare_*` excepted,
+  and its goals (912 cells added as the check counts them, without diodes; 0 moved, removed or resized; nets
+  rerouted within 600).
+- A metal-only ECO on C may use only the spare cells of the islands and their tie cells. The recipe and the island
+  map are in `doc/integration.rst` ("Spare cells") and `doc/spare/islands.txt`.
+
+Closed for revision C1:
+
+- Function: IDCODE 0x3A5E_A04F, `REVISION` 0x03, `IRQ_STATUS` bit [2] `BIST_END` with `IRQ_ENABLE` bit [2] and
+  `irq`, with the outcome at the edges given in the interface document. The bench covers the change inside its
+  twelve runs (`mbist`, `resets`, `registers`, `tap`) and fails on B's RTL in four of them. equiv against the C1
+  copy's synthesis and rtl against its RTL pass, and the bench passes on the synthesis and the final netlist.
+- Layout: only metal and vias changed. The edit (`flow/metal.tcl`) uses 16 spares of four islands and records every
+  reconnection with its reason (`doc/metal/edits.txt`). Its report stage reads every mode at both corners on the
+  edit's own extraction and stops on a violation; no repair and no diode insertion runs. C1's frozen check keeps
+  ports, pins, pin order, outline, placement and base layers, and its goals hold cells added, removed, moved and
+  resized at zero.
+- The three new flops are spare flops near the APB registers on `apb_pclk` leaves with room, reset by the APB reset,
+  in chain 12 of the APB registers' group (411 to 414 flops, chains 411 to 415, 0.97%). The chain description is
+  regenerated (`doc/metal/scan_chains.txt`).
+- Review findings DR26 to DR30 each have their covering test or run (`doc/design_review.rst`).
 
 Open:
 
-- `overfall:routing:top_layer` and `overfall-mirror:routing:top_layer`, `tool:` rows: the command counts the 80
-  signal terminals on their TopMetal2 bond pads as nets above Metal5. The layout check stands in and passes on both
-  final databases, and its probe fails a database with a TopMetal1 wire, a terminal off its bond pad and an
-  unrouted net. With these rows open the release runs cannot give `SIGNOFF PASS`.
-- Revision A has a functional fault (DR24): when a swath's last position holds two page tiles, the next swath is
-  written to the wrong half of the line buffer. Release 1.0's bench never sends that case. Revision B corrects it,
-  so with `mirror` 0 B's output equals A's except there. The integration notes give the two ways round it on A,
-  which follow from the cause and were not simulated.
-- Mutant 111 (row shear 1's `ahead_cleared`) is proved equivalent only under one rule of the core, which is not
-  proved. Simulation of the twelve runs never broke the rule.
-- The setup margin is +0.175 ns in both revisions, and A's functional ECO rounds do not converge in one step (round 1
-  takes setup to -0.60 ns). The record proposes two fixes, and neither was tried.
-- Revision B departs from its plan in three places, each with its reason: six new flops where the plan counted seven
-  (there is no issue register), three new flops on a clock leaf beside their sibling's because those leaves were at
-  the fanout limit, and the swath end fix.
-- The core is not reset after memory BIST (a plan deviation since release 1.0), and the bench runs a swath after BIST
-  without a reset.
-- The IR table step of `make ir-shift` could not tell B's group runs apart in r23, since all five carry the name
-  `overfall-mirror`, and skipped their window check without failing. It now tells a load by its output folder and
-  fails on a folder that names neither. It was run again on r23's reports (B's group shares 95.8% to 99.6%), but
-  `make signoff` has not run end to end with it.
-- `duplicates` pairs B's repair script with A's ECO script (their timing set-up), flow/clock_groups.tcl with
-  flow/test_clock.tcl, and the proof harnesses in `tests/equiv/` with the unit wiring of `rtl/ovf_core.sv` and with
-  each other. A's scripts are left as they are so that its stages keep their inputs, and B's were not changed after
-  r23.
+- `tool:` rows `overfall:routing:top_layer`, `overfall-mirror:…`, `overfall-spare:…` and `overfall-metal:…`: the
+  command (signoff 1.6d, tried again on C and C1) counts the 80 signal terminals on their TopMetal2 bond pads as nets
+  above Metal5. The layout check stands in and passes on all four final databases, and its probe fails a database
+  with a TopMetal1 wire, a terminal off its bond pad and an unrouted net. With these rows open the release runs
+  cannot give `SIGNOFF PASS`.
+- No single `make signoff` has yet judged all four revisions in one run: r26 ran out of memory with four sign-offs
+  side by side, r27 judged the four two at a time and found C1's two removed cells, and r29 judged the corrected C1
+  alone. A, B and C did not change after r27.
+- The frozen check counts a cell with no signal connection as removed, though base_layers finds it in place. C1's
+  edit therefore keeps every tie net loaded (it moves one input of a free spare onto a tie net that would be left
+  empty); r27's and r28's C1 had two such tie cells.
+- DR31 (every revision): a swath can end before its input has all been read when the input link pauses inside a
+  swath and a band is read by no output. Not fixed; the integration notes ask the controller not to pause the link
+  within a swath, and no committed test covers the case.
+- Mutant 111 stays a listed miss: its clearance rule is false in the core because of DR31, so it cannot be proved
+  there, and the design fails in the same way with or without the mutant.
+- A second mutant draw (`--seed 2`) on C1's copy misses the bars (23 of 30, 13 of 20 in control); none of its 14
+  survivors lies in C1's change, and no test was added for them.
+- Revision A keeps fault DR24 (corrected in B, C and C1). Revision B's plan deviations stand as in release 1.1.
+- Three islands (3_0, 3_2 and 4_2, in the dense rows between the line buffer and the swath RAMs) have flops 20.4 to
+  34.8 um from their grid point, beyond the plan's 20 um, since B's cells leave no gap for a flop nearer.
+- The setup margin is +0.175 ns (+0.173 on C and C1), and A's functional ECO rounds do not converge in one step.
+- The core is not reset after memory BIST (a plan deviation since release 1.0).
+- `duplicates` pairs C1's edit script with B's (the lookup procedures), C's stage with B's commit step (placement
+  and rerouting), the new proof harness with the other harnesses and the unit wiring, and, as before, B's repair
+  with A's ECO script and flow/clock_groups.tcl with flow/test_clock.tcl. B's and A's scripts keep their content so
+  that their stages stay up to date.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its pixel arithmetic, units, memories and throughput, and revision B
-- `doc/interface.rst`: pins, link framing, registers, resets and the TAP, with the eight orientations of revision B
+- `doc/specification.rst`: the design, its pixel arithmetic, units, memories and throughput, and revisions B, C and C1
+- `doc/interface.rst`: pins, link framing, registers (with C1's `BIST_END` and `REVISION`), resets and the TAP
 - `doc/test.rst`: test clocking, scan groups, boundary scan and memory BIST
-- `doc/constraints.rst`, `doc/crossings.rst`: budgets, exceptions and clock-domain crossings
+- `doc/constraints.rst`, `doc/crossings.rst`: budgets, exceptions, the settings paths and clock-domain crossings
 - `doc/floorplan.rst`, `doc/clocking.rst`: floorplan, power grid and clock trees
-- `doc/verification.rst`, `doc/model.rst`: the bench, the model and its cases, the proofs, and revision B's bench
-- `doc/design_review.rst`: review findings, their fixes and covering runs (DR19 to DR25 for revision B)
-- `doc/integration.rst`: board assumptions, clocks, resets, test access, telling A from B, A's known fault and the
-  hand-off views
+- `doc/verification.rst`, `doc/model.rst`: the bench, the model and its cases, the proofs, and B's and C1's benches
+- `doc/design_review.rst`: review findings, their fixes and covering runs (DR19 to DR25 for B, DR26 to DR31 for C
+  and C1)
+- `doc/integration.rst`: board assumptions, clocks, resets, test access, telling the revisions apart, the known
+  faults DR24 and DR31, the spare-cell recipe and the hand-off views
 - `doc/pin_list.txt`, `doc/scan_chains.txt`, `doc/results.rst`: revision A's pin list, chain description and
-  results by mode and corner; `doc/mirror/` holds revision B's. Both are generated (`make pin-list`,
-  `make scan-chains`, `make results`, `make mirror-handoff`, `make mirror-results`)
+  results by mode and corner; `doc/mirror/`, `doc/spare/` and `doc/metal/` hold B's, C's and C1's, with C's island
+  map (`doc/spare/islands.txt`) and C1's edit record (`doc/metal/edits.txt`). All are generated (`make pin-list`,
+  `make scan-chains`, `make results`, and `make mirror-handoff`, `spare-handoff`, `metal-handoff` with the
+  matching `-results` targets)
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that decided something
 
 ## Tools
@@ -140,11 +174,12 @@ Open:
 The project needs the installed `signoff` command, which is the sign-off: only `SIGNOFF PASS` is signed off. The flow
 uses Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys, GNU patch and
 Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `make place` runs revision A's flow to placement, `make gds` on to
-the GDS, `make mirror` revision B's ECO on A's final database, `make views` writes both revisions' hand-off views, and
-`make signoff` runs every stage of both revisions, then each revision's full sign-off, shift IR runs
-(`make ir-shift`) and own scripts (`make signoff-scripts`), the two revisions side by side. From an empty build
-folder it takes about four hours at 8 threads (r20: 2 h 54 min for A alone; r23: 1 h 50 min for B's stages and both
-sign-offs with A's stages up to date).
+the GDS, `make mirror` revision B's ECO on A's final database, `make spare` C's islands on B's, `make metal` C1's
+metal-only ECO on C's, `make views` writes the four revisions' hand-off views, and `make signoff` runs every stage of
+the four, then each revision's full sign-off, shift IR runs (`make ir-shift`) and own scripts
+(`make signoff-scripts`), A with B and then C with C1. With every stage up to date it takes 2 h 10 min at
+THREADS=16 (r27). From an empty build folder add A's stages (r20: 2 h 54 min for A alone at 8 threads) and B's, C's and
+C1's (C's took 11 minutes and C1's 13 after its synthesis, at 8 threads in r25).
 
 ## Test command
 
@@ -153,5 +188,7 @@ sign-offs with A's stages up to date).
 It runs `signoff run signoff/overfall.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bench
 with the RTL's assertions enabled, the flow through placement with its checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the
-floorplan check, and for revision B applies the patches (`make mirror-source`) and runs
-`signoff run signoff/overfall_mirror.toml --only lock,design,bench` and the patched model's tests.
+floorplan check, for revision B applies the patches (`make mirror-source`) and runs
+`signoff run signoff/overfall_mirror.toml --only lock,design,bench` and the patched model's tests, and for revision
+C1 applies its patches on B's copy (`make metal-source`) and runs `signoff run signoff/overfall_metal.toml --only
+lock,design,bench`. Revision C has B's function and bench.
