@@ -585,7 +585,7 @@ after A) on r23's build in 2 min. Its GDS is byte for byte the file that r23's s
 its report), and its abstract lists the same pins with the same directions and uses as A's. B's other views were not
 compared one by one as A's were.
 
-The same recipe wrote C's and C1's views in the session's build (``make views-only FLOW_BUILD=build/spare`` and
+The same recipe wrote C's and C1's views in the working build (``make views-only FLOW_BUILD=build/spare`` and
 ``build/metal``), whose databases r27 (C) and r29 (C1) judged through hard links. Each GDS is byte for byte the file
 that its sign-off judged (SHA-256 367fc308... for C and 3c6716ae... for C1, as in their reports). Their other views
 were not compared one by one.

@@ -1,7 +1,7 @@
 r25: revision C's islands and the trial of C1's edit
 =====================================================
 
-The spare stage and the metal-only edit were built in the session's build folder on r23's build of A and B (every
+The spare stage and the metal-only edit were built in the working build folder on r23's build of A and B (every
 stage of both up to date by content), at commits 277b6d2 to fa69024, with ``make spare`` and ``make metal`` at 8
 threads. Each revision was then judged by a development run of the sign-off command at 4 threads
 (``build/signoff/spare_dev``, ``spare_dev_equiv``, ``metal_dev``, ``metal_dev_equiv``) and the own scripts on C.

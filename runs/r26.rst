@@ -2,7 +2,7 @@ r26: make signoff of four revisions side by side, stopped
 =========================================================
 
 ``make signoff THREADS=16 SIGNOFF_FLAGS=--record`` in a clean clone of commit 84f4c94, with a build folder made of
-hard links to the session's build (A, B, C and C1). Every stage was up to date by content (28 stages and reports),
+hard links to the working build (A, B, C and C1). Every stage was up to date by content (28 stages and reports),
 so the run went straight to the four sign-offs, each at 4 threads.
 
 About 20 minutes in, the kernel's out-of-memory killer stopped B's sign-off (a Python process of the command at

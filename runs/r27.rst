@@ -2,7 +2,7 @@ r27: make signoff of four revisions, two at a time
 ==================================================
 
 ``make signoff THREADS=16 SIGNOFF_FLAGS=--record`` in a clean clone of commit 395227d, with a build folder of hard
-links to the session's build. Every stage of A, B, C and C1 was up to date by content. The sign-offs ran two at a
+links to the working build. Every stage of A, B, C and C1 was up to date by content. The sign-offs ran two at a
 time at 8 threads each, A with B from 20:37 and C with C1 from about 21:40, each followed by its five shift IR runs
 and the own scripts. The run used at most 39 GB of the machine's 48 (with the first try of r28 beside it, which was
 stopped to leave room).

@@ -1,7 +1,7 @@
 r28: C1's release run
 =====================
 
-``signoff run signoff/overfall_metal.toml --release -j 8`` on the session's build of C1 at commit 395227d, the same
+``signoff run signoff/overfall_metal.toml --release -j 8`` on the working build of C1 at commit 395227d, the same
 database that r27 judged. It took 31 minutes and printed ``SIGNOFF FAIL``.
 
 .. code-block:: text

@@ -4,7 +4,7 @@ r29: C1's part of make signoff after the tie fix
 r27 and r28 found that C1's edit left two tie cells of island 6_7 with no connection, which the frozen goals count
 as removed. The edit now moves one input of a free spare of the island onto a tie net that would be left without a
 load (``spare_6_7_delay0/A`` onto ``spare_6_7_low0`` and ``spare_6_7_buf0/A`` onto ``spare_6_7_low3``), and
-``make metal`` rebuilt C1's stages in the session's build: 49 nets routed, no router or antenna violation, every
+``make metal`` rebuilt C1's stages in the working build: 49 nets routed, no router or antenna violation, every
 mode and corner of the report stage passing. r29 is a clean clone of commit 16d7f9a whose build folder held that
 build (hard links), in which ``make metal THREADS=16`` found every stage of A, B, C and C1 up to date and
 ``make signoff-c1 THREADS=16 SIGNOFF_FLAGS=--record`` ran C1's sign-off, its five shift IR runs and the own scripts.

@@ -30,6 +30,6 @@ r23,2026-12-25,ae9d312 (make signoff from a clean checkout; A's stages up to dat
 r24,2026-12-25,ae9d312 (signoff run --release on r23's build of B),signoff (release B),0.175,0.000,0.056,0 (global route),0,889085,54.4,SIGNOFF FAIL: 30 checks passed (lock and record included); routing's top_layer fails since a release takes no pending row
 r25,2026-12-25,277b6d2 to fa69024 (make spare and make metal on r23's build of A and B),spare and metal stages (revisions C and C1),0.173,0.000,0.051,0 (tie nets only),0,904239,54.8,48 islands of 21 cells (1008 cells; 15154 um2; utilization 54.43% to 54.77%); C1's trial edit on C used 16 spares of four islands; routed 47 nets; every mode and corner passed the report stage with no cell added; development sign-off of C: frozen 9 of 9; goals first missed (912 cells and 549 nets counted)
 r26,2026-12-25,84f4c94 (make signoff from a clean checkout; all stages up to date),signoff (A; B; C and C1 side by side),n/a,n/a,n/a,n/a,n/a,n/a,n/a,stopped: B's sign-off killed by the out-of-memory killer with four sign-offs and a CI trial on the machine; 82 checks completed with no failure; make signoff now runs two at a time
-r28,2026-12-25,395227d (signoff run --release on the session's build of C1),signoff (release C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF FAIL: 28 checks passed; routing's top_layer (no pending row in a release); goals cells_removed 2 (two tie cells left with no connection by the edit); record had no C1 row yet
+r28,2026-12-25,395227d (signoff run --release on the working build of C1),signoff (release C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF FAIL: 28 checks passed; routing's top_layer (no pending row in a release); goals cells_removed 2 (two tie cells left with no connection by the edit); record had no C1 row yet
 r27,2026-12-25,395227d (make signoff from a clean checkout; all stages up to date),signoff (A with B; C with C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF OPEN for A (28 passed); B (29) and C (29) with only the tool: rows; C1 SIGNOFF FAIL (28 passed) on goals cells_removed 2; own scripts and IR table pass on all four; C frozen 9 of 9 with 912 cells added and 549 nets rerouted; 2 h 10 min at 16 threads
 r29,2026-12-25,16d7f9a (make metal and make signoff-c1 from a clean checkout; stages up to date after the tie fix),signoff (C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF OPEN (29 passed) with only the tool: row; frozen 6 of 6 with base_layers; goals 0 cells added; removed; moved and resized and 64 nets rerouted (at most 94); IR table and own scripts pass; 62 min at 16 threads

@@ -20,7 +20,7 @@ There are four revisions, each with its own build folder and sign-off configurat
 
 `make signoff` builds and judges all four from a clean checkout. In run r27 (commit 395227d) A, B and C each gave
 `SIGNOFF OPEN` and C1 `SIGNOFF FAIL`: its edit had left two tie cells with no connection, which the frozen goals
-count as removed. After the fix, `make metal` rebuilt C1's stages in the session's build, and r29, a clean checkout of
+count as removed. After the fix, `make metal` rebuilt C1's stages in the working build, and r29, a clean checkout of
 commit 16d7f9a on that build, found every stage up to date and ran C1's part of `make signoff`, which gives
 `SIGNOFF OPEN`. In each `SIGNOFF OPEN` the only open item is the `tool:` row on bond-pad terminals above
 Metal5, for which the project's layout check stands in and passes. A single run of all four with the corrected C1 is
@@ -77,7 +77,7 @@ Closed for every revision (r27 unless named):
 - Closure: `make signoff` from a clean checkout of commit 395227d (r27) gives `SIGNOFF OPEN` for A (28 checks
   passed), B (29) and C (29), each with only its `tool:` row open, and the own scripts pass on their final
   databases (scan flush and capture, reset X check, layout check and its probe, pin list check and its probe,
-  hold-buffer and utilization figures). Its build folder held the session's build, whose every stage was up to
+  hold-buffer and utilization figures). Its build folder held the working build, whose every stage was up to
   date by content. C1 in r27 gave `SIGNOFF FAIL`, with goals failing on two cells removed (below); after the fix
   r29, a clean checkout of commit 16d7f9a whose build held the rebuilt C1, ran C1's part of `make signoff`
   (`make signoff-c1`), which gives `SIGNOFF OPEN` with only its `tool:` row, and the own scripts pass on C1.
