@@ -78,7 +78,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci fault-dr31 signoff clean
 
 all: place
 
@@ -212,6 +212,11 @@ ci:
 	$(MAKE) --no-print-directory metal-source || status=1; \
 	signoff run signoff/overfall_metal.toml --only lock,design,bench --out build/signoff/ci_metal || status=1; \
 	exit $$status
+
+# Known fault DR31 as a failing test (tests/faults/dr31.sh): a control run that must pass, then the same case with
+# the input link paused inside a swath, which fails while the fault stands. Not part of ci, which must pass.
+fault-dr31:
+	BUILD=build/faults/dr31 JOBS=$(THREADS) PYTHON=$(PYTHON) bash tests/faults/dr31.sh
 
 # The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, revision C's
 # spare islands on B's, revision C1's metal-only ECO on C's, and for each revision the sign-off command with every

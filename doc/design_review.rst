@@ -305,5 +305,6 @@ concerns every revision. Figures are from runs r25 and r27 unless a row says oth
      - Not fixed in any revision. A swath end that also waits for the rotation unit to take the swath's last input
        beat would remove the case. Until then the integration notes ask the controller not to pause the input link
        within a swath.
-     - A simulation with an input-link hold, not committed, broke the rule in 6 of 28 runs on A and on B. No
-       committed test covers it.
+     - A simulation with an input-link hold, not committed, broke the rule in 6 of 28 runs on A and on B.
+       ``make fault-dr31`` keeps the fault as a failing test on A: with the link held for 100 us inside the first
+       swath, the second swath gives no output word.

@@ -321,7 +321,8 @@ Every revision has a second known fault (design review DR31). A swath ends when 
 and a band that no output reads is waited for only at its first beat. If the input link pauses inside a swath, the
 last output word can leave while the rest of such a band is still to come, and with a set pending the next swath
 takes those words as its first. A controller should send each swath's input words without a pause of its own. This
-rule follows from the fault's cause and was not simulated. Only the failing case was.
+rule follows from the fault's cause and was not simulated. Only the failing case was, and ``make fault-dr31``
+keeps it as a failing test (a 100 us pause inside the first of two swaths: the second swath gives no output).
 
 Revision B's views are built like A's (``make views`` writes both, B's in ``build/mirror/views``), and its pin list,
 chain description and results are ``doc/mirror/pin_list.txt``, ``doc/mirror/scan_chains.txt`` and

@@ -373,9 +373,9 @@ settings reach the rotation unit while row shear 1 and the column shear still ho
 follows the new band count. This is how ``closed`` rises inside a segment in the core. Revision B changes neither the
 swath end nor the rotation unit, and behaves the same.
 
-We showed it with a copy of the main bench that was built outside the repository and not committed. The copy can
-hold the input link from a given word for a given time, and a monitor bound to row shear 1 reports each break of
-the clearance rule. Band 7 of ``workload_neg45`` serves no read. It is five words from word 14,593 (the band word and
+It was first shown with a copy of the main bench that was built outside the repository and not committed, and the
+table below gives those runs. The copy can hold the input link from a given word for a given time, and a monitor
+bound to row shear 1 reports each break of the clearance rule. Band 7 of ``workload_neg45`` serves no read. It is five words from word 14,593 (the band word and
 four empty positions), and the link was held from word 14,595, after the first position word.
 
 .. list-table::
@@ -397,6 +397,16 @@ four empty positions), and the link was held from word 14,595, after the first p
      - The rule breaks at the first swath's end in 6 of the 28 runs on A (68.0 to 71.0 us, except 69.5 us) and in
        the same runs on B. In every run the design with the mutant stops at the same input and output word as A,
        with the same words, so the mutant does not show at the ports.
+
+The committed test ``make fault-dr31`` (``tests/faults/dr31.sh``) keeps the fault as a failing test. It applies
+``tests/faults/dr31_bench.patch`` to the chip bench (the link hold, a case ``link_pause`` that runs
+``workload_neg45`` twice, and the monitor of the rule and of each swath end), writes the case from the reference
+model (``tests/faults/dr31_case.py``) and builds the bench on the RTL of ``design.json`` (revision A) with the RTL's
+assertions enabled. A control run with no hold must pass, or the test reports itself broken. The second run holds
+the link for 100 us from input word 14,595 and fails: the first swath ends with 14,595 words taken, and the second
+gives no output word until the progress watch stops the run (input word 14,855, output word 16,384 of 32,768). The
+test prints ``PASS dr31`` only when both swaths are bit-exact with the hold, and is not part of ``make ci``, which
+must pass. It was run on A only; the table's runs on B came from the uncommitted copy.
 
 The interface document sets no limit on a pause of the input link, so the stimulus is legal and the fault is the
 design's. It affects any swath whose last positions hold nothing that a read waits for. A swath end that also waits
