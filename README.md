@@ -18,24 +18,21 @@ There are four revisions, each with its own build folder and sign-off configurat
 | C | 1.2 | B with 48 spare-cell islands in its filler space, B's function | `make spare` | `signoff/overfall_spare.toml` |
 | C1 | 1.2 | a metal-only ECO on C: IDCODE 0x3A5E_A04F, `REVISION` 0x03, `IRQ_STATUS` bit [2] `BIST_END` | `make metal` (`eco/metal/`) | `signoff/overfall_metal.toml` |
 
-`make signoff` builds and judges all four from a clean checkout. In run r27 (commit 395227d) A, B and C each gave
-`SIGNOFF OPEN` and C1 `SIGNOFF FAIL`: its edit had left two tie cells with no connection, which the frozen goals
-count as removed. After the fix, `make metal` rebuilt C1's stages in the working build, and r29, a clean checkout of
-commit 16d7f9a on that build, found every stage up to date and ran C1's part of `make signoff`, which gives
-`SIGNOFF OPEN`. In each `SIGNOFF OPEN` the only open item is the `tool:` row on bond-pad terminals above
-Metal5, for which the project's layout check stands in and passes. A single run of all four with the corrected C1 is
-still to be made. The release runs cannot pass with the `tool:` item: r21 gave A `SIGNOFF FAIL` with 29 checks
-passed, r24 gave B the same with 30, and r28 (`signoff run signoff/overfall_metal.toml --release`, on r27's C1) gave
-C1 `SIGNOFF FAIL` with 28, where the goals also found the removed cells. **No revision is signed off by the command,
-whose only sign-off is `SIGNOFF PASS`.** Commits after 16d7f9a change no stage input and no configuration key; they
-add records, results and documents.
+`make signoff` builds and judges all four from a clean checkout. Run r30, a clean checkout of commit cf516cf,
+gave `SIGNOFF OPEN` for each of A, B, C and C1, and the project's own scripts and the shift IR table passed on all
+four. In each `SIGNOFF OPEN` the only open item is the `tool:` row on bond-pad terminals above Metal5, for which the
+project's layout check stands in and passes. The release runs cannot pass with that item: r21 gave A `SIGNOFF FAIL`
+with 29 checks passed, r24 gave B the same with 30, and r31 (`signoff run signoff/overfall_metal.toml --release` on
+r30's C1) gave `SIGNOFF FAIL` with 30 passed and only routing's top_layer failing. **No revision is signed off by the command, whose only sign-off is `SIGNOFF PASS`.**
+Earlier runs r27 to r29 found and confirmed the fix of C1's two unconnected tie cells. Commits after cf516cf change
+no stage input and no configuration key.
 
 ## Targets and results
 
-A's, B's and C's figures are r27's, a `make signoff` from a clean checkout of commit 395227d (A's and B's equal
-r20's and r23's). C1's are r29's at commit 16d7f9a, its part of `make signoff` after the edit was corrected.
+Every figure is r30's, a `make signoff` from a clean checkout of commit cf516cf. A's and B's equal r20's and
+r23's, C's r27's and C1's r29's.
 
-| Target | Specification | A (r27) | B (r27) | C (r27) | C1 (r29) |
+| Target | Specification | A (r30) | B (r30) | C (r30) | C1 (r30) |
 |---|---|---|---|---|---|
 | Bench on RTL and netlists | every run passes | every run on the RTL, the synthesized and the final netlist (24 of 24 gate-level items) | the same with the `mirror` run | B's bench on B's synthesis and C's final netlist (24 of 24) | C1's bench on its RTL, synthesis and final netlist (24 of 24) |
 | Eight orientations | B on: mirror of the page column after the turn, bit-exact | bit [12] ignored | `mirror` run bit-exact | as B | as B |
@@ -62,7 +59,7 @@ r20's and r23's). C1's are r29's at commit 16d7f9a, its part of `make signoff` a
 
 The results by mode and corner are in `doc/results.rst` (A), `doc/mirror/results.rst` (B), `doc/spare/results.rst`
 (C) and `doc/metal/results.rst` (C1), each generated from its run's reports, shift IR runs and own scripts. C1's
-worst paths are excerpted in `runs/r29.rst`, and its used spares and new wires are pictured in
+worst paths are excerpted in `runs/r29.rst` (unchanged in r30), and its used spares and new wires are pictured in
 `runs/r29_metal_spares.png`. C's islands are in
 `runs/r25_islands.png`, and C's and C1's routed layouts in `runs/r27_spare_route.png` and `runs/r29_metal_route.png`.
 
@@ -72,18 +69,15 @@ RTL freeze: revision A's RTL is that of commit 566f6f5 and stays as it is. Revis
 `eco/mirror/rtl.patch`, C's is B's, and C1's is B's with `eco/metal/rtl.patch`. `rtl/`, `eco/mirror/` and the
 scripts of A's and B's stages kept their content in release 1.2, so every stage of A and B stayed up to date.
 
-Closed for every revision (r27 unless named):
+Closed for every revision (r30 unless named):
 
-- Closure: `make signoff` from a clean checkout of commit 395227d (r27) gives `SIGNOFF OPEN` for A (28 checks
-  passed), B (29) and C (29), each with only its `tool:` row open, and the own scripts pass on their final
-  databases (scan flush and capture, reset X check, layout check and its probe, pin list check and its probe,
-  hold-buffer and utilization figures). Its build folder held the working build, whose every stage was up to
-  date by content. C1 in r27 gave `SIGNOFF FAIL`, with goals failing on two cells removed (below); after the fix
-  r29, a clean checkout of commit 16d7f9a whose build held the rebuilt C1, ran C1's part of `make signoff`
-  (`make signoff-c1`), which gives `SIGNOFF OPEN` with only its `tool:` row, and the own scripts pass on C1.
+- Closure: one `make signoff` from a clean checkout of commit cf516cf (r30, 2 h 10 min at THREADS=16) gives
+  `SIGNOFF OPEN` for A (28 checks passed), B (29), C (29) and C1 (29), each with only its `tool:` row open, and the
+  own scripts pass on the four final databases (scan flush and capture, reset X check, layout check and its probe,
+  pin list check and its probe, hold-buffer and utilization figures). Its build folder held the working build,
+  whose every stage was up to date by content. B's, C's and C1's frozen checks pass, C1's with base layers.
 - Timing, electrical, IR, DRC, LVS and antennas are met in every mode and corner for all four revisions.
-- The IR table of `make ir-shift` now runs inside `make signoff` and tells each revision's group runs apart by
-  folder (A, B and C in r27, C1 in r29).
+- The IR table of `make ir-shift` runs inside `make signoff` and tells each revision's group runs apart by folder.
 - Mutant 0 is proved equivalent by k-induction for A and B, and the clearance rule behind mutant 111 is proved for
   row shear 1 and its clearance unit under a stated segment condition (`tests/equiv/run_equiv.sh`, twelve proofs in
   90 s).
@@ -123,19 +117,17 @@ Closed for revision C1:
 Open:
 
 - `tool:` rows `overfall:routing:top_layer`, `overfall-mirror:…`, `overfall-spare:…` and `overfall-metal:…`: the
-  command (signoff 1.6d, tried again on C and C1) counts the 80 signal terminals on their TopMetal2 bond pads as nets
+  command (signoff 1.6d, tried again on C and C1 and once more on A with routing alone) counts the 80 signal terminals on their TopMetal2 bond pads as nets
   above Metal5. The layout check stands in and passes on all four final databases, and its probe fails a database
   with a TopMetal1 wire, a terminal off its bond pad and an unrouted net. With these rows open the release runs
   cannot give `SIGNOFF PASS`.
-- No single `make signoff` has yet judged all four revisions in one run: r26 ran out of memory with four sign-offs
-  side by side, r27 judged the four two at a time and found C1's two removed cells, and r29 judged the corrected C1
-  alone. A, B and C did not change after r27.
 - The frozen check counts a cell with no signal connection as removed, though base_layers finds it in place. C1's
   edit therefore keeps every tie net loaded (it moves one input of a free spare onto a tie net that would be left
   empty); r27's and r28's C1 had two such tie cells.
 - DR31 (every revision): a swath can end before its input has all been read when the input link pauses inside a
   swath and a band is read by no output. Not fixed; the integration notes ask the controller not to pause the link
-  within a swath, and no committed test covers the case.
+  within a swath. `make fault-dr31` keeps it as a failing test (run on A's RTL: the control run passes, and with the
+  link held for 100 us inside the first of two swaths the second gives no output word). It is not part of `make ci`.
 - Mutant 111 stays a listed miss: its clearance rule is false in the core because of DR31, so it cannot be proved
   there, and the design fails in the same way with or without the mutant.
 - A second mutant draw (`--seed 2`) on C1's copy misses the bars (23 of 30, 13 of 20 in control); none of its 14
@@ -147,7 +139,8 @@ Open:
 - The core is not reset after memory BIST (a plan deviation since release 1.0).
 - `duplicates` pairs C1's edit script with B's (the lookup procedures), C's stage with B's commit step (placement
   and rerouting), the new proof harness with the other harnesses and the unit wiring, and, as before, B's repair
-  with A's ECO script and flow/clock_groups.tcl with flow/test_clock.tcl. B's and A's scripts keep their content so
+  with A's ECO script and flow/clock_groups.tcl with flow/test_clock.tcl. The kit's simulation model list stands
+  in five test scripts, `tests/faults/dr31.sh` among them. B's and A's scripts keep their content so
   that their stages stay up to date.
 
 ## Documents
@@ -178,8 +171,9 @@ the GDS, `make mirror` revision B's ECO on A's final database, `make spare` C's 
 metal-only ECO on C's, `make views` writes the four revisions' hand-off views, and `make signoff` runs every stage of
 the four, then each revision's full sign-off, shift IR runs (`make ir-shift`) and own scripts
 (`make signoff-scripts`), A with B and then C with C1. With every stage up to date it takes 2 h 10 min at
-THREADS=16 (r27). From an empty build folder add A's stages (r20: 2 h 54 min for A alone at 8 threads) and B's, C's and
-C1's (C's took 11 minutes and C1's 13 after its synthesis, at 8 threads in r25).
+THREADS=16 (r27 and r30). From an empty build folder add A's stages (r20: 2 h 54 min for A alone at 8 threads)
+and B's, C's and C1's (C's took 11 minutes and C1's 13 after its synthesis, at 8 threads in r25).
+`make fault-dr31` runs the failing test of known fault DR31.
 
 ## Test command
 
