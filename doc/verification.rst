@@ -85,10 +85,15 @@ Bench runs
    * - ``+test=overwrite``
      - ``workload_neg45`` then ``workload_pos45`` bit-exact, with ``lo_ready`` low for 2 to 6 us between bursts of
        up to 80 ``lo_clk`` cycles, so that row shear 1 waits on the overwrite rule at many pairs of the column pass,
-       then ``overwrite_pos45`` bit-exact with both links at full rate
+       then ``overwrite_pos45`` bit-exact with both links at full rate, then ``workload_pos45`` bit-exact with the
+       input link paused on 70% of ``li_clk`` edges up to the last band, so that row shear 1 falls behind the column
+       pass (the pauses end before the last band, which keeps the case clear of DR31)
    * - ``+test=registers``
-     - Every register's reset value, access type and width, unmapped addresses, the error response, commits
-       rejected while pending and in core reset, ``irq``
+     - Every register's reset value, access type and width, the settings written again from the top address down
+       and read back, unmapped addresses, the error response, commits rejected while pending and in core reset (also
+       one whose setup phase follows a fall of ``rst_n``), ``irq``. ``rst_n`` is released so that an ``apb_pclk``
+       edge falls between the next two ``clk_core`` edges, and a ``STATUS`` read two ``apb_pclk`` periods after that
+       edge must still show ``CORE_RESET``.
    * - ``+test=resets +seed=1`` and ``+seed=2``
      - Each reset alone in mid-traffic (``rst_n`` also while page tiles stream through the transposer, in each swath
        of ``small``), an access in the first cycle after each reset ends, resets at their minimum length alone and
@@ -101,10 +106,14 @@ Bench runs
        clears it. That pulse is the only reset between a ``sparse`` swath before test mode and the same swath
        after it, and both are bit-exact.
    * - ``+test=shift_power``
-     - ``test_mode`` and ``test_se`` high, random fill on the sixteen scan inputs at 100 MHz
+     - ``test_mode`` and ``test_se`` high, random fill on the sixteen scan inputs at 100 MHz, then 1,760 cycles of
+       zero fill (after the power windows), after which ``lo_data`` must read 0000. ``lo_clk`` (link gate 3 in test
+       mode) must pulse with every fourth ``test_clk`` edge after ``test_mode`` rises and stay low otherwise.
 
 Every run with the links running checks that ``lo_clk`` is high in the middle of each high phase of ``li_clk`` and
-low in the middle of each low phase.
+low in the middle of each low phase. Every run but ``tap``, ``shift_power`` and ``scan_hold`` fails if
+``apb_prdata``, ``apb_pready``, ``apb_pslverr`` or ``irq`` changes while ``apb_pclk`` is low, outside
+``apb_presetn`` and test mode, since they are launched by its rising edge.
 
 Extra bench
 -----------
@@ -551,8 +560,47 @@ still fail on the new bit. Mutants and coverage on the C1 copy (the sign-off's d
 29 of 30 mutants caught and 19 of 20 in control. The survivors are B's mutants 0 and 111, and no mutant was drawn in
 the changed logic.
 
-A second draw (``--seed 2``), run to look for mutants in the change, misses the bars: 23 of 30 overall and 13 of 20
-in control. None of its 14 survivors lies in the change. They are in B's column shear, test logic, row shear, reset
-synchronizers and clock cells, and two in B's register decode, and no test was added for them in this release. A
+A second draw (``--seed 2``), run to look for mutants in the change, first missed the bars: 23 of 30 overall and
+13 of 20 in control. None of its 14 survivors lies in the change. The checks added to the main bench after release
+1.2 (the paused-input case of ``overwrite``, the top-down settings writes, the reset release and commit-in-reset
+cases of ``registers``, the APB output watch, and the zero fill and ``lo_clk`` checks of ``shift_power``) catch six
+of them, and the same draw then gives 28 of 30 and 14 of 20, which meets both bars with no margin in control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by, or why not
+   * - 9, 17 (scan mux chain end, link clock mux test input)
+     - ``shift_power``: ``lo_data`` after the zero fill, and the ``lo_clk`` pulses
+   * - 15 (core reset synchronizer's first stage without reset)
+     - ``registers``: the ``STATUS`` read after the timed ``rst_n`` release
+   * - 24 (APB clock gate 0 inverted)
+     - ``registers``: an APB output changed while ``apb_pclk`` was low
+   * - 101 (``row2_offset`` decode)
+     - ``registers``: the read-back after the top-down writes
+   * - 26 (column shear ``segment_column[3]`` stuck at 1)
+     - ``overwrite``: the paused-input case, which needs pauses on 60% of edges or more
+   * - 7 (``pslverr`` in ``COMMIT_REQUEST`` while ``apb_psel`` is low)
+     - Not caught. It differs only while ``apb_psel`` is low inside a commit's wait states, which the APB protocol
+       does not allow.
+   * - 21 (rotation unit ``empty`` stuck at 1)
+     - Not caught. The sequencer is idle while the rotation unit is busy only after a swath ends early (DR31).
+   * - 92, 95 (port A enable, ``hit_b[0]``)
+     - Not caught. The first gives extra reads on port A that no output uses, and the second's term was never true
+       in any run, since a same-cycle write can only touch other lanes of a shared end word.
+   * - 99 (``walk_distance`` bit 14)
+     - Not caught. It needs a walk of more than 16,384 rows, which takes a swath of over 512 bands.
+   * - 103 (``ready_entered``)
+     - Not caught. It delays a pair's release by one cycle and leaves the data and row_cycles (74) unchanged.
+   * - 108 (``changed`` in the clearance unit)
+     - Not caught. Window starts one column off were seen in 202 to 2,101 cycles of the pixel runs, but no output
+       word differed in any variant tried (pauses of 40% and 60%, random and bursty ``lo_ready``, seeds 2 to 5).
+   * - 112 (row shear 1 ``take`` stuck at 1 for ``previous_low``)
+     - Not caught. Row shear 1's input never pauses inside a segment in any run, since the compositor streams a
+       finished position.
+
+The reasons for 21, 95, 108 and 112 come from probe builds of the bench that were not committed. The seed-2 figures
+are from ``signoff run signoff/overfall_metal.toml --only mutants --seed 2`` on C1's copy with the new bench. A
 mutant that reversed the priority of a ``BIST_END`` set over a write-1 clear in the same cycle would survive if it
 were drawn, because APB writes cannot be timed to that cycle from the pins, as for the other interrupt bits.

@@ -35,3 +35,4 @@ r27,2026-12-25,395227d (make signoff from a clean checkout; all stages up to dat
 r29,2026-12-25,16d7f9a (make metal and make signoff-c1 from a clean checkout; stages up to date after the tie fix),signoff (C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF OPEN (29 passed) with only the tool: row; frozen 6 of 6 with base_layers; goals 0 cells added; removed; moved and resized and 64 nets rerouted (at most 94); IR table and own scripts pass; 62 min at 16 threads
 r30,2026-12-26,cf516cf (make signoff from a clean checkout; all stages up to date),signoff (A with B; C with C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF OPEN for A (28 passed); B (29); C (29) and C1 (29) with only the tool: rows; frozen B 5 of 5; C 9 of 9; C1 6 of 6 with base_layers; goals C 912 cells and 549 nets; C1 0 cells and 64 nets; own scripts and IR table pass on all four; every figure equal to r27's and r29's; 2 h 10 min at 16 threads
 r31,2026-12-26,cf516cf (signoff run --release on r30's build of C1),signoff (release C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF FAIL: 30 checks passed; only routing's top_layer fails (a release takes no pending row); goals (0 cells; 64 nets) and record pass; 27 min
+r32,2026-12-26,b9fc784 with the new bench (bench checks on r30's netlists),bench (mutants; gatesim),n/a,n/a,n/a,n/a,n/a,n/a,n/a,new checks in the main bench's twelve runs; seed-2 draw on C1 from 23 of 30 and 13 of 20 to 28 of 30 and 14 of 20; gatesim 24 of 24 on A; B; C and C1; default draw on A 29 of 30 and 19 of 20; full sign-off not run with the new bench

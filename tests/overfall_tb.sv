@@ -149,6 +149,7 @@ module overfall_tb;
   int          input_limit;           // words from here on are held back
   bit          input_on;
   int          input_gap_percent;
+  int          input_gap_end;         // no pauses from this word on
   bit          input_restart;
   int          input_restart_index;
   bit          input_ready_seen;
@@ -403,6 +404,14 @@ module overfall_tb;
     return index - first;
   endfunction
 
+  function automatic int last_band_first();
+    int first;
+    first = swath_input_first[swath_count - 1];
+    while (band_length(first) > 0 && first + band_length(first) < input_count)
+      first += band_length(first);
+    return first;
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     int file;
@@ -497,7 +506,8 @@ module overfall_tb;
         taken = 1'b1;
       end
       if (!li_valid || taken) begin
-        if (input_on && input_next < input_limit && random_below(100) >= input_gap_percent) begin
+        if (input_on && input_next < input_limit
+            && (input_next >= input_gap_end || random_below(100) >= input_gap_percent)) begin
           li_valid = 1'b1;
           li_data = case_input[input_next];
         end else begin
@@ -650,6 +660,20 @@ module overfall_tb;
     end
   endtask
 
+  // The APB outputs are launched by the rising edge of apb_pclk, so in operation they change only while it is high.
+  // apb_presetn clears them at any time, and in the tap run the boundary register drives them.
+  task automatic watch_apb_outputs();
+    #100.0;
+    if (test_name inside {"tap", "shift_power", "scan_hold"})
+      return;
+    forever begin
+      @(apb_prdata or apb_pready or apb_pslverr or irq);
+      if (apb_presetn && !test_mode && apb_pclk !== 1'b1)
+        fail($sformatf("APB outputs changed while apb_pclk is low (prdata %02h, pready %b, pslverr %b, irq %b)",
+                       apb_prdata, apb_pready, apb_pslverr, irq));
+    end
+  endtask
+
   task automatic watch_progress();
     forever begin
       #1000.0;
@@ -796,6 +820,40 @@ module overfall_tb;
     output_restart = 1'b1;
     #(length);
     drive_core_reset(1'b1);
+  endtask
+
+  function automatic real next_apb_rise();
+    real first;
+    first = apb_phase + APB_HALF;
+    return first + 2.0 * APB_HALF * $ceil(($realtime - first) / (2.0 * APB_HALF));
+  endfunction
+
+  // rst_n rises just after a clk_core edge, chosen so that an apb_pclk edge falls between the next two. The core
+  // leaves reset at the second of them, after that apb_pclk edge, so a STATUS read whose setup phase ends two
+  // apb_pclk periods after it must still show CORE_RESET.
+  task automatic release_core_reset_between_edges();
+    real apb_edge;
+    logic [7:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    if ($realtime - core_reset_change < RESET_MINIMUM)
+      #(RESET_MINIMUM - ($realtime - core_reset_change));
+    forever begin
+      @(posedge clk_core);
+      apb_edge = next_apb_rise();
+      if (apb_edge - $realtime > core_period + 1.0 && apb_edge - $realtime < 2.0 * core_period - 1.0)
+        break;
+    end
+    #0.1;
+    drive_core_reset(1'b1);
+    @(posedge apb_pclk);
+    @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_transfer(1'b0, REG_STATUS, 8'h00, 1'b1, value, error, waits, aborted);
+    if (error || (value & STATUS_CORE_RESET) == 0)
+      fail($sformatf("STATUS reads %02h with apb_pslverr %b before the core's reset release can reach it", value,
+                     error));
   endtask
 
   task automatic apb_probe_in_reset();
@@ -978,8 +1036,9 @@ module overfall_tb;
     load_case(name);
     if (failed)
       return;
-    input_gap_percent = (link_mode == 1) ? 30 : 0;
-    ready_mode = link_mode;
+    input_gap_percent = (link_mode == 1) ? 30 : (link_mode == 4) ? 70 : 0;
+    input_gap_end = (link_mode == 4) ? last_band_first() : MAX_WORDS;
+    ready_mode = (link_mode == 4) ? 0 : link_mode;
     start_clocks_and_reset(400.0);
     write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE);
     measure_rows = rows;
@@ -1065,6 +1124,18 @@ module overfall_tb;
         if (is_mapped(8'(address)))
           expect_register(8'(address), expected[address], $sformatf("read-back round %0d", round));
     end
+
+    // written from the top address down, so that a byte decoded into a lower shear register shows
+    for (int address = 255; address >= 0; address--) begin
+      if (is_settings_register(8'(address))) begin
+        pattern = 8'(address) ^ 8'h5A;
+        write_register(8'(address), pattern);
+        expected[address] = pattern & settings_mask(8'(address));
+      end
+    end
+    for (int address = 0; address < 256; address++)
+      if (is_mapped(8'(address)))
+        expect_register(8'(address), expected[address], "read-back after writes from the top address down");
 
     // every unmapped address and read-only register
     for (int address = 0; address < 256; address++) begin
@@ -1154,11 +1225,24 @@ module overfall_tb;
       fail("commit accepted while the core is in reset");
     expect_register(REG_STATUS, STATUS_CORE_RESET, "while the core is in reset");
     expect_register(REG_IRQ_STATUS, IRQ_REJECT, "REJECT after a commit while the core is in reset");
-    drive_core_reset(1'b1);
+    release_core_reset_between_edges();
     wait_status(8'hFF, 8'h00, 40, "the core to leave reset with no set");
     expect_register(REG_BANDS_LOW, 8'h01, "settings must keep their values through rst_n");
     write_register(REG_IRQ_STATUS, IRQ_REJECT);
     expect_register(REG_IRQ_STATUS, 8'h00, "after clearing REJECT");
+
+    // rst_n falls just before the setup phase of a commit, so the APB side sees the reset only while it waits
+    @(negedge apb_pclk);
+    drive_core_reset(1'b0);
+    commit_attempt(1'b1, accepted, aborted);
+    if (accepted)
+      fail("commit accepted although rst_n fell before its setup phase");
+    expect_register(REG_IRQ_STATUS, IRQ_REJECT, "REJECT after a commit that started in rst_n");
+    if ($realtime - core_reset_change < RESET_MINIMUM)
+      #(RESET_MINIMUM - ($realtime - core_reset_change));
+    drive_core_reset(1'b1);
+    wait_status(8'hFF, 8'h00, 40, "the core to leave reset after a commit that started in rst_n");
+    write_register(REG_IRQ_STATUS, IRQ_REJECT);
   endtask
 
   // RESETS RUN
@@ -1807,6 +1891,21 @@ module overfall_tb;
   endtask
 
   // SHIFT POWER RUN
+  // In test mode lo_clk comes from link gate 3, so it pulses with the 4th, 8th, 12th ... test_clk edge after test_mode
+  // rises and is low through the other three.
+  task automatic watch_group3_clock(input int rises);
+    for (int rise = 1; rise <= rises; rise++) begin
+      @(posedge test_clk);
+      #1.0;
+      if (lo_clk !== (rise % 4 == 0))
+        fail($sformatf("lo_clk is %b after test_clk edge %0d in shift", lo_clk, rise));
+      @(negedge test_clk);
+      #1.0;
+      if (lo_clk !== 1'b0)
+        fail($sformatf("lo_clk is %b in the low phase after test_clk edge %0d in shift", lo_clk, rise));
+    end
+  endtask
+
   task automatic test_shift_power();
     // test_mode falls once, so that the phase counter starts at zero and group 0 takes the first test_clk edge
     test_mode = 1'b0;
@@ -1821,13 +1920,26 @@ module overfall_tb;
     drive_core_reset(1'b0);
     apb_presetn = 1'b0;
     jtag_trst_n = 1'b0;
-    #100.0;
-    drive_core_reset(1'b1);
-    apb_presetn = 1'b1;
-    repeat (2000) begin
-      @(negedge test_clk);
-      li_data = 16'(random_word());
-    end
+    fork
+      watch_group3_clock(10 + 2000 + SCAN_SHIFT_CYCLES);   // reset, random fill and zero fill
+      begin
+        #100.0;
+        drive_core_reset(1'b1);
+        apb_presetn = 1'b1;
+        repeat (2000) begin
+          @(negedge test_clk);
+          li_data = 16'(random_word());
+        end
+
+        // zero fill past the longest chain, after the shift power windows
+        repeat (SCAN_SHIFT_CYCLES) begin
+          @(negedge test_clk);
+          li_data = 16'h0000;
+        end
+      end
+    join
+    if (lo_data !== 16'h0000)
+      fail($sformatf("lo_data reads %04h after %0d shift cycles of zero fill", lo_data, SCAN_SHIFT_CYCLES));
   endtask
 
   task automatic watchdog();
@@ -1879,6 +1991,7 @@ module overfall_tb;
     input_limit = 0;
     input_on = 1'b0;
     input_gap_percent = 0;
+    input_gap_end = MAX_WORDS;
     input_restart = 1'b0;
     input_restart_index = 0;
     input_ready_seen = 1'b0;
@@ -1947,6 +2060,7 @@ module overfall_tb;
       watch_output_link();
       watch_link_reset();
       watch_forwarded_clock();
+      watch_apb_outputs();
       watch_progress();
       watchdog();
     join_none
@@ -1978,6 +2092,11 @@ module overfall_tb;
         // decided at the old row's window edge while the pass starts a row whose window start steps.
         if (!failed)
           run_case("overwrite_pos45", 1'b0, 0);
+        // Input pauses on 70% of li_clk edges keep row shear 1 behind the column pass, so pairs wait for the segment
+        // being written. The pauses stop at the last band, so no band that the output never reads is still to come
+        // when the swath ends (design review DR31).
+        if (!failed)
+          run_case("workload_pos45", 1'b0, 4);
       end
       "registers": test_registers();
       "resets": test_resets();

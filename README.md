@@ -30,7 +30,8 @@ no stage input and no configuration key.
 ## Targets and results
 
 Every figure is r30's, a `make signoff` from a clean checkout of commit cf516cf. A's and B's equal r20's and
-r23's, C's r27's and C1's r29's.
+r23's, C's r27's and C1's r29's. The bench was strengthened after that run (r32); the bench rows are for the bench
+of cf516cf.
 
 | Target | Specification | A (r30) | B (r30) | C (r30) | C1 (r30) |
 |---|---|---|---|---|---|
@@ -130,8 +131,14 @@ Open:
   link held for 100 us inside the first of two swaths the second gives no output word). It is not part of `make ci`.
 - Mutant 111 stays a listed miss: its clearance rule is false in the core because of DR31, so it cannot be proved
   there, and the design fails in the same way with or without the mutant.
-- A second mutant draw (`--seed 2`) on C1's copy misses the bars (23 of 30, 13 of 20 in control); none of its 14
-  survivors lies in C1's change, and no test was added for them.
+- A second mutant draw (`--seed 2`) on C1's copy missed the bars (23 of 30, 13 of 20 in control). The bench's new
+  checks (r32, after the release) catch six of its survivors, and the draw now gives 28 of 30 and 14 of 20, which
+  meets the control bar with no margin. The eight left are explained in the verification plan ("Revision C1
+  bench"). 7 differs only in a transfer that the APB protocol does not allow, 21 needs fault DR31, and 92, 95, 99,
+  103, 108 and 112 were not shown at the pins.
+- The bench gained checks after release 1.2 (r32). They passed on the RTL of A, B and C1, at gate level on all
+  four revisions' netlists of r30 and in the mutants checks, but no full sign-off or release run has used the new
+  bench: r30's and r31's verdicts are for the bench of commit cf516cf.
 - Revision A keeps fault DR24 (corrected in B, C and C1). Revision B's plan deviations stand as in release 1.1.
 - Three islands (3_0, 3_2 and 4_2, in the dense rows between the line buffer and the swath RAMs) have flops 20.4 to
   34.8 um from their grid point, beyond the plan's 20 um, since B's cells leave no gap for a flop nearer.
