@@ -553,7 +553,7 @@ same twelve runs, so the design description keeps B's run list.
      - ``rst_n`` ends a hold and ``BIST_END`` is set with ``irq``. A fall while ``apb_presetn`` is low is not
        reported, and a hold that outlasts an ``apb_presetn`` pulse is shown again and reported at its end.
 
-On C1's RTL the twelve runs pass in 14.4 s of simulation. The same patched bench on revision B's RTL fails in
+On C1's RTL the twelve runs pass in 14.4 s of simulation (15.6 s with the checks added after release 1.2). The same patched bench on revision B's RTL fails in
 ``registers`` (REVISION reads 0x01), ``tap`` and ``resets`` (IDCODE 0x2A5E_A04F) and ``mbist`` (no ``BIST_END``
 after the run). With B's IDCODE and REVISION values put into a scratch copy, ``registers``, ``resets`` and ``mbist``
 still fail on the new bit. Mutants and coverage on the C1 copy (the sign-off's draw): lines 98.99%, branches 97.83%,
