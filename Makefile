@@ -78,7 +78,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci fault-dr31 signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -135,12 +135,8 @@ final: eco
 
 # Hand-off views of the final database in $(FLOW_BUILD)/views: parasitics and a timing view for each sign-off
 # corner, one session a corner, the abstract, both netlists, the constraints of every mode and the filled GDS.
-# make views writes them for revision A and, in their own build folders, for revisions B, C and C1.
-views: gds mirror spare metal
+views: gds
 	@$(MAKE) --no-print-directory views-only
-	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(MIRROR_BUILD)
-	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(SPARE_BUILD)
-	@$(MAKE) --no-print-directory views-only FLOW_BUILD=$(METAL_BUILD)
 
 views-only:
 	LIB_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
@@ -196,8 +192,7 @@ check-floorplan: place
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
-# Every part runs, and the target fails at the end if any part failed. Revision B's and C1's patched copies are
-# judged too. Revision C has B's function.
+# Every part runs, and the target fails at the end if any part failed.
 ci:
 	@status=0; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci || status=1; \
@@ -206,34 +201,12 @@ ci:
 	$(MAKE) --no-print-directory check-flow || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory mirror-source || status=1; \
-	signoff run signoff/overfall_mirror.toml --only lock,design,bench --out build/signoff/ci_mirror || status=1; \
-	$(PYTHON) $(MIRROR_SOURCE)/model/test_model.py || status=1; \
-	$(MAKE) --no-print-directory metal-source || status=1; \
-	signoff run signoff/overfall_metal.toml --only lock,design,bench --out build/signoff/ci_metal || status=1; \
 	exit $$status
 
-# Known fault DR31 as a failing test (tests/faults/dr31.sh): a control run that must pass, then the same case with
-# the input link paused inside a swath, which fails while the fault stands. Not part of ci, which must pass.
-fault-dr31:
-	BUILD=build/faults/dr31 JOBS=$(THREADS) PYTHON=$(PYTHON) bash tests/faults/dr31.sh
-
-# The whole sign-off: every stage of revision A to the GDS, revision B's ECO on A's final database, revision C's
-# spare islands on B's, revision C1's metal-only ECO on C's, and for each revision the sign-off command with every
-# check, the shift IR runs and the project's own scripts. Two revisions are judged side by side, each with half of
-# THREADS, A with B and then C with C1: all four at once ran out of memory in r26 (48 GB). Every part runs, and the
-# target fails at the end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-
-signoff: gds mirror spare metal
-	@mkdir -p build/signoff
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-c signoff-c1 THREADS=$(SIGNOFF_THREADS) || status=1; \
-	exit $$status
-
-.PHONY: signoff-a signoff-b signoff-c signoff-c1
-signoff-a:
+# The whole sign-off: every stage to the GDS, then the sign-off command with every check, the shift IR runs and the
+# project's own scripts. Every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: gds
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
@@ -242,35 +215,11 @@ signoff-a:
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-# $(call revision_signoff,CONFIGURATION,FOLDER,BUILD)
-define revision_signoff
-	@mkdir -p build/signoff
-	@status=0; \
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) \
-	  > build/signoff/$(2).log 2>&1 || status=1; \
-	cat build/signoff/$(2).log; \
-	$(MAKE) --no-print-directory ir-shift FLOW_BUILD=$(3) IR_REVISION=$(1) IR_OUT=build/signoff/$(2)_ir || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts FLOW_BUILD=$(3) CHECKS_BUILD=$(CHECKS_BUILD)/$(2) || status=1; \
-	exit $$status
-endef
-
-signoff-b:
-	$(call revision_signoff,overfall_mirror,mirror,$(MIRROR_BUILD))
-
-signoff-c:
-	$(call revision_signoff,overfall_spare,spare,$(SPARE_BUILD))
-
-signoff-c1:
-	$(call revision_signoff,overfall_metal,metal,$(METAL_BUILD))
-
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/ci build/signoff/early
 
 include flow/signoff.mk
 include flow/ir.mk
-include flow/mirror.mk
-include flow/spare.mk
-include flow/metal.mk
 
 # RC FIT
 # Per-layer wire RC for the global route stage, fitted to the extraction of a routed build (after make eco, which
@@ -306,24 +255,3 @@ results:
 	  --ir $(addprefix $(RESULTS_SIGNOFF)/ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD) \
 	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision A \
 	  --out doc/results.rst
-
-# Revision B's, C's and C1's results, from what make signoff left in their own folders, beside A's in doc/.
-# $(call revision_results,FOLDER,BUILD,REVISION,DOCUMENT FOLDER)
-define revision_results
-	@test -n "$(RESULTS_RUN)" -a -n "$(RESULTS_COMMIT)" || { echo "results: give RESULTS_RUN and RESULTS_COMMIT"; exit 1; }
-	mkdir -p $(4)
-	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/$(1) \
-	  --ir $(addprefix $(RESULTS_SIGNOFF)/$(1)_ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD)/$(1) \
-	  --layout-log $(CHECKS_BUILD)/$(1)/check_layout.log --flow $(2) --top $(DESIGN_TOP) --revision $(3) \
-	  --out $(4)/results.rst
-endef
-
-.PHONY: mirror-results spare-results metal-results
-mirror-results:
-	$(call revision_results,mirror,$(MIRROR_BUILD),B,doc/mirror)
-
-spare-results:
-	$(call revision_results,spare,$(SPARE_BUILD),C,doc/spare)
-
-metal-results:
-	$(call revision_results,metal,$(METAL_BUILD),C1,doc/metal)

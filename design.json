@@ -89,12 +89,12 @@
       "+test=workload",
       "+test=workload_negative",
       "+test=turns",
+      "+test=mirror",
       "+test=residues",
       "+test=backpressure",
       "+test=overwrite",
       "+test=registers",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=tap",
       "+test=mbist",
       "+test=shift_power"

@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -124,13 +125,82 @@ def overwrite(generator):
     return [(settings, model.pack_swath(sheet, settings, bases))]
 
 
+# Page tiles of each band position, bands 0 and 1, as (turn, mirror, rule, clip). A clip is first pair, last pair,
+# first row and last row in the page frame, and most clip edges are odd. Each swath holds all eight orientations with
+# a clip that is not empty. The first swath ends on a position with two page tiles, so the second swath also shows
+# that the end of the first one reached the rotation.
+MIRROR_SWATHS = (
+    (2, 0x6B, (
+        ((0, 1, 0, (0, 15, 0, 31)),),
+        ((1, 1, 0, (1, 13, 3, 29)), (2, 0, 1, (3, 15, 1, 31))),
+        ((2, 1, 0, (5, 11, 7, 25)), (3, 1, 3, (9, 4, 0, 31))),
+        ((3, 1, 0, (3, 15, 1, 31)),),
+        ((0, 0, 0, (1, 13, 3, 29)), (1, 0, 2, (1, 7, 9, 31))),
+        (),
+        ((3, 0, 0, (9, 15, 1, 15)), (0, 1, 3, (5, 11, 7, 25))),
+        ((1, 1, 1, (0, 15, 21, 6)), (2, 1, 0, (1, 13, 3, 29))),
+    )),
+    (-2, 0x94, (
+        ((3, 1, 0, (1, 13, 3, 29)), (0, 0, 3, (5, 11, 7, 25))),
+        ((2, 1, 0, (0, 15, 0, 31)),),
+        (),
+        ((1, 0, 0, (1, 7, 9, 31)), (1, 1, 1, (9, 15, 1, 15))),
+        ((0, 1, 0, (3, 15, 1, 31)),),
+        ((2, 0, 2, (9, 4, 0, 31)), (3, 0, 0, (3, 15, 1, 31))),
+        ((0, 0, 1, (0, 15, 0, 31)), (2, 0, 2, (1, 13, 3, 29))),
+        ((3, 0, 0, (5, 11, 7, 25)), (1, 0, 3, (0, 15, 21, 6))),
+    )),
+)
+
+
+def empty_clip(clip):
+    pair_first, pair_last, row_first, row_last = clip
+    return pair_first > pair_last or row_first > row_last
+
+
+def page_tile(generator, turn, mirrored, rule, clip):
+    pair_first, pair_last, row_first, row_last = clip
+    words = [pair_first | (pair_last << 4) | (turn << 8) | (rule << 10) | (mirrored << 12), row_first | (row_last << 5)]
+    if not empty_clip(clip):
+        count = (pair_last - pair_first + 1) * (row_last - row_first + 1)
+        words += [generator.randrange(1 << 16) for _ in range(count)]
+    return words
+
+
+def mirror(generator):
+    bands = 2
+    swaths = []
+    for angle, background, positions in MIRROR_SWATHS:
+        shown = {(turn, mirrored) for tiles in positions for turn, mirrored, _, clip in tiles if not empty_clip(clip)}
+        if len(shown) != 8:
+            raise ValueError(f"mirror swath at {angle} degrees shows {len(shown)} orientations")
+
+        settings, bases = model.settings_for_swath(angle, 0, bands, background, centre=(64, model.TILE))
+        order = (3, 2, 1, 0) if settings.direction else (0, 1, 2, 3)
+        if not swaths and len(positions[model.POSITIONS * (bands - 1) + order[-1]]) != 2:
+            raise ValueError("the first mirror swath does not end on a position with two page tiles")
+        words = []
+        for band, base in enumerate(bases):
+            words.append(base & 0xFFFF)
+            for position in order:
+                tiles = positions[model.POSITIONS * band + position]
+                words.append(len(tiles))
+                for tile in tiles:
+                    words += page_tile(generator, *tile)
+        swaths.append((settings, words))
+
+    if {settings.direction for settings, _ in swaths} != {0, 1}:
+        raise ValueError("mirror case lost one of the two directions")
+    return swaths
+
+
 # FILES
 
 def write_hex(path, words, digits):
     path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
 
 
-def write_case(name, swaths):
+def write_case(name, swaths, cases=CASES):
     writes = []
     inputs = []
     for settings, words in swaths:
@@ -138,7 +208,7 @@ def write_case(name, swaths):
         inputs += words
     outputs = model.run(writes, inputs)
 
-    folder = CASES / name
+    folder = cases / name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "counts.hex", [len(writes), len(inputs), len(outputs)], 8)
     write_hex(folder / "settings.hex", writes, 4)
@@ -148,8 +218,11 @@ def write_case(name, swaths):
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
-    (CASES / "README.txt").write_text(NOTE)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, by default those of tests/cases")
+    parser.add_argument("--folder", type=Path, default=CASES)
+    options = parser.parse_args()
+
     cases = {
         "workload_pos45": lambda: workload(45, random.Random(45)),
         "workload_neg45": lambda: workload(-45, random.Random(-45)),
@@ -158,9 +231,18 @@ def main():
         "small": lambda: small(random.Random(2)),
         "overwrite_pos45": lambda: overwrite(random.Random(45024)),
         "sparse": lambda: sparse(random.Random(5)),
+        "mirror": lambda: mirror(random.Random(12)),
     }
-    for name, build in cases.items():
-        settings, inputs, outputs = write_case(name, build())
+    names = options.names or list(cases)
+    unknown = [name for name in names if name not in cases]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    options.folder.mkdir(parents=True, exist_ok=True)
+    if not options.names:
+        (options.folder / "README.txt").write_text(NOTE)
+    for name in names:
+        settings, inputs, outputs = write_case(name, cases[name](), options.folder)
         print(f"{name:16} {settings:6} settings {inputs:7} input {outputs:7} output words")
 
 

@@ -138,17 +138,23 @@ def decode_settings(registers):
 
 # COMPOSITING
 
-def turn_source(turn, row, column):
+def turn_source(turn, row, column, mirror=0):
     if turn == 0:
-        return row, column
-    if turn == 1:
-        return TILE - 1 - column, row
-    if turn == 2:
-        return TILE - 1 - row, TILE - 1 - column
-    return column, TILE - 1 - row
+        page_row, page_column = row, column
+    elif turn == 1:
+        page_row, page_column = TILE - 1 - column, row
+    elif turn == 2:
+        page_row, page_column = TILE - 1 - row, TILE - 1 - column
+    else:
+        page_row, page_column = column, TILE - 1 - row
+    if mirror:
+        page_column = TILE - 1 - page_column
+    return page_row, page_column
 
 
-def turn_target(turn, page_row, page_column):
+def turn_target(turn, page_row, page_column, mirror=0):
+    if mirror:
+        page_column = TILE - 1 - page_column
     if turn == 0:
         return page_row, page_column
     if turn == 1:
@@ -184,6 +190,7 @@ def take_position(words, background):
         pair_last = (first >> 4) & 0xF
         turn = (first >> 8) & 3
         rule = (first >> 10) & 3
+        mirror = (first >> 12) & 1
         row_first = second & 0x1F
         row_last = (second >> 5) & 0x1F
         if pair_first > pair_last or row_first > row_last:
@@ -197,7 +204,7 @@ def take_position(words, background):
                 page[page_row, 2 * pair + 1] = (word >> 8) & 0xFF
 
         for (page_row, page_column), value in page.items():
-            row, column = turn_target(turn, page_row, page_column)
+            row, column = turn_target(turn, page_row, page_column, mirror)
             tile[row][column] = merge(rule, tile[row][column], value)
     return tile
 
@@ -525,6 +532,7 @@ class Page:
     turn: int = 0
     rule: int = 0
     clip: tuple = None           # first row, last row, first column, last column in the page frame
+    mirror: int = 0              # page columns reversed after the turn
 
     @property
     def size(self):
@@ -542,6 +550,8 @@ class Page:
             page_row, page_column = height - 1 - down, width - 1 - across
         else:
             page_row, page_column = across, width - 1 - down
+        if self.mirror:
+            page_column = width - 1 - page_column
         if not (0 <= page_row < height and 0 <= page_column < width):
             return None
         if self.clip is not None:
@@ -586,7 +596,7 @@ def position_words(sheet, top, left):
             for column in range(TILE):
                 source = sheet.pixel_source(page, top + row, left + column)
                 if source is not None:
-                    covered[turn_source(page.turn, row, column)] = page.pixels[source[0]][source[1]]
+                    covered[turn_source(page.turn, row, column, page.mirror)] = page.pixels[source[0]][source[1]]
         if not covered:
             continue
 
@@ -598,12 +608,13 @@ def position_words(sheet, top, left):
             raise ValueError("page does not cover a rectangle of the tile")
 
         # A pair half outside the page carries the pixel's present value, which every rule keeps.
-        words = [pair_first | (pair_last << 4) | (page.turn << 8) | (page.rule << 10), row_first | (row_last << 5)]
+        header = pair_first | (pair_last << 4) | (page.turn << 8) | (page.rule << 10) | (page.mirror << 12)
+        words = [header, row_first | (row_last << 5)]
         for page_row in range(row_first, row_last + 1):
             for pair in range(pair_first, pair_last + 1):
                 values = []
                 for page_column in (2 * pair, 2 * pair + 1):
-                    row, column = turn_target(page.turn, page_row, page_column)
+                    row, column = turn_target(page.turn, page_row, page_column, page.mirror)
                     value = covered.get((page_row, page_column), tile[row][column])
                     tile[row][column] = merge(page.rule, tile[row][column], value)
                     values.append(value)

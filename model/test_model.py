@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ovf_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+MIRROR_CASES = Path("eco") / "mirror" / "cases"  # from the project root
 DRIFT_ROWS = 8192
 DRIFT_BOUND = Fraction(DRIFT_ROWS, 1 << 25)   # 8,192 steps, each rounded to within 2^-25
 SEAM_BANDS = {0.3: 32, 1.79: 8, 10: 8, 45: 8, -45: 8}
@@ -93,6 +94,33 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
 
+def page_words(pixels, pair_first, pair_last, row_first, row_last):
+    return [pixels[row][2 * pair] | (pixels[row][2 * pair + 1] << 8)
+            for row in range(row_first, row_last + 1) for pair in range(pair_first, pair_last + 1)]
+
+
+def case_tiles(writes, inputs):
+    # (direction, turn, mirror, clip) of every page tile, and the number of positions with two page tiles
+    tiles = []
+    shared = 0
+    words = iter(inputs)
+    for settings in model.committed_settings(writes):
+        for _ in range(settings.bands):
+            next(words)
+            for _ in range(model.POSITIONS):
+                count = min(next(words) & 3, 2)
+                shared += count == 2
+                for _ in range(count):
+                    first = next(words)
+                    second = next(words)
+                    clip = (first & 0xF, (first >> 4) & 0xF, second & 0x1F, (second >> 5) & 0x1F)
+                    tiles.append((settings.direction, (first >> 8) & 3, (first >> 12) & 1, clip))
+                    if clip[0] <= clip[1] and clip[2] <= clip[3]:
+                        for _ in range((clip[1] - clip[0] + 1) * (clip[3] - clip[2] + 1)):
+                            next(words)
+    return tiles, shared
+
+
 # ARITHMETIC
 
 class Arithmetic(unittest.TestCase):
@@ -168,6 +196,60 @@ class Framing(unittest.TestCase):
         twice = [[once[31 - column][row] for column in range(32)] for row in range(32)]
         self.assertEqual(twice, tiles[2])
 
+    def test_eight_orientations(self):
+        table = {
+            (0, 0): lambda row, column: (row, column),
+            (0, 1): lambda row, column: (row, 31 - column),
+            (1, 0): lambda row, column: (31 - column, row),
+            (1, 1): lambda row, column: (31 - column, 31 - row),
+            (2, 0): lambda row, column: (31 - row, 31 - column),
+            (2, 1): lambda row, column: (31 - row, column),
+            (3, 0): lambda row, column: (column, 31 - row),
+            (3, 1): lambda row, column: (column, row),
+        }
+        generator = random.Random(9)
+        page = [[generator.randrange(256) for _ in range(32)] for _ in range(32)]
+        words = page_words(page, 0, 15, 0, 31)
+        tiles = {}
+        for (turn, mirror), source in table.items():
+            stream = iter([1, 0xF0 | (turn << 8) | (mirror << 12), 31 << 5] + words)
+            tiles[turn, mirror] = model.take_position(stream, 0)
+            for row in range(32):
+                for column in range(32):
+                    page_row, page_column = source(row, column)
+                    self.assertEqual(tiles[turn, mirror][row][column], page[page_row][page_column])
+                    self.assertEqual(model.turn_source(turn, row, column, mirror), (page_row, page_column))
+                    self.assertEqual(model.turn_target(turn, page_row, page_column, mirror), (row, column))
+        self.assertEqual(len({tuple(map(tuple, tile)) for tile in tiles.values()}), 8)
+
+        # Mirror 0 is revision A's quarter turn, and bits 15:13 stay unused.
+        for turn in range(4):
+            stream = iter([1, 0xE0F0 | (turn << 8), 31 << 5] + words)
+            self.assertEqual(model.take_position(stream, 0), tiles[turn, 0])
+            for row in range(32):
+                for column in range(32):
+                    self.assertEqual(model.turn_source(turn, row, column, 0), model.turn_source(turn, row, column))
+
+    def test_mirror_keeps_page_frame(self):
+        # A mirrored tile is the unmirrored tile of the page with its columns reversed, whose clip is reversed too.
+        generator = random.Random(10)
+        background = 0x3C
+        for turn in range(4):
+            page = [[generator.randrange(256) for _ in range(32)] for _ in range(32)]
+            reversed_page = [line[::-1] for line in page]
+            pair_first, pair_last = sorted(generator.sample(range(16), 2))
+            row_first, row_last = sorted(generator.sample(range(32), 2))
+            rows = row_first | (row_last << 5)
+
+            def tile(pixels, first, last, mirror):
+                header = first | (last << 4) | (turn << 8) | (mirror << 12)
+                stream = iter([1, header, rows] + page_words(pixels, first, last, row_first, row_last))
+                return model.take_position(stream, background)
+
+            mirrored = tile(page, pair_first, pair_last, 1)
+            self.assertEqual(mirrored, tile(reversed_page, 15 - pair_last, 15 - pair_first, 0))
+            self.assertNotEqual(mirrored, tile(page, pair_first, pair_last, 0))
+
     def test_clips_and_counts(self):
         background = 0x21
         empty = [3, 0x01F, 31 << 5, 0x0F0, 4 | (1 << 5)]
@@ -186,15 +268,26 @@ class Framing(unittest.TestCase):
             expected[3][6:8] = [max(3, low), max(4, low)]
             self.assertEqual(tile, expected)
 
-    def test_packer_matches_composition(self):
-        generator = random.Random(5)
+    def pages_sheet(self, seed, mirror):
+        generator = random.Random(seed)
         sheet = model.Sheet(96, 300, 0x44)
         for index, (top, left, rows, columns, turn, rule) in enumerate(
                 [(3, 11, 70, 41, 0, 0), (0, 52, 96, 45, 1, 1), (17, 97, 61, 37, 2, 2), (9, 120, 80, 57, 3, 3)]):
             size = (rows, columns) if turn % 2 == 0 else (columns, rows)
             pixels = [[generator.randrange(256) for _ in range(size[1])] for _ in range(size[0])]
-            sheet.pages.append(model.Page(pixels, top, left, turn, rule))
+            sheet.pages.append(model.Page(pixels, top, left, turn, rule, mirror=mirror))
         sheet.pages[3].clip = (2, 45, 1, 75)
+        return sheet
+
+    def test_packer_matches_composition(self):
+        self.check_packer(self.pages_sheet(5, 0))
+
+    def test_mirrored_packer_matches_composition(self):
+        sheet = self.pages_sheet(5, 1)
+        self.assertNotEqual(sheet.compose(), self.pages_sheet(5, 0).compose())
+        self.check_packer(sheet)
+
+    def check_packer(self, sheet):
         raster = sheet.compose()
         for angle in (3.0, -3.0):
             settings, bases = model.settings_for_swath(angle, 20, 3, sheet.background, centre=(150, 48))
@@ -313,6 +406,25 @@ class Cases(unittest.TestCase):
                     self.assertEqual(swath[-1], model.COMMIT_WRITE)
                     addresses = [word >> 8 for word in swath[:-1]]
                     self.assertEqual(addresses, sorted(set(addresses)))
+
+    def test_mirror_case(self):
+        folder = MIRROR_CASES / "mirror"
+        self.assertTrue((folder / "counts.hex").is_file(), f"{folder} is missing, run the tests from the project root")
+        writes = read_hex(folder / "settings.hex")
+        inputs = read_hex(folder / "input.hex")
+        outputs = read_hex(folder / "output.hex")
+        self.assertEqual(read_hex(folder / "counts.hex"), [len(writes), len(inputs), len(outputs)])
+        self.assertEqual(model.run(writes, inputs), outputs)
+
+        tiles, shared = case_tiles(writes, inputs)
+        shown = {(direction, turn, mirror) for direction, turn, mirror, clip in tiles
+                 if clip[0] <= clip[1] and clip[2] <= clip[3]}
+        odd = [clip for _, _, _, clip in tiles if all(edge % 2 for edge in clip)]
+        empty = [clip for _, _, _, clip in tiles if clip[0] > clip[1] or clip[2] > clip[3]]
+        self.assertEqual(len(shown), 16)
+        self.assertGreater(len(odd), 0)
+        self.assertGreater(len(empty), 0)
+        self.assertGreater(shared, 0)
 
 
 if __name__ == "__main__":

@@ -31,6 +31,7 @@ package ovf_pkg;
 
   // PAGE TILE DESCRIPTOR
   typedef struct packed {
+    logic        mirror;         // page column mirrored after the turn
     logic        empty;          // position with no page tile
     logic        position_first; // first page tile of its position
     logic        position_last;  // last page tile of its position

@@ -63,6 +63,7 @@ module ovf_seq (
   logic [3:0]              pair_first;
   logic [3:0]              pair_last;
   logic [1:0]              turn;
+  logic                    mirror;
   logic [1:0]              rule;
   logic [3:0]              pair_index;
   logic [4:0]              row_index;
@@ -260,6 +261,7 @@ module ovf_seq (
       pair_first <= 4'd0;
       pair_last <= 4'd0;
       turn <= 2'd0;
+      mirror <= 1'b0;
       rule <= 2'd0;
       pair_index <= 4'd0;
       row_index <= 5'd0;
@@ -293,6 +295,7 @@ module ovf_seq (
         pair_first <= word_data[3:0];
         pair_last <= word_data[7:4];
         turn <= word_data[9:8];
+        mirror <= word_data[12];
         rule <= word_data[11:10];
       end
 
@@ -324,8 +327,9 @@ module ovf_seq (
     end else begin
       next_tile.position_first = first_tile;
       next_tile.position_last = last_tile;
-      next_tile.swath_last = last_position & last_band & last_tile;
+      next_tile.swath_last = last_position & last_band;
       next_tile.turn = turn;
+      next_tile.mirror = mirror;
       next_tile.rule = rule;
       next_tile.pair_first = pair_first;
       next_tile.pair_last = pair_last;

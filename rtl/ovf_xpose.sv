@@ -235,11 +235,12 @@ module ovf_xpose (
   // QUARTER TURN
 
   // Sheet (r, c) takes page (r, c), (31-c, r), (31-r, 31-c) or (c, 31-r) for turns 0 to 3, and 31 - x is ~x.
+  // A mirror then takes page column 31 - pc.
   assign column_even = {sheet_pair, 1'b0};
   assign column_odd = {sheet_pair, 1'b1};
   assign swap = issue_tile.turn[0];
   assign row_invert = issue_tile.turn[0] ^ issue_tile.turn[1];
-  assign column_invert = issue_tile.turn[1];
+  assign column_invert = issue_tile.turn[1] ^ issue_tile.mirror;
 
   assign page_row_even = (swap ? column_even : sheet_row) ^ {5{row_invert}};
   assign page_row_odd = (swap ? column_odd : sheet_row) ^ {5{row_invert}};
