@@ -82,6 +82,11 @@ on the east ``li_clk`` tree).
      - ``clk_core``, ``apb_pclk``
      - synchronizer, then edge detect
      - ``u_done_sync``
+   * - ``ovf_seq``
+     - ``swath_done_acknowledge``
+     - ``apb_pclk``, ``clk_core``
+     - synchronizer
+     - ``u_acknowledge_sync``
 
 Bound on the crossing paths
 ---------------------------

@@ -126,6 +126,7 @@ module ovf_colshear_pairs (
 
   logic signed [15:0] previous_low;        // row low of the last pair that left stage 2
   logic signed [15:0] low_change;
+  logic signed [15:0] row_difference;      // right row less left row, wrapping like the rows
 
   // STAGE 3: TAPS AND THE SHIFT OF ROW LOW
   logic               stage3_valid;
@@ -527,7 +528,9 @@ module ovf_colshear_pairs (
   assign need_left_b = (stage2_phase_left != 7'd0) && (left_b >= 0) && (left_b < signed'(17'(height)));
   assign need_right_a = (stage2_phase_right != 7'd64) && (right_a >= 0) && (right_a < signed'(17'(height)));
   assign need_right_b = (stage2_phase_right != 7'd0) && (right_b >= 0) && (right_b < signed'(17'(height)));
-  assign low = (stage2_row_right < stage2_row_left) ? stage2_row_right : stage2_row_left;
+  // Rows wrap at 16 bits, so the lower row of a pair is told by the sign of their difference.
+  assign row_difference = stage2_row_right - stage2_row_left;
+  assign low = row_difference[15] ? stage2_row_right : stage2_row_left;
   assign upper_left = (stage2_row_left != low);
   assign upper_right = (stage2_row_right != low);
   assign low_change = low - (stage2_first ? stage2_row_left : previous_low);

@@ -128,6 +128,7 @@ module ovf_core (
   logic swath_busy;
   logic set_pending;
   logic swath_done_toggle;
+  logic swath_done_acknowledge;
   logic bist_active;
   logic [7:0] register_prdata;
   logic register_pready;
@@ -154,7 +155,8 @@ module ovf_core (
     .swath_busy         (swath_busy),
     .set_pending        (set_pending),
     .bist_active        (bist_active),
-    .swath_done_toggle  (swath_done_toggle)
+    .swath_done_toggle  (swath_done_toggle),
+    .swath_done_acknowledge (swath_done_acknowledge)
   );
 
   // SEQUENCER
@@ -170,6 +172,8 @@ module ovf_core (
   logic transmit_valid;
   logic transmit_ready;
   logic output_beat;
+  logic input_taken;
+  logic input_busy;
 
   assign output_beat = transmit_valid && transmit_ready;
 
@@ -183,6 +187,7 @@ module ovf_core (
     .swath_busy         (swath_busy),
     .set_pending        (set_pending),
     .swath_done_toggle  (swath_done_toggle),
+    .swath_done_acknowledge (swath_done_acknowledge),
     .idle               (sequencer_idle),
     .bist_active        (bist_active),
     .settings           (settings),
@@ -195,7 +200,9 @@ module ovf_core (
     .pixel_data         (pixel_data),
     .pixel_valid        (pixel_valid),
     .pixel_ready        (pixel_ready),
-    .output_beat        (output_beat)
+    .output_beat        (output_beat),
+    .input_taken        (input_taken),
+    .input_busy         (input_busy)
   );
 
   // TRANSPOSER
@@ -295,6 +302,8 @@ module ovf_core (
     .out_valid    (transmit_valid),
     .out_ready    (transmit_ready),
     .empty        (rotate_empty),
+    .input_taken  (input_taken),
+    .input_busy   (input_busy),
     .bank_request (bank_request),
     .bank_read    (bank_read)
   );

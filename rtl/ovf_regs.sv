@@ -19,7 +19,8 @@ module ovf_regs (
   input  logic               swath_busy,        // from clk_core, to synchronize
   input  logic               set_pending,       // from clk_core, to synchronize
   input  logic               bist_active,       // from clk_core, to synchronize
-  input  logic               swath_done_toggle  // from clk_core, one toggle a finished swath
+  input  logic               swath_done_toggle, // from clk_core, one toggle a finished swath
+  output logic               swath_done_acknowledge // to clk_core, the toggle value taken
 );
 
   // ADDRESS MAP
@@ -155,6 +156,7 @@ module ovf_regs (
   end
 
   assign swath_done_event = core_running_seen & core_running_delayed[1] & (done_toggle_delayed != done_toggle_previous);
+  assign swath_done_acknowledge = done_toggle_delayed;
 
   // DECODE
   // Shear registers sit at 0x10 (row shear 1), 0x20 (column) and 0x30 (row shear 2), each an

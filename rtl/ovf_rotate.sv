@@ -13,6 +13,8 @@ module ovf_rotate (
   output logic                          out_valid,
   input  logic                          out_ready,
   output logic                          empty,       // nothing held from the current swath
+  output logic                          input_taken, // row shear 1 took the swath's last beat
+  output logic                          input_busy,  // row shear 1 or the column shear holds a swath
   output ovf_pkg::ram_request_t [15:0]  bank_request, // bank k: port A at 2k, port B at 2k+1
   input  logic [15:0][31:0]             bank_read
 );
@@ -62,6 +64,7 @@ module ovf_rotate (
     .check_allowed (check_allowed),
     .band_base     (band_base),
     .band_valid    (band_valid),
+    .swath_taken   (input_taken),
     .busy          (shear1_busy)
   );
 
@@ -112,9 +115,11 @@ module ovf_rotate (
     .check_allowed (1'b0),
     .band_base     (),
     .band_valid    (),
+    .swath_taken   (),
     .busy          (shear2_busy)
   );
 
   assign empty = !(shear1_busy || column_busy || shear2_busy);
+  assign input_busy = shear1_busy || column_busy;
 
 endmodule

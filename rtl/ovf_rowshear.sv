@@ -23,6 +23,7 @@ module ovf_rowshear #(
   input  logic               check_allowed,
   output logic [8:0]         band_base,        // column base of a band, low 9 bits, at its first beat
   output logic               band_valid,
+  output logic               swath_taken,      // the swath's last beat was taken, segments only
   output logic               busy
 );
 
@@ -93,6 +94,7 @@ module ovf_rowshear #(
     assign advance = !result_valid || out_ready;
     assign in_ready = advance;
     assign take = in_valid && advance;
+    assign swath_taken = 1'b0;
 
     // The pair k of a row leaves when pair k + 1 arrives, and the row's last pair one cycle after its input,
     // with background taps. A new row's first pair emits nothing, so the two never meet.
@@ -248,6 +250,7 @@ module ovf_rowshear #(
     assign position_offset = {position, 5'd0};
     assign head_row = {band, row};
     assign swath_end = take && in_last && in_tile.swath_last;
+    assign swath_taken = swath_end;
 
     // Direction 1 rounds the window start up whenever the shift has a fraction, so its taps run rightwards
     // with phase 0 at no fraction. Direction 0 keeps the taps leftwards, where no fraction is phase 64.

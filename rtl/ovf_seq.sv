@@ -9,6 +9,7 @@ module ovf_seq (
   output logic               swath_busy,
   output logic               set_pending,
   output logic               swath_done_toggle,
+  input  logic               swath_done_acknowledge, // APB domain, the toggle value taken
   output logic               idle,                // no swath active and the pipeline empty
   input  logic               bist_active,
   output ovf_pkg::settings_t settings,            // the active swath's set
@@ -21,10 +22,13 @@ module ovf_seq (
   output logic [15:0]        pixel_data,          // the page tiles' pixel words
   output logic               pixel_valid,
   input  logic               pixel_ready,
-  input  logic               output_beat          // a word left on the output stream
+  input  logic               output_beat,         // a word left on the output stream
+  input  logic               input_taken,         // row shear 1 took the swath's last beat
+  input  logic               input_busy           // row shear 1 or the column shear holds a swath
 );
 
   localparam int WORDS_BITS = ovf_pkg::BANDS_WIDTH + 11;   // 64 x 32 output words a band
+  localparam logic signed [31:0] STEEP_STEP = 32'sh00B8_0000; // largest |COLUMN_STEP| above four bands
 
   typedef enum logic [1:0] {
     HANDSHAKE_IDLE,
@@ -47,12 +51,16 @@ module ovf_seq (
   logic                    copy_loaded;          // the request's set was copied into pending_settings
   logic                    decide;
   logic                    accept;
+  logic                    steep;                // the copied set reads more rows than the line buffer holds
   ovf_pkg::settings_t      pending_settings;
 
   logic [WORDS_BITS-1:0]   words_left;
   logic                    words_done;           // words_left is zero, kept in a flop for the fan-out of start
   logic                    swath_end;
   logic                    start;
+  logic                    input_open;           // the swath's input is not yet all through row shear 1
+  logic                    acknowledge_seen;
+  logic                    done_waiting;         // a swath end not yet sent on the toggle
 
   parse_state_t            parse_state;
   logic [ovf_pkg::BANDS_WIDTH-1:0] bands_left;
@@ -99,7 +107,19 @@ module ovf_seq (
   // and the set still stable, a full cycle after the copy. A request cut short by presetn is
   // dropped without an answer.
   assign decide = (handshake_state == HANDSHAKE_CHECK) & request_seen & (check_count == 2'd3);
-  assign accept = decide & copy_loaded & !bist_active;
+  assign accept = decide & copy_loaded & !bist_active & !steep;
+
+  // A swath of more than 128 rows reads about 127 |COLUMN_STEP| + 2 rows at once, and a band that arrives
+  // position by position needs up to 31 more, so a steeper set would stall the line buffer for good.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      steep <= 1'b0;
+    end else begin
+      steep <= (pending_settings.bands > ovf_pkg::BANDS_WIDTH'(4))
+               & ((signed'(pending_settings.column_step) > STEEP_STEP)
+                  | (signed'(pending_settings.column_step) < -STEEP_STEP));
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -151,7 +171,9 @@ module ovf_seq (
   end
 
   // SWATH
-  assign swath_end = swath_busy & words_done;
+  // A swath ends when its last output word is in the output FIFO and its own input, bands that no output
+  // reads included, has all gone through row shear 1 into the line buffer.
+  assign swath_end = swath_busy & words_done & !input_open & !input_busy;
   assign start = (accept & (!swath_busy | swath_end)) | (swath_end & set_pending);
   // Idle also falls while a commit is checked, so that memory BIST cannot start in the cycle in
   // which a swath is accepted.
@@ -161,7 +183,7 @@ module ovf_seq (
     if (!reset_n) begin
       swath_busy <= 1'b0;
       set_pending <= 1'b0;
-      swath_done_toggle <= 1'b0;
+      input_open <= 1'b0;
       words_left <= '0;
       words_done <= 1'b1;
       settings <= '0;
@@ -178,8 +200,10 @@ module ovf_seq (
         set_pending <= 1'b0;
       end
 
-      if (swath_end) begin
-        swath_done_toggle <= !swath_done_toggle;
+      if (start) begin
+        input_open <= (pending_settings.bands != '0);
+      end else if (input_taken) begin
+        input_open <= 1'b0;
       end
 
       if (start) begin
@@ -193,6 +217,28 @@ module ovf_seq (
       if (start) begin
         settings <= pending_settings;
       end
+    end
+  end
+
+  // SWATH DONE
+  // One toggle is in flight at a time, and swath ends that come while it is in flight are sent as one more
+  // toggle, so that two ends close together are never lost on the APB side.
+  ovf_sync u_acknowledge_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (swath_done_acknowledge),
+    .data_out (acknowledge_seen)
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      swath_done_toggle <= 1'b0;
+      done_waiting <= 1'b0;
+    end else if ((swath_end | done_waiting) & (swath_done_toggle == acknowledge_seen)) begin
+      swath_done_toggle <= !swath_done_toggle;
+      done_waiting <= 1'b0;
+    end else if (swath_end) begin
+      done_waiting <= 1'b1;
     end
   end
 

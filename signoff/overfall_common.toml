@@ -74,8 +74,8 @@ reason = "Each reset asserts asynchronously and is released through a two-flop r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_*.u_fifo.write_gray[*]_reg", "u_core.u_link_*.u_fifo.read_gray[*]_reg", "u_core.u_link_*.u_fifo.*_up_reg", "u_core.u_core_reset_sync.second_stage_reg", "u_core.u_regs.commit_request_reg", "u_core.u_seq.commit_acknowledge_reg", "u_core.u_seq.swath_busy_reg", "u_core.u_seq.set_pending_reg", "u_core.u_seq.swath_done_toggle_reg", "u_core.u_mbist.active_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.*.fail_reg", "u_core.u_tap.control[0]_reg"]
-reason = "FIFO Gray pointers and reset flags, the commit handshake, the core's reset and status levels, the done toggle, BIST status and the BIST run request, each into an ovf_sync."
+from = ["u_core.u_link_*.u_fifo.write_gray[*]_reg", "u_core.u_link_*.u_fifo.read_gray[*]_reg", "u_core.u_link_*.u_fifo.*_up_reg", "u_core.u_core_reset_sync.second_stage_reg", "u_core.u_regs.commit_request_reg", "u_core.u_seq.commit_acknowledge_reg", "u_core.u_seq.swath_busy_reg", "u_core.u_seq.set_pending_reg", "u_core.u_seq.swath_done_toggle_reg", "u_core.u_regs.done_toggle_delayed_reg", "u_core.u_mbist.active_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.*.fail_reg", "u_core.u_tap.control[0]_reg"]
+reason = "FIFO Gray pointers and reset flags, the commit handshake, the core's reset and status levels, the done toggle and its acknowledge, BIST status and the BIST run request, each into an ovf_sync."
 
 [[crossing]]
 scheme = "qualified"
