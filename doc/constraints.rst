@@ -337,5 +337,7 @@ What was run
   ``li_data[15]`` missing by about 8 ns in shift, as described above. The other misses in that run lie on nets that
   placement had not buffered yet, the scan enable above all.
 
-Slack with a built tree, clock latencies and the port registers' offsets have not been judged, since no routed
-database exists yet.
+On the routed database ``signoff run`` times every mode and corner with the built trees and their propagated
+latencies, and holds the port registers to their clock's mean arrival except those under ``[[timing.offset]]``. In
+run r30 every path and port budget met its setup and hold checks, the worst at +0.175 ns in setup and +0.056 ns in
+hold, and the tightest port at +0.289 ns (``li_ready``). The results note gives the tables.

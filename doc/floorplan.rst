@@ -170,11 +170,11 @@ Power grid
      - every row
    * - Straps
      - TopMetal1, vertical
-     - 10 um
+     - 14 um
      - 150 um
    * - Straps
      - TopMetal2, horizontal
-     - 10 um
+     - 14 um
      - 150 um
    * - RAM straps
      - Metal5, horizontal, over each RAM
@@ -207,16 +207,41 @@ load is about 36 mW of flop clock power (OpenSTA at the typical corner with its 
 access (36 pJ a read and 42 pJ a write at the typical corner, about six accesses a cycle) and 25 mW of logic and
 clock tree, 85 mW in all, or 89 mA at 1.25 times. We round that up to 100 mA for the estimate.
 
-- Mesh. The straps form a sheet of 0.021 x 150 / 10 = 0.32 ohm a square upward and 0.0145 x 150 / 10 = 0.22 ohm
-  across. A square sheet loaded evenly and fed at its edges drops 0.074 x I x R at its centre, 1.9 mV here.
+- Mesh. The straps form a sheet of 0.021 x 150 / 14 = 0.23 ohm a square upward and 0.0145 x 150 / 14 = 0.16 ohm
+  across. A square sheet loaded evenly and fed at its edges drops 0.074 x I x R at its centre, 1.4 mV here.
 - Ring. A 20 um ring is 0.73 ohm/mm on TopMetal2 and 1.05 ohm/mm on TopMetal1. A pad beside the notch reaches the
   grid through about 1.2 mm of ring either way, 0.46 ohm, and the pads away from the notch through about 0.06 ohm.
   The pads share the current by those resistances, so the ring adds about 100 mA x 0.018 ohm = 1.8 mV.
 - Rails and vias. A rail fed every 150 um by each net carries about 9 uA, and its own drop and that of the via
   stack stay under 0.1 mV.
 
-That is under 4 mV a rail, a fifth of the limit. We keep the straps at this size until the IR runs give the real
-figure, because the shift load is not yet known and the pad cells' own resistance is not in the estimate.
+That is under 4 mV a rail, a fifth of the limit. The sign-off IR runs read more, and the strap width comes from them.
+The 10 um straps of run r13 missed the limit at the functional workload, so the flow builds 14 um straps
+(``TOP1_STRAP_WIDTH`` and ``TOP2_STRAP_WIDTH`` in ``flow/config.mk``).
+
+.. list-table:: Static IR drop on the worst rail
+   :header-rows: 1
+
+   * - Run
+     - Top straps
+     - Functional workload
+     - Whole shift load
+     - Worst shift group
+   * - r13
+     - 10 um
+     - 1.76% (VDD)
+     - 0.54% (VDD)
+     - 1.48% (group 0, VDD)
+   * - r16
+     - 14 um
+     - 1.05% (VDD)
+     - 0.44%
+     - 1.00% (group 0)
+   * - r30
+     - 14 um
+     - 1.06% (VSS, 12.8 mV)
+     - 0.39% (VSS)
+     - 0.90% (group 0, VDD)
 
 Fill
 ----
@@ -266,8 +291,7 @@ Not done yet
 
 - The loop is not held in the gap between the bank columns (see Macros). Its placed and routed timing is in the run
   records (r16 missed by 1.00 ns on the loop, and no loop path misses in r18b).
-- The static IR runs of r18b read 1.00% at the functional workload and 0.85% in the worst shift group (0.36% for
-  the whole shift load). The strap widths have not been reduced to what those figures allow.
+- The strap widths have not been reduced to what the measured IR figures allow (see "Power grid").
 - The RAM pins lie on a 0.51 um pitch, which no track grid fits (``MPL-0002``), so the router reaches them off the
   track grid.
 - r16 had five TM2.b markers where the supply pad bars started 5 um inside the pads. At 10 um, as now, r18 and

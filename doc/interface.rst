@@ -228,8 +228,10 @@ swath.
 Registers
 ---------
 
-APB transfers take no wait state, except a write to ``COMMIT`` (see below). A read or write of an address that is not
-listed, a write to a read-only register and a rejected commit complete with ``apb_pslverr`` high and change nothing.
+APB transfers take no wait state, except a write to ``COMMIT`` (see below). A write takes effect, and a read takes its
+value, at the ``apb_pclk`` edge that ends the transfer's setup phase, or, for a transfer that ``apb_presetn`` delays
+(see below), at the edge at which it is taken. A read or write of an address that is not listed, a write to a
+read-only register and a rejected commit complete with ``apb_pslverr`` high and change nothing.
 Multi-byte settings are little-endian, lowest address first. Settings registers are read as written. Bits that are not
 named read 0 and ignore writes.
 
@@ -261,7 +263,7 @@ named read 0 and ignore writes.
      - ``IRQ_STATUS``
      - RW1C
      - 0x00
-     - [0] ``SWATH_DONE`` a swath's last output word has left, [1] ``REJECT`` a commit was rejected,
+     - [0] ``SWATH_DONE`` a swath has ended (see "Settings commit"), [1] ``REJECT`` a commit was rejected,
        [2] ``BIST_END`` memory BIST has released the core (C1 only)
    * - 0x04
      - ``IRQ_ENABLE``
@@ -324,15 +326,16 @@ time, during a swath too, since the core works on its own copy.
 
 A transfer whose setup phase starts in the first two ``apb_pclk`` cycles after ``apb_presetn`` rises is answered
 with up to two wait states, and a transfer that the master holds through ``apb_presetn`` is taken when the reset
-ends. ``STATUS`` bits are the core's levels seen through a two-flop synchronizer, and follow it
-by two or three ``apb_pclk`` cycles.
+ends, like a transfer whose setup phase starts in the first cycle after it, and so completes by the fourth rising
+``apb_pclk`` edge after ``apb_presetn`` rises. ``STATUS`` bits are the core's levels seen through a two-flop
+synchronizer, and follow it by two or three ``apb_pclk`` cycles.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit are both set. Writing a 1 clears an
 ``IRQ_STATUS`` bit. When a set bit is cleared in the same cycle as its event sets it again, it stays set.
 
 In revision C1 the event of ``BIST_END`` is the fall of ``STATUS.BIST``. The bit is set one ``apb_pclk`` cycle after
-``STATUS.BIST`` first reads 0, and ``irq`` rises with it when ``IRQ_ENABLE`` bit [2] is set. The outcome at the edges
-is as follows.
+the synchronized ``STATUS.BIST`` falls, at the edge that ends the last ``STATUS`` read that can still return
+``BIST`` 1, and ``irq`` rises with it when ``IRQ_ENABLE`` bit [2] is set. The outcome at the edges is as follows.
 
 - ``BIST_END`` is set exactly once for each hold of the core that ``STATUS.BIST`` shows, whatever ends it (an update
   of ``MBIST_CONTROL.run`` to 0, a TAP reset or ``rst_n``).
@@ -417,7 +420,8 @@ boundary-scan register. The board therefore holds ``jtag_trst_n`` low at power-u
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. After ``jtag_trst_n`` rises, the TAP stays in
+Test-Logic-Reset for two rising ``jtag_tck`` edges, so the board holds ``jtag_tms`` high for them.
 
 .. list-table::
    :header-rows: 1

@@ -136,11 +136,13 @@ sheet column X, the line buffer reads
 
 The compare takes nine bits of each column. It equals the window test L(R) <= X <= L(R) + 127 whenever X - L(R) lies
 between -384 and 511. The columns that the column pass reads from one row span 128 / cos(a), 181 at 45 degrees, and a
-row's window start drifts against its band's base by up to 32 x (tan(a/2) + tan(a/2) / cos(a)), 32 at 45 degrees. With
-the column bases of "Throughput" a read with weight from a band that serves the first W output columns lies between -1
-and 214 columns from its window start, and a read from any other band between 317 and 382, outside the window. The
-model's test checks the -384 to 511 range, and that no read of the second kind lands in its window, at both signs of
-0.3, 10, 30 and 45 degrees. Nine bits rather than eight leave room for the bands placed out of every read's reach.
+row's window start drifts against its band's base by up to 32 x (tan(a/2) + tan(a/2) / cos(a)), 32 at 45 degrees. The
+model's test takes swaths of 8 bands at sheet columns c = 0 and 401, turned about the sheet point (c + 256, 128), at
+both signs of 0.3, 10, 30 and 45 degrees. There, with the column bases of "Throughput", a read with weight from a band
+that serves the first W output columns lies between -1 and 214 columns from its window start, and a read from any
+other band between 317 and 382, outside the window. Other swaths give other figures. The test checks the -384 to 511
+range, and that no read of the second kind lands in its window. Nine bits rather than eight leave room for the bands
+placed out of every read's reach.
 
 Column shear
 ~~~~~~~~~~~~
@@ -312,7 +314,8 @@ the model's column bases, lies inside it. Outside it the output is not specified
    * - X - L(R) of a read with weight
      - -384 to 511
      - The nine-bit window compare
-   * - L(y - 128) less the column pass's window start M
+   * - L(y - 128) less M(Y), for every output row Y from the first that reads inside row y - 129's window to the
+       last that reads inside row y - 128's window
      - -255 to 255
      - The overwrite rule tells the held column's place from nine bits
 
@@ -349,7 +352,7 @@ must therefore place the windows by the following rule, which the model's ``band
 - A band that holds such reads takes the smallest base whose window still holds each of them, inside the columns that
   row shear 1 gives without an outer tap. Its window is then as far left as those reads allow.
 - A band that holds none of them takes the base of the nearest band that does, less 200 columns. Every read of it then
-  lies 317 to 382 columns from its window start and takes ``BACKGROUND``.
+  lies outside its window and takes ``BACKGROUND``.
 
 Output columns W and beyond may then take ``BACKGROUND``, which the seam-free width already gives up. With each
 window placed from its band's leftmost read, as an earlier version of the model did, the late reads of the top bands
