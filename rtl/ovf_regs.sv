@@ -36,7 +36,7 @@ module ovf_regs (
   localparam logic [7:0] ADDRESS_BANDS_HIGH = 8'h09;
 
   localparam logic [7:0] CHIP_ID = 8'h4F;
-  localparam logic [7:0] CHIP_REVISION = 8'h03;
+  localparam logic [7:0] CHIP_REVISION = 8'h04;
 
   typedef enum logic [1:0] {
     BUS_IDLE,

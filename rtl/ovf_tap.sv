@@ -23,7 +23,7 @@ module ovf_tap (
   localparam logic [3:0] MBIST_CONTROL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h3A5E_A04F;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4A5E_A04F;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
   // CONTROLLER

@@ -87,8 +87,8 @@ module overfall_tb;
   // FIXED FIGURES
   localparam int COMMIT_WAIT_LIMIT = 12;
   localparam int STATUS_DELAY = 3;           // apb_pclk cycles for a core level to reach STATUS
-  localparam logic [31:0] IDCODE_VALUE = 32'h3A5E_A04F;
-  localparam logic [7:0] REVISION_VALUE = 8'h03;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4A5E_A04F;
+  localparam logic [7:0] REVISION_VALUE = 8'h04;
   localparam int BOUNDARY_LENGTH = 70;
   localparam int INPUT_CELLS = 40;
   localparam int OUTPUT_CELLS = 30;
