@@ -253,5 +253,5 @@ results:
 	@test -n "$(RESULTS_RUN)" -a -n "$(RESULTS_COMMIT)" || { echo "results: give RESULTS_RUN and RESULTS_COMMIT"; exit 1; }
 	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/full \
 	  --ir $(addprefix $(RESULTS_SIGNOFF)/ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD) \
-	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision A \
+	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision D \
 	  --out doc/results.rst

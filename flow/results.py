@@ -608,7 +608,7 @@ def main():
     parser.add_argument("--flow", required=True, help="the flow's build folder")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--revision", default="", help="A, B, C or C1, named in the title")
+    parser.add_argument("--revision", default="", help="the revision named in the title")
     arguments = parser.parse_args()
     for key in ("run", "commit"):
         if not getattr(arguments, key).strip():

@@ -11,7 +11,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ovf_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-MIRROR_CASES = Path("eco") / "mirror" / "cases"  # from the project root
 DRIFT_ROWS = 8192
 DRIFT_BOUND = Fraction(DRIFT_ROWS, 1 << 25)   # 8,192 steps, each rounded to within 2^-25
 SEAM_BANDS = {0.3: 32, 1.79: 8, 10: 8, 45: 8, -45: 8}
@@ -408,7 +407,7 @@ class Cases(unittest.TestCase):
                     self.assertEqual(addresses, sorted(set(addresses)))
 
     def test_mirror_case(self):
-        folder = MIRROR_CASES / "mirror"
+        folder = CASES / "mirror"
         self.assertTrue((folder / "counts.hex").is_file(), f"{folder} is missing, run the tests from the project root")
         writes = read_hex(folder / "settings.hex")
         inputs = read_hex(folder / "input.hex")
