@@ -6,9 +6,9 @@ skew-corrected sheet swath over a 16-bit output link. An 8-bit APB slave holds t
 what is seen at the pins. The arithmetic that turns input words into output words is in the specification, under
 "Pixel arithmetic", and the reference model computes it.
 
-Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12]) and changes the IDCODE. Revision C
-has revision B's function. Revision C1 changes the IDCODE and the ``REVISION`` value again and adds the ``BIST_END``
-interrupt. Everything else at the pins is the same in all four revisions.
+This document describes revision D. Where an earlier revision differs at the pins, the text says so, and the
+integration notes list the differences under "Telling the revisions apart". Revisions A to C1 also have faults DR31 to
+DR34 of the design review, which revision D mends.
 
 Pins
 ----
@@ -138,7 +138,7 @@ its page tiles:
      - Merge rule
    * -
      - [12]
-     - ``mirror``, page column reversed after the turn (revision B)
+     - ``mirror``, page column reversed after the turn (not in revision A)
    * - Tile word 1
      - [4:0]
      - First row of the clip, in the page frame
@@ -155,10 +155,10 @@ word and changes nothing. A page edge at an odd column is sent by widening the c
 for the extra pixel, the value that the position already holds there (``BACKGROUND`` or the earlier page tile's
 pixel), which every merge rule leaves unchanged.
 
-The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as the rows with ``mirror`` 0
-below give. In revision B, a tile with ``mirror`` set takes for sheet pixel (r, c) the page pixel of the same turn
-with its page column pc replaced by 31 - pc. The clip, the order of the pixel words and the pair numbers stay in the
-page frame as sent. The four turns with and without the mirror give the eight orientations of a square.
+The quarter turn q places page pixel (row pr, column pc) at sheet tile pixel (r, c) as the rows with ``mirror`` 0 below
+give. A tile with ``mirror`` set takes for sheet pixel (r, c) the page pixel of the same turn with its page column pc
+replaced by 31 - pc. The clip, the order of the pixel words and the pair numbers stay in the page frame as sent. The
+four turns with and without the mirror give the eight orientations of a square.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +192,8 @@ page frame as sent. The four turns with and without the mirror give the eight or
      - (c, r)
 
 Revision A ignores bit [12], so an FPGA that sets it on a revision A chip gets the tile unmirrored, in the turn alone.
-With ``mirror`` 0 every output word of revision B equals revision A's, with one exception. When a swath's last
-position holds two page tiles, revision A misses the end of that swath and writes the next swath to the wrong half of
-the line buffer. Revision B ends the swath there as this document describes (design review DR24).
+Revision A also has fault DR24 of the design review. When a swath's last position holds two page tiles, it misses the
+end of that swath and writes the next swath to the wrong half of the line buffer.
 
 The position starts as ``BACKGROUND`` in every pixel. Each page tile then changes, in its order on the link, the
 pixels inside its clip: the pixel becomes rule(old, new).
@@ -251,7 +250,7 @@ named read 0 and ignore writes.
    * - 0x01
      - ``REVISION``
      - RO
-     - 0x01 (A, B, C), 0x03 (C1)
+     - 0x04 (D), 0x03 (C1), 0x01 (A, B, C)
      - Design revision
    * - 0x02
      - ``STATUS``
@@ -264,12 +263,12 @@ named read 0 and ignore writes.
      - RW1C
      - 0x00
      - [0] ``SWATH_DONE`` a swath has ended (see "Settings commit"), [1] ``REJECT`` a commit was rejected,
-       [2] ``BIST_END`` memory BIST has released the core (C1 only)
+       [2] ``BIST_END`` memory BIST has released the core (C1 and D)
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
      - 0x00
-     - One bit for each ``IRQ_STATUS`` bit, [1:0] or [2:0] in C1
+     - One bit for each ``IRQ_STATUS`` bit, [2:0] ([1:0] in A, B and C)
    * - 0x05
      - ``COMMIT``
      - WO
@@ -333,9 +332,9 @@ synchronizer, and follow it by two or three ``apb_pclk`` cycles.
 ``irq`` is high while any ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit are both set. Writing a 1 clears an
 ``IRQ_STATUS`` bit. When a set bit is cleared in the same cycle as its event sets it again, it stays set.
 
-In revision C1 the event of ``BIST_END`` is the fall of ``STATUS.BIST``. The bit is set one ``apb_pclk`` cycle after
-the synchronized ``STATUS.BIST`` falls, at the edge that ends the last ``STATUS`` read that can still return
-``BIST`` 1, and ``irq`` rises with it when ``IRQ_ENABLE`` bit [2] is set. The outcome at the edges is as follows.
+The event of ``BIST_END`` is the fall of ``STATUS.BIST``. The bit is set one ``apb_pclk`` cycle after the synchronized
+``STATUS.BIST`` falls, at the edge that ends the last ``STATUS`` read that can still return ``BIST`` 1, and ``irq``
+rises with it when ``IRQ_ENABLE`` bit [2] is set. The outcome at the edges is as follows.
 
 - ``BIST_END`` is set exactly once for each hold of the core that ``STATUS.BIST`` shows, whatever ends it (an update
   of ``MBIST_CONTROL.run`` to 0, a TAP reset or ``rst_n``).
@@ -348,18 +347,24 @@ Settings commit
 ---------------
 
 The settings registers are plain storage that the core never reads directly. A write of 1 to ``COMMIT`` copies all of
-them, as one set, to the core, which decides on it as follows.
+them, as one set, to the core, which accepts or rejects it. An accepted set goes as follows.
 
 - If no swath is active (``BUSY`` low), the set becomes active at once, ``BUSY`` rises and the core reads the swath's
   first band word from the link.
 - If a swath is active and no set is pending, the set is held as pending (``PENDING`` high). It becomes active when
   the active swath ends, and the next swath's first band word is read from then on.
-- If a set is pending when the core first sees the request, the commit is rejected and the pending set is kept. The
-  commit stays rejected if the pending set becomes active while the core checks the request.
-- If memory BIST holds the core (``STATUS.BIST``), the commit is rejected. A BIST run that is requested but still
-  waits for the sequencer does not reject commits (see "Memory BIST").
-- If the APB side sees the core in reset (``STATUS.CORE_RESET``) before the commit is answered, the commit is
-  rejected. Commits are therefore rejected from the assertion of ``rst_n`` until ``CORE_RESET`` reads 0 again.
+
+The commit is rejected in these cases:
+
+- A set is pending when the core first sees the request. The pending set is kept, and the commit stays rejected if
+  the pending set becomes active while the core checks the request.
+- Memory BIST holds the core (``STATUS.BIST``). A BIST run that is requested but still waits for the sequencer does
+  not reject commits (see "Memory BIST").
+- The APB side sees the core in reset (``STATUS.CORE_RESET``) before the commit is answered. Commits are therefore
+  rejected from the assertion of ``rst_n`` until ``CORE_RESET`` reads 0 again.
+- ``BANDS`` is above 4 and ``COLUMN_STEP`` is above 0x00B8_0000 (0.71875) or below 0xFF48_0000 (-0.71875). A swath of
+  more than 128 rows at a steeper column shear would stall the line buffer, as the specification explains under
+  "Start and operating range". Swaths of up to 4 bands take any ``COLUMN_STEP``.
 
 A rejected commit completes with ``apb_pslverr`` high, sets ``IRQ_STATUS.REJECT`` and changes nothing else. The commit
 write holds ``apb_pready`` low until the core has answered, at most 12 ``apb_pclk`` cycles, so no other register
@@ -369,9 +374,17 @@ access falls between the copy and the answer. Register writes after a commit do 
 after ``rst_n`` falls, so a commit answered in that time can read as accepted although the reset has cleared its
 set. After any ``rst_n`` the controller commits again once ``CORE_RESET`` reads 0.
 
-A swath ends when its last output word has entered the output link's FIFO. ``BUSY`` then falls (or the pending set
-becomes active) and ``IRQ_STATUS.SWATH_DONE`` is set. ``STATUS`` shows the change no later than ``SWATH_DONE``. A
-swath of 0 bands reads nothing from the link and ends at once.
+A swath ends once its last output word has entered the output link's FIFO and all of its own input words have been
+read from the link and gone through row shear 1 into the line buffer, bands that no output reads included. This holds
+whatever the pauses of the input link. ``BUSY`` then falls (or the pending set becomes active and its first band word
+is read), and ``IRQ_STATUS.SWATH_DONE`` is set. ``STATUS`` shows the change no later than ``SWATH_DONE``. A swath of 0
+bands reads nothing from the link and ends at once.
+
+``SWATH_DONE`` reports every swath end, however close two ends are (for example a swath followed by a pending set of
+0 bands, which ends a ``clk_core`` cycle later). The core reports one end at a time to the APB side and waits for its
+acknowledge before the next, and ends that come meanwhile are reported together. Each report sets ``SWATH_DONE``, so
+a write that clears the bit never hides an end that the bit has not yet shown. The bit tells that a swath has ended
+since it was last cleared, not how many.
 
 Resets
 ------
@@ -437,8 +450,8 @@ Test-Logic-Reset for two rising ``jtag_tck`` edges, so the board holds ``jtag_tm
      - Boundary-scan register
    * - ``IDCODE``
      - 0010
-     - 32-bit identification, 0x1A5E_A04F (A), 0x2A5E_A04F (B, C) or 0x3A5E_A04F (C1), which is version 1, 2 or
-       3, part 0xA5EA, manufacturer 0x027 and bit 0 set
+     - 32-bit identification, 0x4A5E_A04F (D), 0x3A5E_A04F (C1), 0x2A5E_A04F (B, C) or 0x1A5E_A04F (A), which is
+       version 4, 3, 2 or 1, part 0xA5EA, manufacturer 0x027 and bit 0 set
    * - ``MBIST_CONTROL``
      - 1000
      - 13 bits: [0] run, [12:1] fail injection for memories 0 to 11
@@ -468,12 +481,12 @@ still accepted while it waits, so a controller that keeps a set pending keeps BI
 Link words that the FPGA sends meanwhile wait in the receive FIFO, and words of the last swath that are still in the
 output FIFO leave as ``lo_ready`` allows.
 
-``MBIST_STATUS.done`` rises when every memory has finished, and BIST holds the core until ``run`` is updated to 0.
-The core then needs no reset, and the next commit starts a swath. In revision C1 the end of every hold sets
-``IRQ_STATUS.BIST_END`` (see "Registers"). A fail flag is set when a read differs from the expected word, or, for a
-memory whose injection bit is set, at its first read. ``done`` and the fail flags are cleared when the next run
-starts and by ``rst_n``. A run ended early leaves ``done`` low and the fail flags as far as the run went. The memory
-numbers are: 0 and 1 the transposer RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the line-buffer banks 0 to 7.
+``MBIST_STATUS.done`` rises when every memory has finished, and BIST holds the core until ``run`` is updated to 0. The
+core then needs no reset, and the next commit starts a swath. The end of every hold sets ``IRQ_STATUS.BIST_END`` (see
+"Registers"). A fail flag is set when a read differs from the expected word, or, for a memory whose injection bit is
+set, at its first read. ``done`` and the fail flags are cleared when the next run starts and by ``rst_n``. A run ended
+early leaves ``done`` low and the fail flags as far as the run went. The memory numbers are: 0 and 1 the transposer
+RAMs, 2 and 3 the sheet tile RAMs, 4 to 11 the line-buffer banks 0 to 7.
 
 TAP access during operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ Overfall-RIE rotates and imposes one colorant plane of a printer's sheet. The co
 pages as 32x32 tiles. The chip turns each page tile by its quarter turn, composites the pages into the sheet frame,
 corrects the sheet's skew with a row, column, row shear rotation and streams 128-pixel sheet swath rows back. It is one
 flat chip on IHP SG13G2 at 115 MHz: the pad ring, the core logic and twelve SRAMs in one sign-off level, ``overfall``.
-The pins, registers and link framing are in the interface document. This document gives the design behind them.
+The pins, registers and link framing are in the interface document. This document gives the design behind them, that
+of revision D (see "Revisions").
 
 Data flow
 ---------
@@ -89,7 +90,8 @@ Numbers
 Shifts and steps are fixed point with 24 fraction bits. Offsets and every accumulated shift are 40-bit two's
 complement (16 integer bits), and steps are 32-bit two's complement (8 integer bits), sign-extended before they are
 added. All sums wrap at 40 bits. For a 40-bit value v, floor(v) is v shifted right arithmetically by 24, and frac(v)
-is its low 24 bits.
+is its low 24 bits. floor(v) is therefore a 16-bit two's complement number, and the rows and columns taken from it wrap
+at 16 bits with the sums.
 
 A tap phase is phase(g) = (g + 2^17) >> 18 for a 24-bit fraction g, which lies in 0 to 64. Two taps a and b give
 
@@ -202,14 +204,28 @@ Sequencer
 ``ovf_seq`` takes the committed set through a four-phase request and acknowledge handshake from ``ovf_regs`` and
 copies the set from the APB registers while the request is high, so the data crosses stable. It parses the link words
 of each band into page tile descriptors (``ovf_pkg::tile_t``) and pixel words. An empty position becomes one
-descriptor with ``empty`` set. It counts the output words of the swath and ends the swath after 64 x H of them.
+descriptor with ``empty`` set.
+
+A swath ends when two conditions hold. Its 64 x H output words must have entered the output link's FIFO, and row shear
+1 must have taken the swath's last input beat, with row shear 1 and the column shear idle again. The second condition
+matters for a band that no output reads. With the input link paused, the rest of such a band can still be on its way
+after the last output word, and without the condition the next swath would take those words as its first.
+
+Each swath end flips ``swath_done_toggle`` towards ``ovf_regs``, which returns the value it has taken as
+``swath_done_acknowledge``. Only one change is in flight at a time. Ends that come while one is in flight are sent
+together as one more change, so no end is lost however close two ends are.
+
+The sequencer also rejects a commit whose set has more than four bands and a ``COLUMN_STEP`` beyond 0.71875 either
+way (see "Start and operating range").
 
 Transposer
 ~~~~~~~~~~
 
 Each 2P 256x32 RAM holds one 32x32 page tile, four page pixels a word, address = row x 8 + column / 4. Page tiles
 alternate between the RAMs. The writing RAM takes each pixel word through one port with a byte mask. The reading RAM
-uses both ports, since two pixels of a turned row lie in two page rows. The transposer gives each page tile to the
+uses both ports, since two pixels of a turned row lie in two page rows. With ``mirror`` set the transposer inverts the
+page column when turn[1] xor ``mirror`` is 1. The clip compare and the byte select work on the mapped page column, so
+the clip and the pixel words stay in the page frame. The transposer gives each page tile to the
 compositor as 512 beats, sheet rows 0 to 31 and pairs 0 to 15, with an inside flag per pixel from the clip and the
 turn. An empty position passes as one beat.
 
@@ -246,6 +262,10 @@ colliding banks and issues or stalls in one cycle, and its outputs drive all six
 and R + 1 of column X and rows R' and R' + 1 of column X + 1, with R' within one of R, so it needs three rows when R'
 differs from R. Two of those rows have one parity and sit in one bank at two addresses, which takes both of that bank's
 ports, and a line-buffer write to that bank then blocks the read. Writes go first, and the loop stalls.
+
+The pair's low row is R' when the 16-bit difference R' - R is negative, and R otherwise. R and R' can lie on either
+side of the 16-bit wrap, for example where t(X) passes from 32767 to -32768, and a signed compare of the two would
+then pick the higher row. Taken from the difference, the low row and the row walk below hold across the wrap.
 
 A read issued by the loop reaches row shear 2 within seven cycles: issue, SRAM access, the output flop at the bank, tap
 select, multiply, round, row shear 2's input. The loop issues only against credits for every pair in flight, so
@@ -297,7 +317,9 @@ The column pass starts once row shear 1 is held back by the overwrite rule or ha
 degrees that is after four bands.
 
 The chip gives the specification's output for settings within the range below. Every rotation within 45 degrees, with
-the model's column bases, lies inside it. Outside it the output is not specified.
+the model's column bases, lies inside it. The chip rejects a commit of more than four bands whose ``COLUMN_STEP`` lies
+outside -0.71875 to 0.71875 (interface document, "Settings commit"). Outside the other ranges the output is not
+specified.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +327,15 @@ the model's column bases, lies inside it. Outside it the output is not specified
    * - Quantity
      - Range
      - Because
-   * - ``COLUMN_STEP``
+   * - ``COLUMN_STEP``, swaths of up to 4 bands
      - -1 to 1
-     - A pair reads at most three rows, and its lowest row moves by at most two rows a pair
+     - A pair reads at most three rows, and its lowest row moves by at most two rows a pair. The whole swath fits
+       the 128-line buffer.
+   * - ``COLUMN_STEP``, swaths of more than 4 bands
+     - -0.71875 to 0.71875 (0x00B8_0000)
+     - One output row reads about 127 s + 2 rows at once, s being the magnitude of ``COLUMN_STEP``, and a band that
+       arrives position by position needs up to 31 rows more. Above about 0.74 the 128-line buffer stalls for good.
+       The limit leaves room above sin 45 degrees (0.7071).
    * - ``ROW2_STEP``
      - -1 to 1
      - The overwrite rule's entry bound and the walk between output rows
@@ -385,16 +413,16 @@ of the seam-free width table.
 
 With P = 2 the top-level figure gives row_cycles x P = 148 against 160 at both signs, at the output link's floor.
 
-A swath's first band word is read only when the swath before it has left the core, that is when its last output word
-has entered the output link's FIFO. Up to 19 of its words can then still wait there for ``lo_ready``, and they leave
-ahead of the next swath's words. At 45 degrees the drain is about 90 rows, some 7,200 core cycles, about 1% of an
-8,192-row swath.
+A swath's first band word is read only when the swath before it has ended (see "Sequencer"), that is once its last
+output word has entered the output link's FIFO and its input has all gone through row shear 1. Up to 19 of its words
+can then still wait in the FIFO for ``lo_ready``, and they leave ahead of the next swath's words. At 45 degrees the
+drain is about 90 rows, some 7,200 core cycles, about 1% of an 8,192-row swath.
 
 Size
 ----
 
-The first synthesis of the full RTL at two pixels a beat gave 36,746 cells (run r02), and the RTL as it now stands
-gives 40,012 after synthesis and 44,764 once placed with scan flops and repair buffers. We keep P = 2. The stream
+The first synthesis of the full RTL at two pixels a beat gave 36,746 cells (run r02), and revision A's RTL gave 40,012
+after synthesis and 44,764 once placed with scan flops and repair buffers (run r11). We keep P = 2. The stream
 widths, the pair reads of the line buffer and the interpolators are written for two pixels a beat, so a P = 1 netlist
 was not built and counted, and the plan's rule of taking the P whose count lies nearer 30,000 cells was not applied.
 The planned size is corrected to the measured count.
@@ -456,63 +484,41 @@ state in every chain, and the whole shift load (``signoff/overfall_shift.toml``)
 from 16,605 ns to 20,005 ns. ``make ir-shift`` runs the five configurations and fails if a run lacks its figures or
 if a group's window finds the scan flop power in another group.
 
-Revision B
-----------
+Revisions
+---------
 
-Revision B adds a mirror to the page tile's quarter turn, so that the FPGA can place a page in any of the eight
-orientations of a square. Tile word 0 bit [12] selects it. The rule and the table of the eight orientations are in the
-interface document under "Input link", and the IDCODE version under "Test access port". Ports, registers,
-throughput, resets, clocks, modes and budgets are revision A's.
-
-We build revision B as a functional ECO on revision A's routed database (``make mirror``). ``rtl/``, ``model/`` and
-``tests/`` stay revision A. ``make mirror-source`` copies them to ``build/mirror/src`` and applies the patches in
-``eco/mirror/`` there. Revision B's design description and sign-off configuration read that copy.
+This document describes revision D. Its function is revision C1's with four faults of the earlier revisions mended
+(design review DR31 to DR34), and it reads ``REVISION`` 0x04 and IDCODE 0x4A5E_A04F. It is a new layout of the RTL in
+``rtl/`` (``make gds``), judged by ``make signoff`` with ``signoff/overfall.toml``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Patch
-     - Change
-   * - ``rtl.patch``
-     - ``tile_t`` gains ``mirror`` as its first member, so that every bit of A's descriptor keeps its index and name.
-       ``ovf_seq`` takes bit [12] with the turn, and an empty position carries 0. ``ovf_xpose`` inverts the page
-       column when turn[1] xor ``mirror`` is 1. ``ovf_tap`` gives IDCODE version 2. ``ovf_seq`` also sets
-       ``swath_last`` on every page tile of the swath's last position, which corrects revision A's fault DR24.
-   * - ``model.patch``
-     - The reference model, its case generator and its tests with the mirror bit
-   * - ``bench.patch``
-     - The ``mirror`` run, and the IDCODE that the ``tap`` run expects
+   * - Revision
+     - Function
+     - Layout
+   * - A
+     - The design without the mirror, with fault DR24, IDCODE version 1, ``REVISION`` 0x01
+     - Run r20, from the RTL of commit 566f6f5
+   * - B
+     - A with the mirror (tile word 0 bit [12]) and DR24 corrected, IDCODE version 2
+     - Functional ECO on A's final database
+   * - C
+     - B's function
+     - B's layout with 48 islands of spare cells in its filler space
+   * - C1
+     - B with IDCODE version 3, ``REVISION`` 0x03 and the ``BIST_END`` interrupt
+     - Metal-only ECO on C, made of C's spare cells
+   * - D
+     - C1 with DR31 to DR34 mended, IDCODE version 4, ``REVISION`` 0x04
+     - New layout from ``rtl/``
 
-The transposer's clip compare and byte select already work on the mapped page column, so only that column's
-inversion changes, and the clip and the pixel words stay in the page frame.
+Revisions A to C1 are built and judged at commit 09214f1. There ``make gds`` builds A, and ``make mirror``,
+``make spare`` and ``make metal`` build B, C and C1, each on the final database of the revision before. B and C1
+take their RTL changes from the patches in ``eco/mirror/`` and ``eco/metal/``. Those stages (``eco/``,
+``flow/mirror.mk``, ``flow/spare.mk``, ``flow/metal.mk`` and their scripts) stay in the tree outside the build and
+CI. Revision D has no spare-cell islands, since C's islands were placed on C's database.
 
-Revisions C and C1
-------------------
-
-Revision C is revision B with islands of spare cells in its filler space, so that a later fix can be made in metal
-alone. Its function, RTL, model and bench are revision B's. We build it on revision B's final database
-(``make spare``, in ``build/spare``). No cell of B moves, changes or goes. The fillers make way and are placed again,
-and only the islands' tie nets are routed. The island recipe and the rules for using the spares are in the
-integration notes under "Spare cells".
-
-Revision C1 is a metal-only ECO on revision C (``make metal``, in ``build/metal``). Against revision B it changes the
-IDCODE version and the ``REVISION`` value and adds the ``BIST_END`` interrupt, as the interface document gives under
-"Registers" and "Test access port". Everything else is revision B's, the mirror included. ``make metal-source``
-copies revision B's patched copy to ``build/metal/src`` and applies the patches in ``eco/metal/`` there.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Change
-   * - ``rtl.patch``
-     - ``ovf_regs`` gives C1's ``REVISION`` value and widens ``IRQ_STATUS`` and ``IRQ_ENABLE`` to three bits. A new
-       flop, ``bist_seen_previous``, holds the synchronized BIST status of the last ``apb_pclk`` cycle, and
-       ``IRQ_STATUS`` bit [2] is set when that flop is 1 and the status is 0. ``ovf_tap`` gives IDCODE version 3.
-
-The change adds no clock crossing, since ``BIST_END`` is taken from the BIST status that ``ovf_regs`` already
-synchronizes for ``STATUS``. It adds three flops on ``apb_pclk``, reset by ``apb_presetn``: ``bist_seen_previous``
-and bit [2] of ``irq_status`` and ``irq_enable``. In the layout they are spare flops of the islands nearest the APB
-registers, clocked from an ``apb_pclk`` leaf and stitched by metal into a chain of the APB registers' scan group. The
-edit adds, removes, moves and resizes no cell, fillers and antenna diodes included, and every other gate that it
-needs is a spare.
+``BIST_END`` adds no clock crossing, since ``ovf_regs`` takes it from the BIST status that it already synchronizes for
+``STATUS``. A flop (``bist_seen_previous``) holds that status from the last ``apb_pclk`` cycle, and ``IRQ_STATUS`` bit
+[2] is set when the flop is 1 and the status is 0.
