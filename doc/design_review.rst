@@ -125,8 +125,8 @@ changed this table.
      - High
      - The specification derives the seam-free width with each window's losses (at most 126 at nonzero skew) and
        the controller steps swaths by it.
-     - Model test reassembling adjacent swaths stepped by the seam-free width, and failing with a wider step.
-       Not run yet.
+     - Model tests reassembling adjacent swaths stepped by the seam-free width (pass), and failing with a step of
+       W + 2 (``test_reassembly``, ``test_wider_step_fails``).
    * - DR15
      - The controller writes the next swath's offsets while 90 rows are still draining, and a 40-bit offset takes
        five 8-bit writes, so the core could shear with a half-written or early value.
@@ -162,7 +162,8 @@ Revision B
 
 The plan of revision B (a mirror added to the quarter turn as a functional ECO on revision A's routed database) was
 read against the requirements in the same way and gave DR19 to DR23. Building it gave DR24 and DR25. Figures are
-from runs r22 and r22b unless a row says otherwise.
+from runs r22 and r22b unless a row says otherwise, and the stages and checks named below run at commit 09214f1,
+where revisions B to C1 are built.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +247,9 @@ Revisions C and C1
 ------------------
 
 The plan of release 1.2 (spare-cell islands on revision B's database as revision C, and a metal-only ECO on them as
-revision C1) was read against the requirements and gave DR26 to DR30. The study of mutant 111 gave DR31, which
-concerns every revision. Figures are from runs r25 and r27 unless a row says otherwise.
+revision C1) was read against the requirements and gave DR26 to DR30. The study of mutant 111 gave DR31, a fault of
+revisions A to C1 that revision D mends. Figures are from runs r25 and r27 unless a row says otherwise, and the
+stages of C and C1 run at commit 09214f1.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +302,50 @@ concerns every revision. Figures are from runs r25 and r27 unless a row says oth
        first beat, so with the input link paused the last output word can leave while the rest of that band is
        still to come. The sequencer then ends the swath, and a pending set takes the leftover input words as the
        next swath's first. Row shear 1 then sees ``closed`` rise inside a segment, which is why mutant 111's
-       clearance rule does not hold in the core.
+       clearance rule does not hold in the core of revisions A to C1.
      - High
-     - Not fixed in any revision. A swath end that also waits for the rotation unit to take the swath's last input
-       beat would remove the case. Until then the integration notes ask the controller not to pause the input link
-       within a swath.
-     - A simulation with an input-link hold, not committed, broke the rule in 6 of 28 runs on A and on B.
-       ``make fault-dr31`` keeps the fault as a failing test on A: with the link held for 100 us inside the first
-       swath, the second swath gives no output word.
+     - Fixed in revision D. A swath ends only once its last output word has entered the output link's FIFO and all
+       of its own input words have been read from the link and gone through row shear 1 into the line buffer,
+       whatever the input link's pauses.
+     - The bench, see the verification plan, "Revision D bench". Not run yet.
+
+Revision D
+----------
+
+Revision D mends DR31 and the three further faults of revisions A to C1 given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR32
+     - Two swath ends a ``clk_core`` cycle apart, for example a swath followed by a pending set of 0 bands. The done
+       toggle flips twice within one ``apb_pclk`` period, so the two changes cancel before the APB side samples
+       them, and ``IRQ_STATUS.SWATH_DONE`` is set for neither end.
+     - Medium
+     - The toggle has an acknowledge from the APB side. One toggle is in flight at a time, and ends that come
+       meanwhile are sent as one more toggle, so every swath end sets ``SWATH_DONE``.
+     - The bench, see the verification plan, "Revision D bench". Not run yet.
+   * - DR33
+     - A swath of 8 bands at ``COLUMN_STEP`` 0.75. In a swath of more than 128 rows one output row reads about
+       127 x 0.75 + 2 rows at once, and a band that arrives position by position needs up to 31 rows more, so
+       above about 0.74 the 128-line buffer stalls for good. The chip hung after 141 output rows.
+     - High
+     - A commit of more than four bands with ``COLUMN_STEP`` above 0.71875 (0x00B8_0000) or below -0.71875 is
+       rejected like any rejected commit, and the specification's range says so. The chip does not process such a
+       swath but rejects it. 0.71875 leaves room above sin 45 degrees (0.7071), so every rotation within 45
+       degrees is accepted, and swaths of up to four bands take any ``COLUMN_STEP`` from -1 to 1.
+     - The bench, see the verification plan, "Revision D bench". Not run yet.
+   * - DR34
+     - t(X) wraps from 32767 to -32768 along an output row. The two rows of a pair can then lie on either side of
+       the 16-bit wrap, and the signed compare that picks the pair's low row takes the higher one, so the row walk
+       and its assertion fail across the wrap.
+     - Low
+     - Rows of the column shear wrap at 16 bits, as every sum wraps at 40, and the pair's low row is chosen by the
+       sign of the 16-bit difference of its two rows.
+     - The bench, see the verification plan, "Revision D bench". Not run yet.
