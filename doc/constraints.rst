@@ -277,18 +277,18 @@ the union of the shift and capture paths.
 Settings paths
 --------------
 
-The worst setup path of both revisions, +0.175 ns at the slow corner in func and mbist, starts at the sequencer's
+The worst setup path of revisions A and B, +0.175 ns at the slow corner in func and mbist, starts at the sequencer's
 settings register (``u_core.u_seq.settings[163]_reg``, bit 0 of ``ROW1_STEP``) and ends at
 ``u_core.u_rotate.u_colshear.u_pairs.stage5_distance[17]_reg``. It runs through the pair generator's window
 distance, where ``ROW1_STEP`` and twice it are added to the tracked shift and the 24-bit carry enters the nine-bit
 floor. Its capture clock also arrives 0.53 ns before its launch clock.
 
-The path is timed as a single-cycle path, but it is not exercised every cycle. The settings register loads only when
-a swath starts and keeps its value for the whole swath. At that load the pair generator holds no pair, because the
-last output word of the swath before has already left. The swath's first pair reaches stage 5 only after row shear
-1's first write and the row preparation, which alone takes more than 40 cycles.
+The path is timed as a single-cycle path, but it is not exercised every cycle. The settings register loads only when a
+swath starts and keeps its value for the whole swath. At that load the pair generator holds no pair, because the swath
+before has ended, which needs its last output word sent and the column shear idle. The swath's first pair reaches stage
+5 only after row shear 1's first write and the row preparation, which alone takes more than 40 cycles.
 
-We timed the path on each revision's final database with its hand-off parasitics (OpenROAD, slow corner, 5% derate),
+We timed the path on A's and B's final databases with their hand-off parasitics (OpenROAD, slow corner, 5% derate),
 once as the SDC has it and once with a two-cycle setup multicycle from all 228 settings flops (hold kept on the
 launch edge). The multicycle was set in that timing session only.
 
@@ -306,7 +306,7 @@ launch edge). The multicycle was set in that timing session only.
      - +0.216 (to ``u_core.u_mbist.g_bank[5].u_check.fail_reg``), +0.215 in revision B
 
 A multicycle would raise the worst setup slack by about 0.04 ns, since the next path is a single-cycle one. We
-therefore set none, and the constraints and the figures of both revisions stay as they are.
+therefore set none, and the constraints time the settings paths as single-cycle paths.
 
 Known gaps
 ----------
@@ -337,7 +337,7 @@ What was run
   ``li_data[15]`` missing by about 8 ns in shift, as described above. The other misses in that run lie on nets that
   placement had not buffered yet, the scan enable above all.
 
-On the routed database ``signoff run`` times every mode and corner with the built trees and their propagated
-latencies, and holds the port registers to their clock's mean arrival except those under ``[[timing.offset]]``. In
-run r30 every path and port budget met its setup and hold checks, the worst at +0.175 ns in setup and +0.056 ns in
-hold, and the tightest port at +0.289 ns (``li_ready``). The results note gives the tables.
+On the routed database ``signoff run`` times every mode and corner with the built trees and their propagated latencies,
+and holds the port registers to their clock's mean arrival except those under ``[[timing.offset]]``. In run r30 every
+path and port budget of revision A met its setup and hold checks, the worst at +0.175 ns in setup and +0.056 ns in hold,
+and the tightest port at +0.289 ns (``li_ready``). The results note gives the tables.

@@ -192,8 +192,11 @@ The resets act as follows:
 The unit testbench measured 7 wait states for a commit, also in the sweep with core resets, against the interface
 document's 12 cycles.
 
-The done toggle flips once for each finished swath. ``ovf_regs`` sets ``SWATH_DONE`` on a change of the synchronized
-toggle, but a core reset also clears the toggle. The toggle is therefore delayed one register behind the synchronized
+The done toggle carries swath ends from ``ovf_seq`` to ``ovf_regs``, which sets ``SWATH_DONE`` on a change of the
+synchronized toggle and returns the value it has taken as ``swath_done_acknowledge``. The sequencer flips the toggle
+only while it equals the synchronized acknowledge, so one change is in flight at a time and the APB side sees each
+change, however close two swath ends are. Ends that come while a change is in flight are sent together as one more
+change. A core reset also clears the toggle. The toggle is therefore delayed one register behind the synchronized
 core reset, and changes are ignored while the core is seen in reset and for two cycles after it is seen running. The
 same two cycles cover the first cycles after ``apb_presetn``, when the synchronizer still holds its reset value.
 
@@ -226,6 +229,10 @@ seed, and then one deliberate fault for each test, which must fail.
      - 1,000 words in 1,000 cycles on each link, then random gaps and back-pressure with no word lost
    * - ``link_resets``
      - 20 resets of one side alone in mid-traffic on both FIFOs, words in order with at most one gap for each reset
+
+The runs above were made before revision D. The testbench does not yet connect the done acknowledge or the
+sequencer's new swath-end inputs (``input_taken``, ``input_busy``), and on revision D's RTL its ``registers``,
+``commit``, ``set_over_clear`` and ``framing`` runs fail, ``framing`` with both seeds.
 
 Not covered: MTBF, resets shorter than the interface document's minimum, and the crossings on the netlist, which wait
 for the layout.

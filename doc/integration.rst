@@ -220,10 +220,10 @@ bypass their synchronizers and reach the flops directly, and the tester changes 
 Scan test
 ---------
 
-Sixteen chains of 410 or 411 scan flops run in four groups. Chain k shifts in on ``li_data[k]`` and out on
-``lo_data[k]`` and belongs to group k / 4. In test mode a root mux in each functional domain selects ``test_clk``,
-and the gate of group g passes every fourth ``test_clk`` edge, so each group shifts and captures at 25 MHz and no
-edge clocks more than a quarter of the flops. The TAP is not scanned.
+Sixteen chains of scan flops, their lengths within 2%, run in four groups. Chain k shifts in on ``li_data[k]`` and out
+on ``lo_data[k]`` and belongs to group k / 4. In test mode a root mux in each functional domain selects ``test_clk``,
+and the gate of group g passes every fourth ``test_clk`` edge, so each group shifts and captures at 25 MHz and no edge
+clocks more than a quarter of the flops. The TAP is not scanned.
 
 Entry into test mode:
 
@@ -243,7 +243,7 @@ Shift and capture:
   ``test_clk`` edge, never in the middle of a group's window.
 - To capture, the tester drops ``test_se`` before a group 0 edge and raises it 40 ns later. Each group samples the low
   level once and captures on its next edge, so the groups capture in order 0 to 3, 10 ns apart.
-- A full load takes 411 group periods.
+- A full load takes as many group periods as the longest chain has flops.
 - After scan test the flops hold the last pattern, so the chip is reset (``rst_n`` and ``apb_presetn``) before
   operation, with ``test_mode`` lowered while the clocks are stopped.
 
@@ -267,8 +267,8 @@ A memory BIST run goes as follows:
 #. Read ``MBIST_STATUS`` (1001) until ``done`` is 1, then read the twelve fail flags.
 #. Load ``MBIST_CONTROL`` with ``run`` = 0 to release the core. The next commit starts a swath without a reset.
 
-On revision C1 the release sets ``IRQ_STATUS.BIST_END``, so the controller on the APB can wait for ``irq`` instead of
-polling ``STATUS.BIST`` before it commits.
+The release sets ``IRQ_STATUS.BIST_END`` (revisions C1 and D), so the controller on the APB can wait for ``irq`` instead
+of polling ``STATUS.BIST`` before it commits.
 
 Commits are rejected while BIST holds the core. ``jtag_trst_n``, a TAP reset by ``jtag_tms`` and ``rst_n`` each end a
 run through the quiet sequence that the SRAMs need around ``BIST_EN``. The injection bits flag a memory at its first
@@ -299,53 +299,35 @@ temperature sensor. The database holds its box as the block property ``notch`` (
 
 The routing blockage came after r18b, whose Metal5 signal wires still cross the notch.
 
-Revision B
-----------
+Revisions
+---------
 
-Revision B adds a mirror to the page tile's quarter turn (tile word 0 bit [12], interface document under "Input
-link") and corrects fault DR24 of revision A (below). It is a functional ECO on revision A's final database, so the
-die, the pads and their order, the pin list's places, the supplies and the clock and reset plans are A's. Pins,
-registers, budgets and loads are unchanged.
+The hand-off is revision D, a new layout of the RTL in ``rtl/``. Its function is revision C1's with faults DR31 to
+DR34 of the design review mended, and it reads ``REVISION`` 0x04 and IDCODE 0x4A5E_A04F. Revision D has no spare-cell
+islands, because it is a new layout and C's islands were placed on C's database. A metal-only fix of D therefore has
+no spare cells to use.
+
+Revisions A to C1 are built and judged at commit 09214f1, and their views, pin lists, chain descriptions and results
+are made there. Revision A is the layout of run r20. Revision B is a functional ECO on A's final database that adds
+the mirror (tile word 0 bit [12], interface document under "Input link") and corrects fault DR24. Revision C is B with
+islands of spare cells in its filler space, and revision C1 is a metal-only ECO on C, made of C's spare cells, that
+adds the ``BIST_END`` interrupt. B, C and C1 keep A's die, pads, pad order and supplies.
 
 A controller should find the revision (see "Telling the revisions apart") before it sends a tile with bit [12] set,
 since revision A ignores the bit and places the tile unmirrored.
 
-Revision A has one known functional fault (design review DR24). When a swath's last position holds two page tiles,
-the end of that swath is lost on its way to row shear 1, and the next swath is written to the wrong half of the line
-buffer, so its output is wrong. On revision A a controller should send at most one page tile in the last position
-of a swath that another swath follows, or pulse ``rst_n`` and commit the settings again before the next swath, since
-a core reset clears row shear 1. Both ways follow from the fault's cause and were not simulated. Revision B ends the
-swath correctly, and its bench's ``mirror`` run covers the case.
+Revision A has fault DR24. When a swath's last position holds two page tiles, the end of that swath is lost on its
+way to row shear 1, and the next swath is written to the wrong half of the line buffer, so its output is wrong. On
+revision A a controller should send at most one page tile in the last position of a swath that another swath
+follows, or pulse ``rst_n`` and commit the settings again before the next swath, since a core reset clears row shear
+1. Both ways follow from the fault's cause and were not simulated.
 
-Every revision has a second known fault (design review DR31). A swath ends when its output word count is reached,
-and a band that no output reads is waited for only at its first beat. If the input link pauses inside a swath, the
-last output word can leave while the rest of such a band is still to come, and with a set pending the next swath
-takes those words as its first. A controller should send each swath's input words without a pause of its own. This
-rule follows from the fault's cause and was not simulated. Only the failing case was, and ``make fault-dr31``
-keeps it as a failing test (a 100 us pause inside the first of two swaths: the second swath gives no output).
+Revisions A to C1 also have faults DR31 to DR34 of the design review, and on them a controller keeps ``COLUMN_STEP``
+within -0.71875 to 0.71875 in swaths of more than four bands to avoid the stall of DR33, a rule that follows from the
+fault's cause and was not simulated.
 
-Revision B's views are built like A's (``make views`` writes both, B's in ``build/mirror/views``), and its pin list,
-chain description and results are ``doc/mirror/pin_list.txt``, ``doc/mirror/scan_chains.txt`` and
-``doc/mirror/results.rst``. Its chains hold the six new flops next to their sibling bits, so chain 0 holds 415 flops
-and chain 1 412, where A's chains hold 410 and 411. The scan patterns of revision A do not apply to B.
-
-Revisions C and C1
-------------------
-
-Revision C is revision B with islands of spare cells in its filler space. It is built on revision B's final
-database, and no cell of B moves, changes or goes, so its function, pins, pad places, budgets, loads and scan chains
-are B's. The fillers are placed again around the islands, and only the islands and their tie nets are added.
-
-Revision C1 is a metal-only ECO on revision C. Only metal and vias change, and its new logic is made of C's spare
-cells. Against revision B it changes the following:
-
-- ``IDCODE`` version 3 and a new ``REVISION`` value, as the table below gives.
-- ``IRQ_STATUS`` bit [2] ``BIST_END``, with its enable in ``IRQ_ENABLE`` bit [2], is set when memory BIST releases the
-  core, and ``irq`` includes it. Its outcome for a short hold and across ``apb_presetn`` is in the interface document
-  under "Registers".
-
-Everything else is revision B's, the mirror included. The three flops of the change are spare flops stitched by
-metal into a chain of the APB registers' scan group, so revision C1 needs scan patterns of its own.
+Each revision's chains hold flops of their own, so scan patterns are made from the chain description of the revision
+under test.
 
 Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,17 +355,22 @@ Telling the revisions apart
      - 1.2
      - 0x03
      - 0x3A5E_A04F
+   * - D
+     -
+     - 0x04
+     - 0x4A5E_A04F
 
-Software on the APB reads ``REVISION``, which tells C1 from the others without the TAP. The version field of
-``IDCODE`` tells A from B and C. Software cannot tell B from C and does not need to, because C differs from B only in
-spare cells that nothing uses. A controller uses the mirror on B, C and C1, and ``BIST_END`` on C1 only.
+Software on the APB reads ``REVISION``, which tells C1 and D from each other and from the rest without the TAP. The
+version field of ``IDCODE`` tells A from B and C. Software cannot tell B from C and does not need to, because C
+differs from B only in spare cells that nothing uses. A controller uses the mirror on B, C, C1 and D, and
+``BIST_END`` on C1 and D.
 
-Spare cells
-~~~~~~~~~~~
+Spare cells of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision C carries the spare cells for a later metal-only fix. They stand in islands on a grid of about 240 um over
-the standard-cell rows, each island within about 20 um of its grid point. No island lies in the notch or under a
-macro or its halo. Every island holds the same 21 cells, 316 um2 in all.
+Revision C carries the spare cells for a later metal-only fix, and C1 is built from them. They stand in islands on a
+grid of about 240 um over the standard-cell rows, each island within about 20 um of its grid point. No island lies in
+the notch or under a macro or its halo. Every island holds the same 21 cells, 316 um2 in all.
 
 .. list-table::
    :header-rows: 1
@@ -450,34 +437,30 @@ macro or its halo. Every island holds the same 21 cells, 316 um2 in all.
   the kit's fanout limit.
 - Outputs are left open. The spare flops have no clock and are in no scan chain.
 
-The island map is ``doc/spare/islands.txt``, which the flow writes from revision C's database. A metal-only fix may
-use only the cells of these islands and the tie cells already there, since it can add no cell. A spare is taken into
-use by moving its inputs from the tie net to the new nets, and any input that it does not need stays tied.
+The island map is ``doc/spare/islands.txt`` at commit 09214f1, which the flow writes from revision C's database. A
+metal-only fix may use only the cells of these islands and the tie cells already there, since it can add no cell. A
+spare is taken into use by moving its inputs from the tie net to the new nets, and any input that it does not need stays
+tied.
 
 Not signed off
 --------------
 
-The release layout is that of run r20, a ``make signoff`` from a clean checkout of commit f1d1699. Every sign-off
-check passes on it but one item, so the sign-off command gives ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``, and the
-design is not signed off by it.
+Revision D is judged by ``make signoff`` with ``signoff/overfall.toml`` and the project's own scripts. It is signed
+off only when the command gives ``SIGNOFF PASS``, which one open item stands against.
 
 - The routing check's ``top_layer`` item counts the chip's 80 signal terminals, each on its TopMetal2 bond pad, as
-  signal nets above Metal5 (80 nets in r20). We take this as a fault of the command. The layout check of
-  ``make signoff-scripts`` stands in for it and passes on r20: every signal net is routed on Metal1 to Metal5, and
-  no signal shape lies above Metal5 but a terminal on its bond pad.
-- Two of the mutants that the command draws survive every bench (an empty position's fields in the sequencer, and
-  row shear 1's early clearance). The bars are met with them (26 of 30 over all modules and 19 of 20 in control by
-  the bench), but no test or completed proof answers them.
-- Setup at the slow corner has +0.175 ns of margin (func and mbist), and hold at the fast corner +0.056 ns.
-
-The views below come from r20's final database.
+  signal nets above Metal5. It did so in every sign-off run of revisions A to C1, and we take it as a fault of the
+  command (``signoff/pending``). With it open the command gives ``SIGNOFF OPEN`` at best.
+- The layout check of ``make signoff-scripts`` stands in for the item. It holds every signal net to Metal1 to Metal5
+  and allows no signal shape above Metal5 but a terminal on its bond pad.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into ``$(FLOW_BUILD)/views``, and none of them is committed.
-Each corner is written in an OpenROAD session of its own with only that corner's libraries read, because with several
-corners read a fast view takes slow delays. The pin list and the chain description are committed in ``doc/``.
+``make views`` writes revision D's views from the final database into ``$(FLOW_BUILD)/views``, and none of them is
+committed. The views of revisions A to C1 are made at commit 09214f1. Each corner is written in an OpenROAD session of
+its own with only that corner's libraries read, because with several corners read a fast view takes slow delays. The pin
+list and the chain description are committed in ``doc/``.
 
 .. list-table::
    :header-rows: 1
@@ -530,15 +513,15 @@ with OpenSTA queries when it is read, so it needs OpenSTA or a timer with the sa
 What was checked
 ~~~~~~~~~~~~~~~~
 
-We ran ``make views`` at two threads in a clean checkout of commit f1d1699, on the final database and GDS of its
-closing run r20 (``make signoff``). Every flow stage was reported up to date, so none ran again, and the three corner
-sessions and the copies took 151 s. The views were then compared with the files that sign-off exported and judged in
-the same run. ``make pin-list`` on r20's database, in a checkout of commit e069ba3 whose stage inputs are those of
-f1d1699, wrote a pin list identical to the committed one. The pin list's own check in the table below is
-``tests/pin_list/run_check.sh``, which ``make signoff-scripts`` runs on the final database of each revision. It
-writes the list again from the database and holds it to the pad settings and to the func and shift constraints, and
-its probe (``tests/pin_list/probe.sh``) must see it fail on a copy with two pads swapped and one delay changed. It
-passed on r20's database (revision A) and on r22's (revision B).
+The recipe was checked on revision A. We ran ``make views`` at two threads in a clean checkout of commit f1d1699, on the
+final database and GDS of its closing run r20 (``make signoff``). Every flow stage was reported up to date, so none ran
+again, and the three corner sessions and the copies took 151 s. The views were then compared with the files that
+sign-off exported and judged in the same run. ``make pin-list`` on r20's database, in a checkout of commit e069ba3 whose
+stage inputs are those of f1d1699, wrote a pin list identical to the committed one. The pin list's own check in the
+table below is ``tests/pin_list/run_check.sh``, which ``make signoff-scripts`` runs on the final database of each
+revision. It writes the list again from the database and holds it to the pad settings and to the func and shift
+constraints, and its probe (``tests/pin_list/probe.sh``) must see it fail on a copy with two pads swapped and one delay
+changed. It passed on r20's database (revision A) and on r22's (revision B).
 
 .. list-table::
    :header-rows: 1
@@ -581,17 +564,12 @@ passed on r20's database (revision A) and on r22's (revision B).
        carries 8 pF against the 10 pF of the other outputs, which the check prints as its one listed exception (the
        TAP header's load, inside the tri-state pad's tables)
 
-For revision B we ran the views recipe (``make views-only FLOW_BUILD=build/mirror``, which ``make views`` runs for B
-after A) on r23's build in 2 min. Its GDS is byte for byte the file that r23's sign-off of B judged (the SHA-256 in
-its report), and its abstract lists the same pins with the same directions and uses as A's. B's other views were not
-compared one by one as A's were.
-
-The same recipe wrote C's and C1's views in the working build (``make views-only FLOW_BUILD=build/spare`` and
-``build/metal``), whose databases r27 (C) and r29 (C1) judged through hard links. Each GDS is byte for byte the file
-that its sign-off judged (SHA-256 367fc308... for C and 3c6716ae... for C1, as in their reports). Their other views
-were not compared one by one.
+The same recipe wrote the views of revisions B (r23), C (r27) and C1 (r29), and each GDS is byte for byte the file
+that its sign-off judged. Their other views were not compared one by one as A's were.
 
 Not checked:
+
+- revision D's views, which no run has yet compared with the files that its sign-off judges
 
 - the models' setup and hold checks at the inputs, and the models in any timer other than OpenSTA
 - the abstract in any tool but OpenROAD, whose obstructions are the layout's shapes widened and merged by the tool's
