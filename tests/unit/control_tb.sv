@@ -73,9 +73,13 @@ module control_tb;
   logic        swath_busy;
   logic        set_pending;
   logic        swath_done_toggle;
+  logic        swath_done_acknowledge;
+  logic        core_acknowledge;       // the acknowledge as the sequencer gets it
   logic        sequencer_idle;
   logic        bist_active = 1'b0;
   logic        output_beat = 1'b0;
+  logic        input_taken = 1'b0;
+  logic        input_busy = 1'b0;
 
   logic [15:0] sequencer_word_data;
   logic        sequencer_word_valid;
@@ -107,8 +111,15 @@ module control_tb;
     .swath_busy         (swath_busy),
     .set_pending        (set_pending),
     .bist_active        (bist_active),
-    .swath_done_toggle  (swath_done_toggle)
+    .swath_done_toggle  (swath_done_toggle),
+    .swath_done_acknowledge (swath_done_acknowledge)
   );
+
+  // The testbench can hold the acknowledge at a value of its own.
+  bit   acknowledge_held = 1'b0;
+  logic acknowledge_kept = 1'b0;
+
+  assign core_acknowledge = acknowledge_held ? acknowledge_kept : swath_done_acknowledge;
 
   ovf_seq u_seq (
     .clock              (core_clock),
@@ -120,6 +131,7 @@ module control_tb;
     .swath_busy         (swath_busy),
     .set_pending        (set_pending),
     .swath_done_toggle  (swath_done_toggle),
+    .swath_done_acknowledge (core_acknowledge),
     .idle               (sequencer_idle),
     .bist_active        (bist_active),
     .settings           (active_settings),
@@ -132,7 +144,9 @@ module control_tb;
     .pixel_data         (pixel_data),
     .pixel_valid        (pixel_valid),
     .pixel_ready        (pixel_ready),
-    .output_beat        (output_beat)
+    .output_beat        (output_beat),
+    .input_taken        (input_taken),
+    .input_busy         (input_busy)
   );
 
   // LINKS
@@ -374,27 +388,147 @@ module control_tb;
     end
   end
 
-  // SWATH STARTS
+  // SWATH STARTS AND ENDS
+  // A swath must end exactly when its output words have all been counted, row shear 1 has taken its last beat
+  // (not needed for a swath of no bands) and input_busy is low.
   settings_t expected_sets [$];
   int        swaths_started = 0;
   int        swaths_ended = 0;
-  logic      busy_previous = 1'b0;
-  logic      toggle_previous = 1'b0;
-  bit        count_ends = 1'b0;
+  int        words_counted = 0;
+  bit        words_complete = 1'b0;
+  bit        input_seen = 1'b0;
+  int        ends_on_words = 0;      // swaths with bands that ended on their last word, the rest on their input
+  int        ends_on_input = 0;
+  longint    core_cycle = 0;
+  longint    end_cycles [$];
 
   always @(posedge core_clock) begin
-    busy_previous <= swath_busy;
-    toggle_previous <= swath_done_toggle;
-    if (swath_busy && (!busy_previous || swath_done_toggle != toggle_previous)) begin
-      if (expected_sets.size() == 0) begin
-        fail("swath started with no committed set");
-      end else if (active_settings !== expected_sets.pop_front()) begin
-        fail("active set differs from the committed set");
+    bit end_due;
+    core_cycle++;
+    if (!core_reset_n) begin
+      words_counted = 0;
+      words_complete = 1'b0;
+      input_seen = 1'b0;
+    end else begin
+      end_due = swath_busy && (words_counted >= 2048 * int'(active_settings.bands))
+                && (input_seen || active_settings.bands == 0) && !input_busy;
+      if (u_seq.swath_end !== end_due) begin
+        fail($sformatf("swath end %b, expected %b: %0d words, input %s, input_busy %b", u_seq.swath_end, end_due,
+                       words_counted, input_seen ? "taken" : "open", input_busy));
       end
-      swaths_started++;
+      if (u_seq.swath_end) begin
+        swaths_ended++;
+        end_cycles.push_back(core_cycle);
+        if (active_settings.bands != 0) begin
+          ends_on_words += words_complete ? 0 : 1;
+          ends_on_input += words_complete ? 1 : 0;
+        end
+      end
+      words_complete = swath_busy && (words_counted >= 2048 * int'(active_settings.bands));
+      if (u_seq.start) begin
+        if (expected_sets.size() == 0) begin
+          fail("swath started with no committed set");
+        end else if (u_seq.pending_settings !== expected_sets.pop_front()) begin
+          fail("started set differs from the committed set");
+        end
+        swaths_started++;
+        words_counted = 0;
+        input_seen = 1'b0;
+      end else begin
+        words_counted += output_beat ? 1 : 0;
+        input_seen |= input_taken;
+      end
     end
-    if (count_ends && core_reset_n && swath_done_toggle != toggle_previous) begin
-      swaths_ended++;
+  end
+
+  // DONE TOGGLE
+  // The toggle may change only while it equals the acknowledge as the sequencer's two synchronizer stages give it.
+  // Each swath end is sent at the first edge that allows it, and ends that wait meanwhile are sent as one change.
+  logic [1:0] acknowledge_history = 2'b00;   // [1] sampled two edges back
+  logic       toggle_expected = 1'b0;
+  bit         end_waiting = 1'b0;
+  int         toggles = 0;
+  longint     toggle_cycles [$];
+  longint     acknowledge_cycles [$];
+
+  always @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      acknowledge_history = 2'b00;
+      toggle_expected = 1'b0;
+      end_waiting = 1'b0;
+    end else begin
+      if (swath_done_toggle !== toggle_expected) begin
+        fail($sformatf("done toggle %b, expected %b", swath_done_toggle, toggle_expected));
+        toggle_expected = swath_done_toggle;
+      end
+      if ((u_seq.swath_end || end_waiting) && (toggle_expected == acknowledge_history[1])) begin
+        toggle_expected = !toggle_expected;
+        end_waiting = 1'b0;
+        toggles++;
+        toggle_cycles.push_back(core_cycle);
+      end else if (u_seq.swath_end) begin
+        end_waiting = 1'b1;
+      end
+      if (core_acknowledge !== acknowledge_history[0]) begin
+        acknowledge_cycles.push_back(core_cycle);
+      end
+      acknowledge_history = {acknowledge_history[0], core_acknowledge};
+    end
+  end
+
+  // An acknowledge of the first toggle's value reached the sequencer at least two edges before the second toggle.
+  function automatic bit acknowledge_between(input longint first, input longint second);
+    foreach (acknowledge_cycles[i]) begin
+      if (acknowledge_cycles[i] > first && acknowledge_cycles[i] + 2 <= second) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int done_events = 0;
+
+  always @(posedge apb_clock) begin
+    if (u_regs.swath_done_event) begin
+      done_events++;
+    end
+  end
+
+  // ROTATION STAND-IN
+  // Row shear 1 and the column shear as the sequencer sees them. A swath with bands raises input_busy at its start.
+  // Once the test sets input_release, input_taken comes after a random delay and input_busy falls after another.
+  // With rotation_manual set the test drives both itself.
+  bit rotation_manual = 1'b0;
+  bit input_release = 1'b0;
+  int rotation_delay = 200;          // longest delay, clk_core cycles
+  int rotation_wait = -1;
+  bit rotation_taken = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (!rotation_manual) begin
+      input_taken <= 1'b0;
+      if (!core_reset_n) begin
+        input_busy <= 1'b0;
+        rotation_wait = -1;
+      end else if (u_seq.start) begin
+        input_busy <= (u_seq.pending_settings.bands != '0);
+        input_release = 1'b0;
+        rotation_taken = 1'b0;
+        rotation_wait = -1;
+      end else if (input_busy) begin
+        if (rotation_wait < 0) begin
+          rotation_wait = input_release ? $urandom_range(rotation_delay) : -1;
+        end else if (rotation_wait > 0) begin
+          rotation_wait--;
+        end else if (!rotation_taken) begin
+          input_taken <= 1'b1;
+          rotation_taken = 1'b1;
+          rotation_wait = $urandom_range(rotation_delay);
+        end else begin
+          input_busy <= 1'b0;
+          rotation_wait = -1;
+        end
+      end
     end
   end
 
@@ -602,6 +736,7 @@ module control_tb;
           logic [4:0] row_last;
           logic [1:0] turn;
           logic [1:0] rule;
+          logic       mirror;
           int shape;
           shape = $urandom_range(9);
           pair_first = 4'($urandom_range(15));
@@ -628,7 +763,8 @@ module control_tb;
           end
           turn = 2'($urandom_range(3));
           rule = 2'($urandom_range(3));
-          source_words.push_back({4'($urandom), rule, turn, pair_last, pair_first});
+          mirror = 1'($urandom);
+          source_words.push_back({3'($urandom), mirror, rule, turn, pair_last, pair_first});
           source_words.push_back({6'($urandom), row_last, row_first});
           word_swaths.push_back(swath);
           word_swaths.push_back(swath);
@@ -639,9 +775,10 @@ module control_tb;
           entry.descriptor.position = position;
           entry.descriptor.band_first = (step == 0);
           entry.descriptor.band_last = (step == 3);
-          entry.descriptor.swath_last = (step == 3) && (band == bands - 1) && (page == tiles - 1);
+          entry.descriptor.swath_last = (step == 3) && (band == bands - 1);
           entry.descriptor.base = base;
           entry.descriptor.turn = turn;
+          entry.descriptor.mirror = mirror;
           entry.descriptor.rule = rule;
           entry.descriptor.pair_first = pair_first;
           entry.descriptor.pair_last = pair_last;
@@ -681,6 +818,13 @@ module control_tb;
     end
   end
 
+  // The swath's output words, with its last input beat released to the rotation stand-in.
+  task automatic finish_swath(input int bands);
+    input_release = 1'b1;
+    beats_pending = 2048 * bands;
+    while (beats_pending != 0) @(posedge core_clock);
+  endtask
+
   // TESTS
   task automatic test_registers();
     logic [7:0] value;
@@ -689,7 +833,7 @@ module control_tb;
 
     reset_all();
     apb_check(8'h00, faulty("registers") ? 8'h4E : 8'h4F, 1'b0);
-    apb_check(8'h01, 8'h01, 1'b0);
+    apb_check(8'h01, 8'h04, 1'b0);
     apb_check(8'h03, 8'h00, 1'b0);
     apb_check(8'h04, 8'h00, 1'b0);
     apb_check(8'h05, 8'h00, 1'b0);
@@ -720,10 +864,10 @@ module control_tb;
       end
     end
     apb_check(8'h00, 8'h4F, 1'b0);
-    apb_check(8'h01, 8'h01, 1'b0);
+    apb_check(8'h01, 8'h04, 1'b0);
 
     // widths and read-back
-    apb_check(8'h04, 8'h03, 1'b0);
+    apb_check(8'h04, 8'h07, 1'b0);
     apb_check(8'h06, 8'h01, 1'b0);
     apb_check(8'h09, 8'h03, 1'b0);
     written = random_settings(int'($urandom_range(1023)), 1'($urandom));
@@ -777,6 +921,8 @@ module control_tb;
     settings_t second;
     settings_t third;
     settings_t empty_swath;
+    settings_t steep;
+    logic [31:0] allowed_steps [3] = '{32'h00B8_0000, 32'hFF48_0000, 32'h7FFF_FFFF};
     int waits;
     int worst = 0;
 
@@ -819,15 +965,13 @@ module control_tb;
     end
 
     // first swath ends, the pending set becomes active
-    beats_pending = 2048;
-    while (beats_pending != 0) @(posedge core_clock);
+    finish_swath(1);
     wait_core_seen(8'h03, 8'h01);
     apb_check(8'h03, 8'h01, 1'b0);
     if (swaths_started != 2) begin
       fail($sformatf("%0d swaths started, expected 2", swaths_started));
     end
-    beats_pending = 2048;
-    while (beats_pending != 0) @(posedge core_clock);
+    finish_swath(1);
     wait_core_seen(8'h03, 8'h00);
 
     // zero bands: over at once
@@ -843,13 +987,16 @@ module control_tb;
       fail("idle low with no swath");
     end
 
-    // BIST holds the core
+    // BIST holds the core, and its end sets BIST_END
     bist_active = 1'b1;
     wait_core_seen(8'h08, 8'h08);
     apb_write(8'h03, 8'h03, 1'b0);
     commit(1'b1, waits);
     apb_check(8'h03, 8'h02, 1'b0);
     bist_active = 1'b0;
+    wait_core_seen(8'h08, 8'h00);
+    apb_check(8'h03, 8'h06, 1'b0);
+    apb_write(8'h03, 8'h04, 1'b0);
 
     // core in reset: rejected at once, and the toggle that the reset clears is no finished swath
     if (swath_done_toggle !== 1'b1) begin
@@ -885,6 +1032,33 @@ module control_tb;
     apb_pin_n = 1'b1;
     #400;
     apb_check(8'h03, 8'h00, 1'b0);
+
+    // above four bands COLUMN_STEP must lie within 0x00B8_0000 either way
+    steep = random_settings(5, 1'b0);
+    steep.column_step = 32'h00B8_0001;
+    write_settings(steep);
+    commit(1'b1, waits);
+    steep.column_step = 32'hFF47_FFFF;
+    write_settings(steep);
+    commit(1'b1, waits);
+    steep.bands = 10'd1023;
+    steep.column_step = 32'h8000_0000;
+    write_settings(steep);
+    commit(1'b1, waits);
+    apb_check(8'h03, 8'h02, 1'b0);
+    apb_check(8'h02, 8'h00, 1'b0);
+    apb_write(8'h03, 8'h02, 1'b0);
+    foreach (allowed_steps[i]) begin
+      steep = random_settings(allowed_steps[i] == 32'h7FFF_FFFF ? 4 : 5, 1'b0);
+      steep.column_step = allowed_steps[i];
+      write_settings(steep);
+      expected_sets.push_back(steep);
+      commit(1'b0, waits);
+      finish_swath(int'(steep.bands));
+      wait_core_seen(8'h01, 8'h00);
+    end
+    apb_check(8'h03, 8'h01, 1'b0);
+
     if (expected_sets.size() != 0) begin
       fail("a committed set never started");
     end
@@ -900,13 +1074,13 @@ module control_tb;
 
     reset_all();
     wait_core_seen(8'h04, 8'h00);
-    count_ends = 1'b1;
     one_band = random_settings(1, 1'b0);
     write_settings(one_band);
     for (int trial = 0; trial < 12; trial++) begin
       expected_sets.push_back(one_band);
       commit(1'b0, waits);
       ended = swaths_ended;
+      input_release = 1'b1;
       beats_pending = 2048;
       while (swaths_ended == ended) begin
         apb_write(8'h03, 8'h01, 1'b0);
@@ -916,6 +1090,124 @@ module control_tb;
     $display("FIGURE set_clear_collisions %0d", set_clear_collisions);
     if (set_clear_collisions == 0) begin
       fail("no set and clear met in one cycle");
+    end
+  endtask
+
+  // The swath end against input_taken, input_busy and the output count, and the done toggle with its acknowledge.
+  // The test changes the sequencer's inputs at falling edges, clear of the edges that sample them.
+  task automatic set_rotation(input logic taken, input logic busy);
+    @(negedge core_clock);
+    input_taken = taken;
+    input_busy = busy;
+    if (taken) begin
+      @(negedge core_clock);
+      input_taken = 1'b0;
+    end
+  endtask
+
+  task automatic give_words(input int count);
+    beats_pending = count;
+    while (beats_pending != 0) @(posedge core_clock);
+    #1000;
+  endtask
+
+  task automatic commit_set(input settings_t value);
+    int waits;
+    write_settings(value);
+    expected_sets.push_back(value);
+    commit(1'b0, waits);
+  endtask
+
+  task automatic test_swath_end();
+    settings_t one_band;
+    settings_t no_bands;
+    int toggles_before;
+    int events_before;
+    int first;
+
+    reset_all();
+    wait_core_seen(8'h04, 8'h00);
+    rotation_manual = 1'b1;
+    one_band = random_settings(1, 1'b0);
+    no_bands = random_settings(0, 1'b1);
+
+    // the output words alone do not end the swath, nor the last beat while input_busy is high
+    commit_set(one_band);
+    set_rotation(1'b0, 1'b1);
+    give_words(2048);
+    apb_check(8'h02, faulty("swath_end") ? 8'h00 : 8'h01, 1'b0);
+    apb_check(8'h03, 8'h00, 1'b0);
+    set_rotation(1'b1, 1'b1);
+    #2000;
+    apb_check(8'h02, 8'h01, 1'b0);
+    apb_check(8'h03, 8'h00, 1'b0);
+    set_rotation(1'b0, 1'b0);
+    wait_core_seen(8'h01, 8'h00);
+    apb_check(8'h03, 8'h01, 1'b0);
+    apb_write(8'h03, 8'h01, 1'b0);
+
+    // the last beat before the output words: the last word ends the swath
+    commit_set(one_band);
+    set_rotation(1'b0, 1'b1);
+    set_rotation(1'b1, 1'b1);
+    set_rotation(1'b0, 1'b0);
+    give_words(2047);
+    apb_check(8'h02, 8'h01, 1'b0);
+    apb_check(8'h03, 8'h00, 1'b0);
+    give_words(1);
+    wait_core_seen(8'h01, 8'h00);
+    apb_check(8'h03, 8'h01, 1'b0);
+    apb_write(8'h03, 8'h01, 1'b0);
+
+    // a swath and a pending set of no bands end a cycle apart, and give two toggles, each after the acknowledge
+    commit_set(one_band);
+    set_rotation(1'b0, 1'b1);
+    commit_set(no_bands);
+    wait_core_seen(8'h03, 8'h03);
+    toggles_before = toggles;
+    events_before = done_events;
+    first = end_cycles.size();
+    set_rotation(1'b1, 1'b1);
+    set_rotation(1'b0, 1'b0);
+    give_words(2048);
+    wait_core_seen(8'h03, 8'h00);
+    #1000;
+    if (end_cycles.size() != first + 2 || end_cycles[first + 1] - end_cycles[first] != 1) begin
+      fail("the two swaths did not end a cycle apart");
+    end
+    if (toggles != toggles_before + 2 || done_events != events_before + 2) begin
+      fail($sformatf("two ends gave %0d toggles and %0d SWATH_DONE events", toggles - toggles_before,
+                     done_events - events_before));
+    end else if (!acknowledge_between(toggle_cycles[toggles - 2], toggle_cycles[toggles - 1])) begin
+      fail("second toggle without the acknowledge of the first");
+    end
+    apb_check(8'h03, 8'h01, 1'b0);
+    apb_write(8'h03, 8'h01, 1'b0);
+
+    // ends that come while the acknowledge is held are sent as one more toggle
+    @(negedge core_clock);
+    acknowledge_kept = swath_done_acknowledge;
+    acknowledge_held = 1'b1;
+    toggles_before = toggles;
+    for (int swath = 0; swath < 3; swath++) begin
+      commit_set(no_bands);
+      wait_core_seen(8'h01, 8'h00);
+    end
+    #1000;
+    if (toggles != toggles_before + 1) begin
+      fail($sformatf("three ends with the acknowledge held gave %0d toggles", toggles - toggles_before));
+    end
+    apb_check(8'h03, 8'h01, 1'b0);
+    apb_write(8'h03, 8'h01, 1'b0);
+    @(negedge core_clock);
+    acknowledge_held = 1'b0;
+    #1000;
+    if (toggles != toggles_before + 2) begin
+      fail($sformatf("the held ends gave %0d toggles after the acknowledge", toggles - toggles_before - 1));
+    end
+    apb_check(8'h03, 8'h01, 1'b0);
+    if (expected_sets.size() != 0) begin
+      fail("a committed set never started");
     end
   endtask
 
@@ -1010,7 +1302,7 @@ module control_tb;
 
     reset_all();
     wait_core_seen(8'h04, 8'h00);
-    count_ends = 1'b1;
+    rotation_delay = 8000;
     tile_ready_rate = 60;
     pixel_ready_rate = 70;
     source_rate = 80;
@@ -1049,6 +1341,7 @@ module control_tb;
             break;
           end
         end
+        input_release = 1'b1;
         #2000;
         if (sets[swath].bands != 0 && swaths_started != swath + 1) begin
           fail("next swath started before the output words were counted");
@@ -1063,7 +1356,8 @@ module control_tb;
       fail($sformatf("%0d descriptors, %0d pixel words and %0d link words left", expected_tiles.size(),
                      expected_pixels.size(), word_swaths.size()));
     end
-    $display("framing: %0d descriptors, %0d pixel words, %0d swaths", tiles_received, pixels_received, swaths_ended);
+    $display("framing: %0d descriptors, %0d pixel words, %0d swaths, %0d ended on the last word, %0d on the input",
+             tiles_received, pixels_received, swaths_ended, ends_on_words, ends_on_input);
     $display("positions with a count of 0, 1, 2, 3: %0d %0d %0d %0d; empty clips %0d, full clips %0d",
              positions_by_count[0], positions_by_count[1], positions_by_count[2], positions_by_count[3], clips_empty,
              clips_full);
@@ -1229,6 +1523,7 @@ module control_tb;
       "set_over_clear": test_set_over_clear();
       "handshake_resets": test_handshake_resets();
       "framing": test_framing();
+      "swath_end": test_swath_end();
       "link_rx": test_link_rx();
       "link_tx": test_link_tx();
       "link_resets": test_link_resets();

@@ -45,6 +45,8 @@ module rotate_tb;
   logic                 out_valid;
   logic                 out_ready;
   logic                 empty;
+  logic                 input_taken;
+  logic                 input_busy;
   ram_request_t [15:0]  bank_request;
   logic [15:0][31:0]    bank_read;
 
@@ -62,6 +64,8 @@ module rotate_tb;
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .empty        (empty),
+    .input_taken  (input_taken),
+    .input_busy   (input_busy),
     .bank_request (bank_request),
     .bank_read    (bank_read)
   );
@@ -162,6 +166,39 @@ module rotate_tb;
     end
   end
 
+  // SWATH END SIGNALS
+  // The sequencer ends a swath on input_taken, input_busy and its output count. input_taken must come exactly
+  // with the swath's last input beat. The last fall of input_busy is timed against the swath's last output word.
+  int          swath_taken;          // input_taken pulses in the current swath
+  longint      taken_cycle;
+  longint      idle_cycle;           // last fall of input_busy
+  longint      last_word_cycle;
+  longint      idle_after_word;
+  logic        busy_before = 1'b0;
+
+  always @(posedge clock) begin
+    busy_before <= input_busy;
+    if (reset_n) begin
+      if (input_taken) begin
+        swath_taken <= swath_taken + 1;
+        taken_cycle <= cycle;
+        if (!(in_valid && in_ready && in_last && in_tile.swath_last) || (input_index + 1 != input_end[swath])) begin
+          errors <= errors + 1;
+          $display("rotate_tb: input_taken at beat %0d, the swath's last is %0d", input_index, input_end[swath] - 1);
+        end
+      end else if (in_valid && in_ready && (input_index + 1 == input_end[swath])) begin
+        errors <= errors + 1;
+        $display("rotate_tb: swath %0d's last beat taken without input_taken", swath);
+      end
+      if (out_valid && out_ready && (output_index + 1 == output_end[swath])) begin
+        last_word_cycle <= cycle;
+      end
+      if (busy_before && !input_busy) begin
+        idle_cycle <= cycle;
+      end
+    end
+  end
+
   // SWATH SEQUENCE
   task automatic load_settings(int index);
     settings = '0;
@@ -220,6 +257,7 @@ module rotate_tb;
     row_words = 0;
     row_seen = 1'b0;
     row_cycles = 0;
+    idle_after_word = -1000000;
     swath = 0;
     load_settings(0);
 
@@ -236,6 +274,9 @@ module rotate_tb;
       load_settings(s);
       row_seen = 1'b0;
       swath_row_cycles = 0;
+      swath_taken = 0;
+      taken_cycle = -1;
+      idle_cycle = 0;
       @(posedge clock);
       feeding <= 1'b1;
       wait ((output_index >= output_end[s] && empty) || cycle > limit);
@@ -243,7 +284,15 @@ module rotate_tb;
       if (cycle > limit) begin
         break;
       end
-      $display("rotate_tb: swath %0d done at cycle %0d, row_cycles %0d", s, cycle, swath_row_cycles);
+      $display("rotate_tb: swath %0d done at cycle %0d, row_cycles %0d, last beat taken at %0d, input_busy low at %0d",
+               s, cycle, swath_row_cycles, taken_cycle, idle_cycle);
+      if (swath_taken != 1) begin
+        $display("rotate_tb: swath %0d gave %0d input_taken pulses", s, swath_taken);
+        errors = errors + 1;
+      end
+      if (idle_cycle - last_word_cycle > idle_after_word) begin
+        idle_after_word = idle_cycle - last_word_cycle;
+      end
       if (swath_row_cycles > row_cycles) begin
         row_cycles = swath_row_cycles;
       end
@@ -262,6 +311,7 @@ module rotate_tb;
     $display("FIGURE row_cycles %0d", row_cycles);
     $display("FIGURE pixels_per_clock 2");
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE idle_after_last_word %0d", idle_after_word);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -39,7 +39,7 @@ run() {
 }
 
 # TESTS
-for test in registers commit set_over_clear handshake_resets framing link_rx link_tx link_resets; do
+for test in registers commit set_over_clear handshake_resets framing swath_end link_rx link_tx link_resets; do
   run "$test" pass +test=$test +seed=1
 done
 run framing_seed2 pass +test=framing +seed=2
@@ -52,6 +52,7 @@ run fault_commit fail +test=commit +fault=commit
 run fault_set_over_clear fail +test=set_over_clear +fault=set_over_clear
 run fault_handshake fail +test=handshake_resets +fault=handshake
 run fault_framing fail +test=framing +fault=framing
+run fault_swath_end fail +test=swath_end +fault=swath_end
 run fault_link_rx fail +test=link_rx +fault=link
 run fault_link_tx fail +test=link_tx +fault=link
 run fault_resets fail +test=link_resets +fault=resets

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds the rotation unit testbench with Verilator, runs it on vectors from the reference model, and shows that
-# the word check and the read-latency assertion both stop a run on a bad input. Run from the repository's root.
+# the word check, the read-latency assertion and the input_taken check each stop a run on a bad input. Run from the
+# repository's root.
 set -u
 
 FOLDER=${ROTATE_BUILD:-build/rotate}
@@ -26,7 +27,7 @@ run() {
   $BUILD/obj/rotate_tb "$@" > $BUILD/$name.log 2>&1
   local result
   result=$(grep -E "^BENCH (PASS|FAIL)" $BUILD/$name.log | tail -1)
-  grep -E "^FIGURE row_cycles|^rotate_tb" $BUILD/$name.log | sed "s/^/$name: /"
+  grep -E "^FIGURE (row_cycles|idle_after_last_word)|^rotate_tb" $BUILD/$name.log | sed "s/^/$name: /"
   echo "$name: ${result:-no verdict}"
   case "$result" in "BENCH PASS"*) ;; *) failed=1 ;; esac
 }
@@ -64,8 +65,9 @@ run backpressure +case=$CASES/two +rate=60 +ready=40 +seed=7
 
 # CHECKS ON A BAD INPUT
 # One expected word changed must fail the word check, a copy of the column shear with four credits too many
-# must trip the read-latency assertion once row shear 2 is held back, and a copy of the pair generator that
-# takes every tap as held by its row's window must fail the word check.
+# must trip the read-latency assertion once row shear 2 is held back, a copy of the pair generator that
+# takes every tap as held by its row's window must fail the word check, and a copy of row shear 1 that marks
+# the last beat of every position as the swath's last must fail the input_taken check.
 expect_failure() {
   if grep -q "$2" $BUILD/$1.log && ! grep -q "^BENCH PASS" $BUILD/$1.log; then
     echo "$1: failed as it should"
@@ -103,6 +105,17 @@ build $BUILD/window_obj ${RTL/rtl\/ovf_colshear_pairs.sv/$BUILD/broken/ovf_colsh
   || { echo "build failed, see $BUILD/window_obj.log"; exit 1; }
 $BUILD/window_obj/rotate_tb +case=$CASES/positive45 +rate=87 > $BUILD/broken_window.log 2>&1
 expect_failure broken_window "expected"
+
+sed "s/assign swath_taken = swath_end;/assign swath_taken = take \&\& in_last;/" rtl/ovf_rowshear.sv \
+  > $BUILD/broken/ovf_rowshear.sv
+if cmp -s rtl/ovf_rowshear.sv $BUILD/broken/ovf_rowshear.sv; then
+  echo "broken copy equals the source"
+  exit 1
+fi
+build $BUILD/taken_obj ${RTL/rtl\/ovf_rowshear.sv/$BUILD/broken/ovf_rowshear.sv} $MODELS tests/unit/rotate_tb.sv \
+  || { echo "build failed, see $BUILD/taken_obj.log"; exit 1; }
+$BUILD/taken_obj/rotate_tb +case=$CASES/two +rate=100 > $BUILD/broken_taken.log 2>&1
+expect_failure broken_taken "input_taken at beat"
 
 if [ $failed -ne 0 ]; then
   echo "ROTATE UNIT FAILED"

@@ -49,6 +49,7 @@ module test_tb;
 
   localparam logic [15:0] STUB_LINK_DATA = 16'hA5C3;
   localparam logic [7:0] STUB_PRDATA = 8'h96;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4A5E_A04F;   // revision D
 
   overfall dut (
     .clk_core    (clk_core),
@@ -253,7 +254,7 @@ module test_tb;
     logic [3:0] captured;
 
     shift_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h1A5E_A04F, $sformatf("IDCODE after reset read %h", data_out[31:0]));
+    check(data_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE after reset read %h", data_out[31:0]));
 
     shift_ir(BYPASS, captured);
     check(captured == 4'b0101, $sformatf("instruction capture read %b", captured));
@@ -267,7 +268,7 @@ module test_tb;
 
     load_instruction(IDCODE);
     shift_dr(40, 128'hFF_0000_0000, data_out);
-    check(data_out[31:0] == 32'h1A5E_A04F, "IDCODE instruction");
+    check(data_out[31:0] == IDCODE_VALUE, "IDCODE instruction");
     check(data_out[39:32] == 8'h00, "IDCODE register length");
 
     // Register lengths from a marker shifted through, and MBIST_CONTROL read back.
@@ -708,7 +709,8 @@ module ovf_regs (
   input  logic               swath_busy,
   input  logic               set_pending,
   input  logic               bist_active,
-  input  logic               swath_done_toggle
+  input  logic               swath_done_toggle,
+  output logic               swath_done_acknowledge
 );
   assign prdata = 8'h96;
   assign pready = 1'b1;
@@ -716,6 +718,7 @@ module ovf_regs (
   assign irq = 1'b1;
   assign settings = '0;
   assign commit_request = 1'b0;
+  assign swath_done_acknowledge = 1'b0;
 endmodule
 
 module ovf_seq (
@@ -728,6 +731,7 @@ module ovf_seq (
   output logic               swath_busy,
   output logic               set_pending,
   output logic               swath_done_toggle,
+  input  logic               swath_done_acknowledge,
   output logic               idle,
   input  logic               bist_active,
   output ovf_pkg::settings_t settings,
@@ -740,7 +744,9 @@ module ovf_seq (
   output logic [15:0]        pixel_data,
   output logic               pixel_valid,
   input  logic               pixel_ready,
-  input  logic               output_beat
+  input  logic               output_beat,
+  input  logic               input_taken,
+  input  logic               input_busy
 );
   assign commit_acknowledge = 1'b0;
   assign commit_accepted = 1'b0;
@@ -841,6 +847,8 @@ module ovf_rotate (
   output logic                          out_valid,
   input  logic                          out_ready,
   output logic                          empty,
+  output logic                          input_taken,
+  output logic                          input_busy,
   output ovf_pkg::ram_request_t [15:0]  bank_request,
   input  logic [15:0][31:0]             bank_read
 );
@@ -848,6 +856,8 @@ module ovf_rotate (
   assign out_data = '0;
   assign out_valid = 1'b0;
   assign empty = 1'b1;
+  assign input_taken = 1'b0;
+  assign input_busy = 1'b0;
 
   always_comb begin
     bank_request = '0;

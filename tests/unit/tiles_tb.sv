@@ -113,8 +113,9 @@ module tiles_tb;
     endcase
   endfunction
 
-  // Page pixel (page_row, page_column) for sheet pixel (row, column), from the table of quarter turns.
-  task automatic turn_pixel(input logic [1:0] turn, input int row, input int column,
+  // Page pixel (page_row, page_column) for sheet pixel (row, column), from the table of quarter turns. A mirror
+  // then takes page column 31 - page_column.
+  task automatic turn_pixel(input logic [1:0] turn, input logic mirror, input int row, input int column,
                             output int page_row, output int page_column);
     case (turn)
       2'd0: begin
@@ -134,6 +135,9 @@ module tiles_tb;
         page_column = 31 - row;
       end
     endcase
+    if (mirror) begin
+      page_column = 31 - page_column;
+    end
   endtask
 
   function automatic logic in_clip(tile_t page_tile, int page_row, int page_column);
@@ -219,6 +223,7 @@ module tiles_tb;
       page_tile.position_first = number == 0;
       page_tile.position_last = number == page_tiles - 1;
       page_tile.turn = 2'(pick(4));
+      page_tile.mirror = 1'(pick(2));
       page_tile.rule = 2'(pick(4));
       if (full_clip) begin
         page_tile.pair_first = 4'd0;
@@ -248,7 +253,7 @@ module tiles_tb;
       for (int row = 0; row < 32; row++) begin
         for (int pair_index = 0; pair_index < 16; pair_index++) begin
           for (int side = 0; side < 2; side++) begin
-            turn_pixel(page_tile.turn, row, 2 * pair_index + side, page_row, page_column);
+            turn_pixel(page_tile.turn, page_tile.mirror, row, 2 * pair_index + side, page_row, page_column);
             flags[side] = in_clip(page_tile, page_row, page_column);
             pair[8 * side +: 8] = page[page_row][page_column];
             if (flags[side]) begin
