@@ -30,8 +30,8 @@ module rotate_rule (
   ovf_rotate u_rotate (
     .clock (clock), .reset_n (reset_n & started), .settings (settings), .in_tile (in_tile), .in_data (in_data),
     .in_first (in_first), .in_last (in_last), .in_valid (in_valid), .in_ready (in_ready), .out_data (out_data),
-    .out_valid (out_valid), .out_ready (out_ready), .empty (empty), .bank_request (bank_request),
-    .bank_read (bank_read)
+    .out_valid (out_valid), .out_ready (out_ready), .empty (empty), .input_taken (), .input_busy (),
+    .bank_request (bank_request), .bank_read (bank_read)
   );
 
   // INPUTS AS THE COMPOSITOR GIVES THEM

@@ -22,8 +22,8 @@ module rowshear_ahead (
   assign run_reset_n = reset_n & started;
 
   // COPIES
-  logic [106:0] gold_outputs;
-  logic [106:0] gate_outputs;
+  logic [107:0] gold_outputs;
+  logic [107:0] gate_outputs;
 
   ovf_rowshear #(.RASTER(1'b0)) u_gold (
     .clock (clock), .reset_n (run_reset_n), .settings (settings), .in_tile (in_tile), .in_data (in_data),
@@ -32,7 +32,7 @@ module rowshear_ahead (
     .out_row (gold_outputs[77:63]), .out_column (gold_outputs[62:56]), .check_row (gold_outputs[55:41]),
     .check_column (gold_outputs[40:34]), .check_shift (gold_outputs[33:1]), .check_valid (gold_outputs[0]),
     .check_allowed (check_allowed), .band_base (gold_outputs[104:96]), .band_valid (gold_outputs[105]),
-    .busy (gold_outputs[106])
+    .swath_taken (gold_outputs[107]), .busy (gold_outputs[106])
   );
 
   ovf_rowshear_gate #(.RASTER(1'b0)) u_gate (
@@ -42,7 +42,7 @@ module rowshear_ahead (
     .out_row (gate_outputs[77:63]), .out_column (gate_outputs[62:56]), .check_row (gate_outputs[55:41]),
     .check_column (gate_outputs[40:34]), .check_shift (gate_outputs[33:1]), .check_valid (gate_outputs[0]),
     .check_allowed (check_allowed), .band_base (gate_outputs[104:96]), .band_valid (gate_outputs[105]),
-    .busy (gate_outputs[106])
+    .swath_taken (gate_outputs[107]), .busy (gate_outputs[106])
   );
 
   // EQUIVALENCE

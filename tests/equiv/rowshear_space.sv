@@ -47,7 +47,7 @@ module rowshear_space (
     .in_first (in_first), .in_last (in_last), .in_valid (in_valid), .in_ready (), .out_data (), .out_valid (),
     .out_ready (1'b1), .out_row (), .out_column (), .check_row (check_row), .check_column (check_column),
     .check_shift (check_shift), .check_valid (check_valid), .check_allowed (check_allowed), .band_base (),
-    .band_valid (), .busy ()
+    .band_valid (), .swath_taken (), .busy ()
   );
 
   ovf_colshear_space u_space (
@@ -71,8 +71,9 @@ module rowshear_space (
                            && (!clear || closed));
 
   // CLOSED HELD
-  // Closed must not rise once a segment has taken its first beat. The proof leaves this premise to the core, which
-  // breaks it when a swath ends before row shear 1 has its last band.
+  // Closed must not rise once a segment has taken its first beat. The proof leaves this premise to the core.
+  // Revisions A to C1 break it when a swath ends before row shear 1 has its last band. Revision D waits for that
+  // band, but the premise is not proved for its core either.
   logic closed_held;
 
   assign closed_held = !started || !(closed && !closed_before && (u_rs1.segments.beat != 4'd0));

@@ -5,7 +5,6 @@ cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/equiv}
 LIMIT=${LIMIT:-1200}
 SBY_LIMIT=${SBY_LIMIT:-1200}
-MIRROR_RTL=${MIRROR_RTL:-build/mirror/src/rtl}
 mkdir -p "$BUILD"
 
 # COPIES
@@ -98,14 +97,21 @@ prove() {
 RTL=rtl
 TILES="$RTL/ovf_pkg.sv $RTL/ovf_sync.sv $RTL/ovf_seq.sv $RTL/ovf_xpose.sv $RTL/ovf_comp.sv tests/equiv/tiles_copy.sv"
 
+# The changed copies of ovf_seq.sv. EMPTY_FIELDS is mutant 0 of the release draw over all modules: an empty
+# position's descriptor keeps the turn, mirror, rule and clip registers and the position word's row bits instead of
+# zeros. On revision A the mutant had no mirror register to keep.
+EMPTY_FIELDS="    next_tile.turn = turn;\n    next_tile.mirror = mirror;\n    next_tile.rule = rule;"
+EMPTY_FIELDS+="\n    next_tile.pair_first = pair_first;\n    next_tile.pair_last = pair_last;"
+EMPTY_FIELDS+="\n    next_tile.row_first = word_data[4:0];\n    next_tile.row_last = word_data[9:5];"
+EMPTY_FIELDS+="\n    if (parse_state == PARSE_POSITION) begin"
+
 # PROOFS
-# empty_fields: an empty position's descriptor keeps the turn, rule and clip registers and the position word's row
-# bits instead of zeros (mutant 0 of the draw over all modules, ovf_seq.sv line 319).
+# empty_fields: mutant 0 by the PDR miter.
 # page_rule: a page tile's merge rule with its low bit inverted, which must be found.
+# Both copies share the sequencer's new inputs (the done acknowledge, input_taken and input_busy), which are free.
 run_empty_fields() {
   changed_copy rtl/ovf_seq.sv "$BUILD/ovf_seq_empty_fields.sv" "    if (parse_state == PARSE_POSITION) begin" \
-    "    next_tile.turn = turn;\n    next_tile.rule = rule;\n    next_tile.pair_first = pair_first;\n    next_tile.pair_last = pair_last;\n    next_tile.row_first = word_data[4:0];\n    next_tile.row_last = word_data[9:5];\n    if (parse_state == PARSE_POSITION) begin" \
-    || return 1
+    "$EMPTY_FIELDS" || return 1
   prove empty_fields proved tiles_copy tests/equiv/tiles_equiv.v rtl/ovf_seq.sv "$BUILD/ovf_seq_empty_fields.sv" $TILES
 }
 
@@ -195,22 +201,14 @@ tiles_proof() {
     tests/equiv/tiles_empty.sv
 }
 
-EMPTY_FIELDS="    next_tile.turn = turn;\n    next_tile.rule = rule;\n    next_tile.pair_first = pair_first;"
-EMPTY_FIELDS+="\n    next_tile.pair_last = pair_last;\n    next_tile.row_first = word_data[4:0];"
-EMPTY_FIELDS+="\n    next_tile.row_last = word_data[9:5];\n    if (parse_state == PARSE_POSITION) begin"
-
-need_mirror() {
-  [ -f "$MIRROR_RTL/ovf_seq.sv" ] && grep -q "next_tile.mirror = mirror;" "$MIRROR_RTL/ovf_seq.sv" && return 0
-  echo "$1: FAIL, no revision B source in $MIRROR_RTL (make mirror-source)"
-  return 1
-}
-
-# xpose_stream: the stream rules, by k-induction.
+# xpose_stream: the stream rules, by k-induction. The transposer in rtl/ has the mirror, so this is the proof that
+# mirror_xpose_stream gave for revision B.
 # xpose_stream_broken: the same check on a transposer whose head tile moves on at every beat, which must fail.
-# empty_fields_induction: mutant 0 against rtl/, with the stream rules assumed, by k-induction.
+# empty_fields_induction: mutant 0 against rtl/, with the stream rules assumed, by k-induction. The mutant keeps
+# the mirror register too, so this is now the stronger claim that mirror_empty_fields_induction made for revision B.
+# Its invariant takes in the sequencer's new registers, and the new inputs are free.
 # page_rule_bmc: the same miter on a page tile's merge rule with its low bit inverted, which must fail.
-# mirror_xpose_stream, mirror_empty_fields_induction: the same two proofs on revision B, whose empty positions
-# also leave the mirror register in place.
+# Revision B's two proofs on its own source run at commit 09214f1, since its patches cannot be applied to rtl/.
 run_xpose_stream() {
   stream_proof xpose_stream proved prove 4 rtl/ovf_xpose.sv rtl/ovf_pkg.sv "rules_kept invariants_kept"
 }
@@ -234,23 +232,10 @@ run_page_rule_bmc() {
   tiles_proof page_rule_bmc differs bmc 24 rtl "$BUILD/ovf_seq_page_rule_bmc.sv" same
 }
 
-run_mirror_xpose_stream() {
-  need_mirror mirror_xpose_stream || return 1
-  stream_proof mirror_xpose_stream proved prove 4 "$MIRROR_RTL/ovf_xpose.sv" "$MIRROR_RTL/ovf_pkg.sv" \
-    "rules_kept invariants_kept"
-}
-
-run_mirror_empty_fields_induction() {
-  need_mirror mirror_empty_fields_induction || return 1
-  changed_copy "$MIRROR_RTL/ovf_seq.sv" "$BUILD/ovf_seq_mirror_empty_fields.sv" \
-    "    if (parse_state == PARSE_POSITION) begin" "    next_tile.mirror = mirror;\n$EMPTY_FIELDS" || return 1
-  tiles_proof mirror_empty_fields_induction proved prove 3 "$MIRROR_RTL" \
-    "$BUILD/ovf_seq_mirror_empty_fields.sv" "same relations_kept"
-}
-
-# Two copies of row shear 1, the second with mutant 111 (ovf_rowshear.sv line 338). ahead_induction assumes the
-# clearance rule on the first copy. ahead_bmc leaves the rule out, so check_allowed may fall within a segment and
-# the copies must part at in_ready.
+# Two copies of row shear 1, the second with mutant 111 (ovf_rowshear.sv, ahead_cleared). ahead_induction assumes
+# the clearance rule on the first copy. It now compares swath_taken as well, so it proves all of revision D's row
+# shear 1 outputs equal. ahead_bmc leaves the rule out, so check_allowed may fall within a segment and the copies
+# must part at in_ready.
 ahead_proof() {
   local name=$1 expect=$2 mode=$3 depth=$4 assumed=$5 asserted=$6
   changed_copy rtl/ovf_rowshear.sv "$BUILD/$name.sv" \
@@ -297,9 +282,8 @@ run_ahead_space_bmc() {
     rtl/ovf_pkg.sv rtl/ovf_rowshear.sv rtl/ovf_colshear_space.sv tests/equiv/rowshear_space.sv
 }
 
-PROOFS="page_rule xpose_stream xpose_stream_broken empty_fields_induction page_rule_bmc mirror_xpose_stream"
-PROOFS+=" mirror_empty_fields_induction ahead_induction ahead_bmc ahead_rotate_bmc ahead_space_induction"
-PROOFS+=" ahead_space_bmc"
+PROOFS="page_rule xpose_stream xpose_stream_broken empty_fields_induction page_rule_bmc ahead_induction ahead_bmc"
+PROOFS+=" ahead_rotate_bmc ahead_space_induction ahead_space_bmc"
 
 status=0
 for proof in ${@:-$PROOFS}; do

@@ -8,10 +8,13 @@ module tiles_copy (
   input  [15:0]  word_data,
   input          word_valid,
   input          output_beat,
+  input          swath_done_acknowledge,
+  input          input_taken,
+  input          input_busy,
   input          out_ready,
   input  [127:0] xp_read,
   input  [63:0]  sw_read,
-  output [291:0] control,
+  output [292:0] control,
   output [64:0]  stream,
   output [455:0] ports
 );
@@ -24,20 +27,20 @@ module tiles_copy (
   wire         idle;
   wire [234:0] settings;
   wire         word_ready;
-  wire [45:0]  tile;
+  wire [46:0]  tile;
   wire         tile_valid;
   wire         tile_ready;
   wire [15:0]  pixel_data;
   wire         pixel_valid;
   wire         pixel_ready;
-  wire [45:0]  turned_tile;
+  wire [46:0]  turned_tile;
   wire [15:0]  turned_data;
   wire [1:0]   turned_inside;
   wire         turned_first;
   wire         turned_last;
   wire         turned_valid;
   wire         turned_ready;
-  wire [45:0]  merged_tile;
+  wire [46:0]  merged_tile;
   wire [15:0]  merged_data;
   wire         merged_first;
   wire         merged_last;
@@ -53,10 +56,11 @@ module tiles_copy (
     .clock (clock), .reset_n (reset_n), .register_settings (register_settings),
     .commit_request (commit_request), .commit_acknowledge (commit_acknowledge),
     .commit_accepted (commit_accepted), .swath_busy (swath_busy), .set_pending (set_pending),
-    .swath_done_toggle (swath_done_toggle), .idle (idle), .bist_active (bist_active), .settings (settings),
-    .word_data (word_data), .word_valid (word_valid), .word_ready (word_ready), .tile (tile),
-    .tile_valid (tile_valid), .tile_ready (tile_ready), .pixel_data (pixel_data), .pixel_valid (pixel_valid),
-    .pixel_ready (pixel_ready), .output_beat (output_beat)
+    .swath_done_toggle (swath_done_toggle), .swath_done_acknowledge (swath_done_acknowledge), .idle (idle),
+    .bist_active (bist_active), .settings (settings), .word_data (word_data), .word_valid (word_valid),
+    .word_ready (word_ready), .tile (tile), .tile_valid (tile_valid), .tile_ready (tile_ready),
+    .pixel_data (pixel_data), .pixel_valid (pixel_valid), .pixel_ready (pixel_ready), .output_beat (output_beat),
+    .input_taken (input_taken), .input_busy (input_busy)
   );
 
   ovf_xpose u_xpose (

@@ -8,6 +8,9 @@ module tiles_empty (
   input  logic [15:0]        word_data,
   input  logic               word_valid,
   input  logic               output_beat,
+  input  logic               swath_done_acknowledge,
+  input  logic               input_taken,
+  input  logic               input_busy,
   input  logic               out_ready,
   input  logic [127:0]       xp_read,
   input  logic [63:0]        sw_read
@@ -41,7 +44,8 @@ module tiles_empty (
   tiles_units u_gold (
     .clock (clock), .reset_n (run_reset_n), .register_settings (register_settings),
     .commit_request (commit_request), .bist_active (bist_active), .word_data (word_data),
-    .word_valid (word_valid), .output_beat (output_beat), .out_ready (out_ready), .xp_read (xp_read),
+    .word_valid (word_valid), .output_beat (output_beat), .swath_done_acknowledge (swath_done_acknowledge),
+    .input_taken (input_taken), .input_busy (input_busy), .out_ready (out_ready), .xp_read (xp_read),
     .sw_read (sw_read), .status (gold_status), .settings (gold_settings), .word_ready (gold_word_ready),
     .merged_tile (gold_tile), .merged_data (gold_stream[18:3]), .merged_first (gold_stream[2]),
     .merged_last (gold_stream[1]), .merged_valid (gold_stream[0]), .ports (gold_ports)
@@ -50,7 +54,8 @@ module tiles_empty (
   tiles_units_gate u_gate (
     .clock (clock), .reset_n (run_reset_n), .register_settings (register_settings),
     .commit_request (commit_request), .bist_active (bist_active), .word_data (word_data),
-    .word_valid (word_valid), .output_beat (output_beat), .out_ready (out_ready), .xp_read (xp_read),
+    .word_valid (word_valid), .output_beat (output_beat), .swath_done_acknowledge (swath_done_acknowledge),
+    .input_taken (input_taken), .input_busy (input_busy), .out_ready (out_ready), .xp_read (xp_read),
     .sw_read (sw_read), .status (gate_status), .settings (gate_settings), .word_ready (gate_word_ready),
     .merged_tile (gate_tile), .merged_data (gate_stream[18:3]), .merged_first (gate_stream[2]),
     .merged_last (gate_stream[1]), .merged_valid (gate_stream[0]), .ports (gate_ports)
@@ -106,8 +111,8 @@ module tiles_empty (
   assign same = !started || !differ;
 
   // STATE OF THE TWO COPIES
-  // Every register is equal in the two copies, but for the turn, rule and clip of an empty position, what the
-  // transposer reads for it (byte selects, addresses and pixels of its one beat), and words that are not used
+  // Every register is equal in the two copies, but for the turn, mirror, rule and clip of an empty position, what
+  // the transposer reads for it (byte selects, addresses and pixels of its one beat), and words that are not used
   // before they are written again.
 `define SAME(name) (u_gold.name == u_gate.name)
 
@@ -129,7 +134,6 @@ module tiles_empty (
     return (outline(gold) == outline(gate)) && (gold.empty || (gold == gate));
   endfunction
 
-  logic mirror_same;
   logic sequencer_same;
   logic transposer_same;
   logic compositor_same;
@@ -141,23 +145,19 @@ module tiles_empty (
   logic [1:0] slot_used;
   logic       relations_kept;
 
-  // Revision B adds the mirror register beside the turn.
-  if ($bits(tile_t) > 46) begin : revision_b
-    assign mirror_same = `SAME(u_seq.mirror);
-  end else begin : revision_a
-    assign mirror_same = 1'b1;
-  end
-
-  assign sequencer_same = mirror_same && `SAME(u_seq.u_request_sync.first_stage)
+  assign sequencer_same = `SAME(u_seq.u_request_sync.first_stage)
                           && `SAME(u_seq.u_request_sync.second_stage) && `SAME(u_seq.handshake_state)
                           && `SAME(u_seq.check_count) && `SAME(u_seq.copy_loaded)
                           && `SAME(u_seq.commit_acknowledge) && `SAME(u_seq.commit_accepted)
-                          && `SAME(u_seq.pending_settings) && `SAME(u_seq.swath_busy) && `SAME(u_seq.set_pending)
+                          && `SAME(u_seq.pending_settings) && `SAME(u_seq.steep) && `SAME(u_seq.swath_busy)
+                          && `SAME(u_seq.set_pending) && `SAME(u_seq.input_open)
+                          && `SAME(u_seq.u_acknowledge_sync.first_stage)
+                          && `SAME(u_seq.u_acknowledge_sync.second_stage) && `SAME(u_seq.done_waiting)
                           && `SAME(u_seq.swath_done_toggle) && `SAME(u_seq.words_left) && `SAME(u_seq.words_done)
                           && `SAME(u_seq.settings) && `SAME(u_seq.parse_state) && `SAME(u_seq.bands_left)
                           && `SAME(u_seq.position_step) && `SAME(u_seq.tiles_left) && `SAME(u_seq.first_tile)
                           && `SAME(u_seq.base) && `SAME(u_seq.pair_first) && `SAME(u_seq.pair_last)
-                          && `SAME(u_seq.turn) && `SAME(u_seq.rule) && `SAME(u_seq.pair_index)
+                          && `SAME(u_seq.turn) && `SAME(u_seq.mirror) && `SAME(u_seq.rule) && `SAME(u_seq.pair_index)
                           && `SAME(u_seq.row_index) && `SAME(u_seq.row_last) && `SAME(u_seq.tile_valid)
                           && `SAME(u_seq.pixel_data) && `SAME(u_seq.pixel_valid)
                           && same_tile(u_gold.u_seq.tile, u_gate.u_seq.tile);

@@ -8,6 +8,9 @@ module tiles_equiv (
   input  [15:0]  word_data,
   input          word_valid,
   input          output_beat,
+  input          swath_done_acknowledge,
+  input          input_taken,
+  input          input_busy,
   input          out_ready,
   input  [127:0] xp_read,
   input  [63:0]  sw_read,
@@ -32,8 +35,8 @@ module tiles_equiv (
     end
   endfunction
 
-  wire [291:0] gold_control;
-  wire [291:0] gate_control;
+  wire [292:0] gold_control;
+  wire [292:0] gate_control;
   wire [64:0]  gold_stream;
   wire [64:0]  gate_stream;
   wire [455:0] gold_ports;
@@ -48,6 +51,9 @@ module tiles_equiv (
     .word_data         (word_data),
     .word_valid        (word_valid),
     .output_beat       (output_beat),
+    .swath_done_acknowledge (swath_done_acknowledge),
+    .input_taken       (input_taken),
+    .input_busy        (input_busy),
     .out_ready         (out_ready),
     .xp_read           (xp_read),
     .sw_read           (sw_read),
@@ -65,6 +71,9 @@ module tiles_equiv (
     .word_data         (word_data),
     .word_valid        (word_valid),
     .output_beat       (output_beat),
+    .swath_done_acknowledge (swath_done_acknowledge),
+    .input_taken       (input_taken),
+    .input_busy        (input_busy),
     .out_ready         (out_ready),
     .xp_read           (xp_read),
     .sw_read           (sw_read),

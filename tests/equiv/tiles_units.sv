@@ -8,6 +8,9 @@ module tiles_units (
   input  logic [15:0]                 word_data,
   input  logic                        word_valid,
   input  logic                        output_beat,
+  input  logic                        swath_done_acknowledge,
+  input  logic                        input_taken,
+  input  logic                        input_busy,
   input  logic                        out_ready,
   input  logic [127:0]                xp_read,
   input  logic [63:0]                 sw_read,
@@ -40,9 +43,10 @@ module tiles_units (
     .clock (clock), .reset_n (reset_n), .register_settings (register_settings),
     .commit_request (commit_request), .commit_acknowledge (status[5]), .commit_accepted (status[4]),
     .swath_busy (status[3]), .set_pending (status[2]), .swath_done_toggle (status[1]), .idle (status[0]),
-    .bist_active (bist_active), .settings (settings), .word_data (word_data), .word_valid (word_valid),
-    .word_ready (word_ready), .tile (tile), .tile_valid (tile_valid), .tile_ready (tile_ready),
-    .pixel_data (pixel_data), .pixel_valid (pixel_valid), .pixel_ready (pixel_ready), .output_beat (output_beat)
+    .swath_done_acknowledge (swath_done_acknowledge), .bist_active (bist_active), .settings (settings),
+    .word_data (word_data), .word_valid (word_valid), .word_ready (word_ready), .tile (tile),
+    .tile_valid (tile_valid), .tile_ready (tile_ready), .pixel_data (pixel_data), .pixel_valid (pixel_valid),
+    .pixel_ready (pixel_ready), .output_beat (output_beat), .input_taken (input_taken), .input_busy (input_busy)
   );
 
   ovf_xpose u_xpose (
