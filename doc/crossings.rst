@@ -203,8 +203,12 @@ same two cycles cover the first cycles after ``apb_presetn``, when the synchroni
 What was run
 ------------
 
-``tests/unit/run_control.sh`` builds the unit testbench with Verilator and runs eight tests, two of them with a second
-seed, and then one deliberate fault for each test, which must fail.
+``tests/unit/run_control.sh`` builds the unit testbench with Verilator and runs nine tests, two of them with a second
+seed, and then one deliberate fault for each test, which must fail. A stand-in for the rotation unit drives
+``input_taken`` and ``input_busy``, and the done acknowledge reaches the sequencer through a point where the
+testbench can hold it. In every test a monitor checks that each swath ends exactly when its output words have been
+counted, row shear 1 has taken its last beat and ``input_busy`` is low, and another checks each change of the done
+toggle against the acknowledge as the sequencer's synchronizer gives it.
 
 .. list-table::
    :header-rows: 1
@@ -212,27 +216,36 @@ seed, and then one deliberate fault for each test, which must fail.
    * - Test
      - Result
    * - ``registers``
-     - Reset values, the whole address map, widths, error responses, a read in the first cycle after ``apb_presetn``
-       (2 wait states)
+     - Reset values (``REVISION`` 0x04), the whole address map, widths (``IRQ_ENABLE`` [2:0]), error responses, a
+       read in the first cycle after ``apb_presetn`` (2 wait states)
    * - ``commit``
      - Accept, pending, reject when pending, in BIST and in core reset, zero bands, no ``SWATH_DONE`` from a reset,
-       7 wait states
+       ``BIST_END`` after the BIST hold, 7 wait states. Above four bands a ``COLUMN_STEP`` of 0x00B8_0001,
+       0xFF47_FFFF or 0x8000_0000 is rejected, and 0x00B8_0000 and 0xFF48_0000 are accepted, as is 0x7FFF_FFFF at four
+       bands.
    * - ``set_over_clear``
-     - ``SWATH_DONE`` set and cleared in one cycle stays set (2 such cycles met in 12 swaths)
+     - ``SWATH_DONE`` set and cleared in one cycle stays set (3 such cycles met in 12 swaths)
    * - ``handshake_resets``
      - ``rst_n`` and then ``apb_presetn`` asserted for 200 ns at every 3 ns step of a commit, 320 runs. No hang, no
        set held after a core reset, no set other than the written one taken
    * - ``framing``
-     - Four swaths (3, 2, 0 and 2 bands, both directions), 0 to 3 page tiles a position, empty and full clips, random
-       ready on every stream. Descriptors and pixel words as sent, no word read before its swath
+     - Four swaths (3, 2, 0 and 2 bands, both directions), 0 to 3 page tiles a position, empty and full clips, the
+       mirror bit, random ready on every stream. Descriptors and pixel words as sent, no word read before its swath.
+       Swaths end on their last word or on their input (1 and 2 of three, and 0 and 3 with the second seed), and the
+       swath of 0 bands ends a cycle after the one before it.
+   * - ``swath_end``
+     - No end on the output words alone, nor after the last beat while ``input_busy`` is high. An end on the last word
+       when the input came first. A swath and a pending set of 0 bands end a cycle apart and give two toggles and
+       two ``SWATH_DONE`` events, the second toggle after the acknowledge of the first. Three ends while the
+       acknowledge is held give one toggle, and one more once it is released.
    * - ``link_rx``, ``link_tx``
      - 1,000 words in 1,000 cycles on each link, then random gaps and back-pressure with no word lost
    * - ``link_resets``
      - 20 resets of one side alone in mid-traffic on both FIFOs, words in order with at most one gap for each reset
 
-The runs above were made before revision D. The testbench does not yet connect the done acknowledge or the
-sequencer's new swath-end inputs (``input_taken``, ``input_busy``), and on revision D's RTL its ``registers``,
-``commit``, ``set_over_clear`` and ``framing`` runs fail, ``framing`` with both seeds.
+All runs are as expected on revision D's RTL, in 74 s. Copies of ``ovf_seq`` that end a swath on the output count
+alone or send the toggle at every end without the acknowledge fail ``framing`` and ``swath_end``, and a copy without
+the rejection fails ``commit``.
 
 Not covered: MTBF, resets shorter than the interface document's minimum, and the crossings on the netlist, which wait
 for the layout.

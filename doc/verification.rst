@@ -223,14 +223,17 @@ The release mutants check left two survivors. One is now proved equivalent and t
 
 - An empty position's turn, rule and clip fields (``ovf_seq.sv``, ``next_tile``, mutant 0) left at the registers'
   values instead of zero. This mutant is equivalent at the ports of the sequencer, transposer and compositor, and so
-  at the chip's ports. ``empty_fields_induction`` below proves it. Revision B's draw holds the same two survivors
-  (r22), the mirror bit among the empty position's fields, and ``mirror_empty_fields_induction`` proves that case.
+  at the chip's ports. Revision B's draw holds the same two survivors (r22), with the mirror bit among the empty
+  position's fields. ``empty_fields_induction`` below proves the mutant with the mirror bit on revision D's RTL.
+  Revision B's own copy was proved by ``mirror_empty_fields_induction``, which runs at commit 09214f1.
 - Row shear 1's early clearance (``ovf_rowshear.sv``, ``ahead_cleared``, mutant 111) recorded only when the head
   segment's own clearance was recorded ahead. ``ahead_induction`` proves the mutant equivalent at row shear 1's ports
   under one rule. The rule is that a clearance seen for the next segment, while the head segment was cleared only at
   its first beat, still stands at the head segment's last beat. ``ahead_space_induction`` proves the rule as long as
-  the column shear's ``closed`` does not rise while a segment streams. The core breaks that premise after a swath
-  ends early (see "Early swath end"), so the rule does not hold in the core and the mutant stays open.
+  the column shear's ``closed`` does not rise while a segment streams. The core of revisions A to C1 breaks that
+  premise after a swath ends early (see "Early swath end"), so the rule does not hold there. Revision D ends a swath
+  only once row shear 1 and the column shear are idle, but the premise has not been proved for its core, so the
+  mutant stays open.
 
 We also checked that rule in simulation. A monitor was bound to row shear 1 in a separate build of the main bench and
 was not committed. Over the bench's twelve runs a clearance for the next segment was recorded in 686 segments that
@@ -243,10 +246,11 @@ Equivalence proofs
 ------------------
 
 ``tests/equiv/run_equiv.sh`` runs every proof, each under a time limit, and passes a proof only on its expected
-verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, and all twelve passed in
-88 s on revision A's RTL and revision B's patched copy.
-The revision B proofs read the patched copy, so ``make mirror-source`` must run first. Without it they fail.
-The script is not part of CI.
+verdict. An undecided proof fails. With no arguments it runs the proofs in the table below, and all ten passed in
+91 s on revision D's RTL. Revision B's two proofs, ``mirror_xpose_stream`` and ``mirror_empty_fields_induction``,
+read a patched copy of ``rtl/`` that ``make mirror-source`` can no longer make, since the patches are merged. They run
+at commit 09214f1 and passed there again in 3 s and 18 s. On revision D the mirror is covered by ``xpose_stream``
+and ``empty_fields_induction``. The script is not part of CI.
 
 The first proof is the PDR miter of release 1.0. It builds two copies of the sequencer, transposer and
 compositor (``tests/equiv/tiles_copy.sv``) with Yosys and ``read_slang``. One copy reads ``rtl/`` and the other a
@@ -270,7 +274,7 @@ Each proof is limited to ``SBY_LIMIT`` seconds (1,200 by default). Mutant 0 is p
   transposer, starts both copies from all-zero flops and compares the same outputs as the PDR miter. Its invariant
   states that every register is equal in the two copies, with a few exceptions, listed below.
 
-  - An empty position's turn, rule and clip in the descriptor registers.
+  - An empty position's turn, mirror, rule and clip in the descriptor registers.
   - The byte selects and pixels of an empty position's one beat.
   - A RAM address while ``MEN`` is low.
   - The compositor's write data while no write is enabled.
@@ -278,21 +282,22 @@ Each proof is limited to ``SBY_LIMIT`` seconds (1,200 by default). Mutant 0 is p
 
   The compositor's beat count must also equal the count in the stream rules.
 
-The invariant must allow a slot that differs, because the unit harness leaves the output word count free. A swath
+The invariant must allow a slot that differs, because the unit harness leaves the output word count free, and with
+it the sequencer's other swath-end inputs (``input_taken``, ``input_busy``) and the done acknowledge. A swath
 could then end after the first page tile of a two-tile position, and the open position would take an empty
 position's beat into a slot. The proof shows that no write uses such a slot before it is written again. We did not
 check whether the core can reach that case. As in the PDR miter, the RTL's own assertions are left out.
 
 Mutant 111 is reduced, not proved. ``ahead_induction`` joins two copies of row shear 1
 (``tests/equiv/rowshear_ahead.sv``), the second with the mutant. It assumes the clearance rule above on the first
-copy and proves every output equal. ``ahead_bmc`` drops the rule, and the copies part at ``in_ready`` in step 17,
-after ``check_allowed`` falls inside a segment.
+copy and proves every output equal, ``swath_taken`` included. ``ahead_bmc`` drops the rule, and the copies part at
+``in_ready`` in step 17, after ``check_allowed`` falls inside a segment.
 
 The rule does not hold for the rotation unit alone. ``ahead_rotate_bmc`` (``tests/equiv/rotate_rule.sv``) holds the
 settings for the whole run and the descriptor for each position, and still breaks the rule in step 19. Its swath
 has zero bands, so the column shear counts the swath as written at its first write and ``closed`` rises inside row
-shear 1's first segment. In the core the sequencer sends no tile for a swath of zero bands, but ``closed`` can
-still rise inside a segment after a swath ends early.
+shear 1's first segment. In the core the sequencer sends no tile for a swath of zero bands, but in revisions A to
+C1 ``closed`` can still rise inside a segment after a swath ends early.
 
 ``ahead_space_induction`` (``tests/equiv/rowshear_space.sv``) narrows the rule down to ``closed``. It takes row
 shear 1 and the clearance unit (``ovf_colshear_space``) alone, and leaves the column pass's side of the clearance
@@ -309,7 +314,7 @@ Each proof has a check that must fail. ``xpose_stream_broken`` runs the stream r
 descriptor moves on at every beat. ``page_rule_bmc`` runs the two-copy harness on a page tile's merge rule with its
 low bit inverted. ``ahead_bmc`` is the check for ``ahead_induction`` and ``ahead_space_bmc`` for
 ``ahead_space_induction``. We also ran ``empty_fields_induction``, ``xpose_stream`` and ``ahead_space_induction`` by
-hand with smtbmc on Z3, and all three passed.
+hand with smtbmc on Z3, and all three passed on revision D's RTL (63 s, 9 s and 3 s).
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +326,9 @@ hand with smtbmc on Z3, and all three passed.
    * - ``page_rule``
      - A page tile's merge rule with its low bit inverted (PDR miter)
      - differs
-     - counterexample in frame 19, 8 s
+     - counterexample in frame 19, 10 s
    * - ``xpose_stream``
-     - None, the transposer's stream rules
+     - None, the transposer's stream rules, mirror included
      - proved
      - k-induction at depth 4, 3 s
    * - ``xpose_stream_broken``
@@ -331,29 +336,21 @@ hand with smtbmc on Z3, and all three passed.
      - differs
      - counterexample in step 7, 1 s
    * - ``empty_fields_induction``
-     - Mutant 0, with the stream rules assumed
+     - Mutant 0, mirror bit included, with the stream rules assumed
      - proved
-     - k-induction at depth 3, 13 s
+     - k-induction at depth 3, 16 s
    * - ``page_rule_bmc``
      - A page tile's merge rule with its low bit inverted
      - differs
-     - counterexample in step 19, 12 s
-   * - ``mirror_xpose_stream``
-     - None, revision B's transposer
-     - proved
-     - k-induction at depth 4, 3 s
-   * - ``mirror_empty_fields_induction``
-     - Mutant 0 in revision B, mirror bit included
-     - proved
-     - k-induction at depth 3, 12 s
+     - counterexample in step 19, 20 s
    * - ``ahead_induction``
      - Mutant 111, with the clearance rule assumed
      - proved
-     - k-induction at depth 4, 19 s
+     - k-induction at depth 4, 23 s
    * - ``ahead_bmc``
      - Mutant 111, with no rule
      - differs
-     - counterexample in step 17, 1 s
+     - counterexample in step 17, 2 s
    * - ``ahead_rotate_bmc``
      - None, the clearance rule on the rotation unit alone
      - differs
@@ -367,8 +364,8 @@ hand with smtbmc on Z3, and all three passed.
      - differs
      - counterexample in step 19, 3 s
 
-Mutant 111 stays a miss. The premise of ``ahead_space_induction`` does not hold in the core, so no proof of the
-clearance rule can pass there as the RTL stands.
+Mutant 111 stays a miss. The premise of ``ahead_space_induction`` does not hold in the core of revisions A to C1.
+Revision D removes the early swath end that broke it there, but no proof of the premise in D's core has been made.
 
 Early swath end
 ---------------
@@ -419,8 +416,8 @@ must pass. It was run on A only; the table's runs on B came from the uncommitted
 
 The interface document sets no limit on a pause of the input link, so the stimulus is legal and the fault is the
 design's. It affects any swath whose last positions hold nothing that a read waits for. A swath end that also waits
-until the rotation unit has written the swath's last beat would remove this case. No such change has been made, and
-whether the clearance rule could then be proved has not been checked.
+until the rotation unit has written the swath's last beat would remove this case. Revision D makes that change, and
+whether the clearance rule can then be proved in its core has not been checked.
 
 Assertions
 ----------
