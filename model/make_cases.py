@@ -125,6 +125,100 @@ def overwrite(generator):
     return [(settings, model.pack_swath(sheet, settings, bases))]
 
 
+# REVISION D CASES
+
+def full_tile(generator, rule=0):
+    turn = generator.randrange(4)
+    words = [0xF0 | (turn << 8) | (rule << 10), 31 << 5]
+    return words + [generator.randrange(1 << 16) for _ in range(model.TILE * model.TILE // 2)]
+
+
+def tiled_swath(generator, settings, bases, doubled=None):
+    # Every position holds one page tile with the whole clip, and position `doubled` of each band a second one.
+    words = []
+    order = (3, 2, 1, 0) if settings.direction else (0, 1, 2, 3)
+    for base in bases:
+        words.append(base & 0xFFFF)
+        for position in order:
+            count = 2 if position == doubled else 1
+            words.append(count)
+            for tile in range(count):
+                words += full_tile(generator, generator.randrange(4) if tile else 0)
+    return words
+
+
+def one_band(generator, background):
+    settings = model.Settings(bands=1, background=background)
+    return settings, tiled_swath(generator, settings, [0])
+
+
+def unserved_bands(bases):
+    served = [band for band, base in enumerate(bases) if all(base != other - model.FAR for other in bases)]
+    return [band for band in range(len(bases)) if band not in served]
+
+
+def back_to_back(generator):
+    # The last two bands serve no output column, so the first swath's output can be complete before they are read.
+    settings, bases = model.settings_for_swath(33.09, 232, 5, centre=(110, 89))
+    if unserved_bands(bases) != [3, 4]:
+        raise ValueError(f"back_to_back case lost its unserved bands: bases {bases}")
+    words = []
+    for base in bases:
+        words += [base & 0xFFFF, 0, 0, 0, 0]
+    return [(settings, words), one_band(generator, 0x33)]
+
+
+def long_negative(generator):
+    settings, bases = model.settings_for_swath(-45, 580, 16, centre=(700, 256))
+    if unserved_bands(bases) != [13, 14, 15]:
+        raise ValueError(f"long_neg45 case lost its unserved bands: bases {bases}")
+    return [(settings, tiled_swath(generator, settings, bases, doubled=1)), one_band(generator, 0x5C)]
+
+
+def pause_negative(generator):
+    swaths = workload(-45, random.Random(-45))
+    bases = model.band_bases(swaths[0][0], model.seam_free_width(-45))
+    if unserved_bands(bases) != [7]:
+        raise ValueError(f"pause_neg45 case lost its unserved last band: bases {bases}")
+    return swaths + [one_band(generator, 0x33)]
+
+
+def zero_pending(generator):
+    settings, words = one_band(generator, 0x33)
+    return [(settings, words), (model.Settings(bands=0, background=0x33), [])]
+
+
+COLUMN_LIMIT = 0x00B80000        # largest |COLUMN_STEP| of a swath of more than four bands
+
+
+def window_starts(settings):
+    # Each band's base is the window start M of its middle row.
+    step = model.wrap(settings.row2_step, model.STEP_BITS)
+    starts = []
+    for band in range(settings.bands):
+        shift = model.wrap(settings.row2_offset + (model.TILE * band + model.TILE // 2) * step)
+        starts.append((model.wrap(-shift) >> model.FRACTION) & ~1)
+    return starts
+
+
+def column_limit(generator):
+    swaths = []
+    for bands, column_step, direction, column_offset, background in (
+            (8, COLUMN_LIMIT, 1, -48, 0x44),
+            (8, -COLUMN_LIMIT, 0, 48, 0xB4),
+            (4, 0x00C00000, 1, -48, 0x44)):
+        settings = model.Settings(column_offset=column_offset << model.FRACTION, column_step=column_step,
+                                  row2_step=0x0003EAB3, bands=bands, direction=direction, background=background)
+        swaths.append((settings, tiled_swath(generator, settings, window_starts(settings))))
+    return swaths
+
+
+def row_wrap(generator):
+    # t(X) passes 32,767 between columns 63 and 64 of every output row.
+    settings = model.Settings(column_offset=0x7FC0 << model.FRACTION, column_step=1 << model.FRACTION, bands=1)
+    return [(settings, tiled_swath(generator, settings, [0]))]
+
+
 # Page tiles of each band position, bands 0 and 1, as (turn, mirror, rule, clip). A clip is first pair, last pair,
 # first row and last row in the page frame, and most clip edges are odd. Each swath holds all eight orientations with
 # a clip that is not empty. The first swath ends on a position with two page tiles, so the second swath also shows
@@ -232,6 +326,12 @@ def main():
         "overwrite_pos45": lambda: overwrite(random.Random(45024)),
         "sparse": lambda: sparse(random.Random(5)),
         "mirror": lambda: mirror(random.Random(12)),
+        "back_to_back": lambda: back_to_back(random.Random(31)),
+        "long_neg45": lambda: long_negative(random.Random(-4516)),
+        "pause_neg45": lambda: pause_negative(random.Random(-4531)),
+        "zero_pending": lambda: zero_pending(random.Random(20)),
+        "column_limit": lambda: column_limit(random.Random(72)),
+        "row_wrap": lambda: row_wrap(random.Random(16)),
     }
     names = options.names or list(cases)
     unknown = [name for name in names if name not in cases]

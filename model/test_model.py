@@ -390,8 +390,10 @@ class Seams(unittest.TestCase):
 class Cases(unittest.TestCase):
 
     def test_cases_match_model(self):
-        names = ["workload_pos45", "workload_neg45", "turns", "residues", "small", "sparse"]
-        for name in names:
+        swath_counts = {"workload_pos45": 1, "workload_neg45": 1, "turns": 1, "residues": 1, "small": 2, "sparse": 1,
+                        "back_to_back": 2, "long_neg45": 2, "pause_neg45": 2, "zero_pending": 2, "column_limit": 3,
+                        "row_wrap": 1}
+        for name in swath_counts:
             with self.subTest(case=name):
                 folder = CASES / name
                 writes = read_hex(folder / "settings.hex")
@@ -401,7 +403,7 @@ class Cases(unittest.TestCase):
                 self.assertEqual(model.run(writes, inputs), outputs)
 
                 swaths = [writes[start:start + 32] for start in range(0, len(writes), 32)]
-                self.assertEqual(len(swaths), 2 if name == "small" else 1)
+                self.assertEqual(len(swaths), swath_counts[name])
                 for swath in swaths:
                     self.assertEqual(swath[-1], model.COMMIT_WRITE)
                     addresses = [word >> 8 for word in swath[:-1]]

@@ -152,6 +152,8 @@ module overfall_tb;
   bit          input_on;
   int          input_gap_percent;
   int          input_gap_end;         // no pauses from this word on
+  int          input_hold_word;       // words from here on wait for input_hold_output
+  int          input_hold_output;     // output word that ends the hold
   bit          input_restart;
   int          input_restart_index;
   bit          input_ready_seen;
@@ -410,10 +412,10 @@ module overfall_tb;
     return index - first;
   endfunction
 
-  function automatic int last_band_first();
+  function automatic int last_band_first(input int swath);
     int first;
-    first = swath_input_first[swath_count - 1];
-    while (band_length(first) > 0 && first + band_length(first) < input_count)
+    first = swath_input_first[swath];
+    while (band_length(first) > 0 && first + band_length(first) < swath_input_first[swath + 1])
       first += band_length(first);
     return first;
   endfunction
@@ -513,7 +515,8 @@ module overfall_tb;
       end
       if (!li_valid || taken) begin
         if (input_on && input_next < input_limit
-            && (input_next >= input_gap_end || random_below(100) >= input_gap_percent)) begin
+            && (input_next >= input_gap_end || random_below(100) >= input_gap_percent)
+            && (input_next < input_hold_word || output_next >= input_hold_output)) begin
           li_valid = 1'b1;
           li_data = case_input[input_next];
         end else begin
@@ -1038,15 +1041,38 @@ module overfall_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input bit rows, input int link_mode);
+  // Link modes: 0 full rate, 1 random gaps on both links, 3 lo_ready bursts, 4 input pauses up to the last band,
+  // 5 input held after the first position word of the first swath's last band until that swath's output has left.
+  task automatic prepare_case(input string name, input int link_mode);
     load_case(name);
     if (failed)
       return;
+    input_on = 1'b0;
     input_gap_percent = (link_mode == 1) ? 30 : (link_mode == 4) ? 70 : 0;
-    input_gap_end = (link_mode == 4) ? last_band_first() : MAX_WORDS;
-    ready_mode = (link_mode == 4) ? 0 : link_mode;
+    input_gap_end = (link_mode == 4) ? last_band_first(swath_count - 1) : MAX_WORDS;
+    input_hold_word = (link_mode == 5) ? last_band_first(0) + 2 : MAX_WORDS;
+    input_hold_output = swath_output_first[1];
+    ready_mode = (link_mode >= 4) ? 0 : link_mode;
+    if (link_mode == 5)
+      fork
+        begin
+          wait (input_next == input_hold_word);
+          $display("%0.3f ns: input link held from word %0d", $realtime, input_hold_word);
+          wait (output_next >= input_hold_output);
+          $display("%0.3f ns: input link released after output word %0d", $realtime, output_next);
+        end
+      join_none
     start_clocks_and_reset(400.0);
     write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE);
+  endtask
+
+  task automatic run_case(input string name, input bit rows, input int link_mode);
+    prepare_case(name, link_mode);
+    if (!failed)
+      play_case(rows);
+  endtask
+
+  task automatic play_case(input bit rows);
     measure_rows = rows;
     row_cycles_max = 0;
     active_swath = 0;
@@ -1086,7 +1112,128 @@ module overfall_tb;
     end
   endtask
 
+  // The last three bands of long_neg45 serve no output column, so its output can be complete while more than a
+  // thousand of its input words are still on the link. BUSY falls only once they have all been read, and the next
+  // swath must not see them.
+  task automatic test_long_swath();
+    prepare_case("long_neg45", 0);
+    if (failed)
+      return;
+    start_swath(0, 1'b1);
+    wait_output(swath_output_first[1]);
+    if (mismatches != 0) begin
+      fail($sformatf("swath 0 has %0d wrong output words", mismatches));
+      return;
+    end
+    wait_status(STATUS_BUSY, 8'h00, 1000, "BUSY to fall after the swath's input");
+    if (input_next != swath_input_first[1])
+      fail($sformatf("swath 0 ended with %0d of its %0d input words taken", input_next, swath_input_first[1]));
+    repeat (4)
+      @(negedge li_clk);
+    if (!li_ready)
+      fail("li_ready low after the swath ended with its input read");
+    input_on = 1'b0;
+    expect_progress = 1'b0;
+    start_swath(1, 1'b1);
+    finish_swath(1);
+    expect_register(REG_IRQ_STATUS, IRQ_SWATH_DONE, "after the swath that follows");
+    clear_interrupts();
+  endtask
+
+  // A commit of more than four bands with |COLUMN_STEP| above 0x00B8_0000 is rejected, since the 128-line buffer
+  // cannot hold the rows that such a swath reads at once.
+  task automatic expect_long_swath_rejected(input logic [9:0] bands, input logic [31:0] column_step);
+    bit accepted;
+    bit aborted;
+    string what;
+    what = $sformatf("a commit of %0d bands at COLUMN_STEP %08h", bands, column_step);
+    write_register(REG_BANDS_LOW, bands[7:0]);
+    write_register(REG_BANDS_HIGH, {6'd0, bands[9:8]});
+    for (int i = 0; i < 4; i++)
+      write_register(8'h28 + 8'(i), column_step[8 * i +: 8]);
+    commit_attempt(1'b0, accepted, aborted);
+    if (accepted) begin
+      fail({what, " was accepted"});
+      return;
+    end
+    expect_register(REG_STATUS, 8'h00, {"after ", what});
+    expect_register(REG_IRQ_STATUS, IRQ_REJECT, {"after ", what});
+    if (!irq)
+      fail("irq low with REJECT set and enabled");
+    expect_register(REG_BANDS_LOW, bands[7:0], {"after ", what});
+    expect_register(REG_BANDS_HIGH, {6'd0, bands[9:8]}, {"after ", what});
+    for (int i = 0; i < 4; i++)
+      expect_register(8'h28 + 8'(i), column_step[8 * i +: 8], {"after ", what});
+    write_register(REG_IRQ_STATUS, IRQ_REJECT);
+  endtask
+
+  // Swath 0 of column_limit is the set that the rejected commits start from. Its swaths, at the limit in both
+  // directions and 4 bands above it, are then bit-exact.
+  task automatic test_column_limit();
+    prepare_case("column_limit", 0);
+    if (failed)
+      return;
+    write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE | IRQ_REJECT);
+    write_swath_settings(0);
+    expect_long_swath_rejected(10'd8, 32'h00C0_0000);
+    expect_long_swath_rejected(10'd8, 32'hFF40_0000);
+    expect_long_swath_rejected(10'd5, 32'h00B8_0001);
+    expect_long_swath_rejected(10'd300, 32'hFF47_FFFF);
+    expect_long_swath_rejected(10'd1023, 32'h0100_0000);
+    if (failed)
+      return;
+    write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE);
+    play_case(1'b0);
+  endtask
+
   // REGISTERS RUN
+  // A 0-band set pending behind a one-band swath ends one clk_core cycle after it. Both ends must reach
+  // IRQ_STATUS, so the input starts at a different time in each try and the pair falls anywhere in apb_pclk's period.
+  // IRQ_STATUS is cleared only while the one-band swath waits for its input, since an end may be reported after a
+  // clear that came before it.
+  task automatic test_done_with_empty_pending();
+    logic [7:0] value;
+    int misses;
+    load_case("zero_pending");
+    if (failed)
+      return;
+    write_register(REG_IRQ_ENABLE, IRQ_SWATH_DONE);
+    misses = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      write_swath_settings(0);
+      open_swath_links(0, 1'b0);
+      commit_expect_taken();
+      write_swath_settings(1);
+      commit_expect_taken();
+      wait_status(STATUS_BUSY | STATUS_PENDING, STATUS_BUSY | STATUS_PENDING, 10, "a 0-band set to be pending");
+      clear_interrupts();
+      expect_register(REG_IRQ_STATUS, 8'h00, "before the one-band swath has its input");
+      #(attempt * 5.0 + random_below(1000) / 100.0);
+      input_on = 1'b1;
+      wait_output(swath_output_first[1]);
+      if (failed)
+        return;
+      wait_status(8'hFF, 8'h00, 20, "an idle core after a one-band swath and a 0-band one");
+      for (int i = 0; i < 10; i++) begin
+        read_register(REG_IRQ_STATUS, value);
+        if (value == IRQ_SWATH_DONE)
+          break;
+      end
+      $display("%0.3f ns: try %0d, IRQ_STATUS %02h and irq %b after two swath ends", $realtime, attempt, value, irq);
+      if (value != IRQ_SWATH_DONE || !irq)
+        misses++;
+      if (mismatches != 0)
+        fail($sformatf("one-band swath has %0d wrong output words", mismatches));
+      if (input_next != swath_input_first[1])
+        fail($sformatf("one-band swath ended after %0d of its input words", input_next));
+      input_on = 1'b0;
+      expect_progress = 1'b0;
+    end
+    clear_interrupts();
+    if (misses != 0)
+      fail($sformatf("SWATH_DONE and irq missing after %0d of 8 tries", misses));
+  endtask
+
   task automatic test_registers();
     logic [7:0] value;
     logic [7:0] expected [0:255];
@@ -1256,6 +1403,8 @@ module overfall_tb;
     drive_core_reset(1'b1);
     wait_status(8'hFF, 8'h00, 40, "the core to leave reset after a commit that started in rst_n");
     write_register(REG_IRQ_STATUS, IRQ_REJECT);
+
+    test_done_with_empty_pending();
   endtask
 
   // RESETS RUN
@@ -2161,6 +2310,8 @@ module overfall_tb;
     input_on = 1'b0;
     input_gap_percent = 0;
     input_gap_end = MAX_WORDS;
+    input_hold_word = MAX_WORDS;
+    input_hold_output = 0;
     input_restart = 1'b0;
     input_restart_index = 0;
     input_ready_seen = 1'b0;
@@ -2249,11 +2400,30 @@ module overfall_tb;
 
     case (test_name)
       "workload": run_case("workload_pos45", 1'b1, 0);
-      "workload_negative": run_case("workload_neg45", 1'b1, 0);
-      "turns": run_case("turns", 1'b0, 0);
+      "workload_negative": begin
+        run_case("workload_neg45", 1'b1, 0);
+        if (!failed)
+          test_long_swath();
+      end
+      "turns": begin
+        run_case("turns", 1'b0, 0);
+        // The first swath's last two bands serve no output column, and a one-band swath is pending behind it.
+        if (!failed)
+          run_case("back_to_back", 1'b0, 0);
+      end
       "mirror": run_case("mirror", 1'b0, 0);
-      "residues": run_case("residues", 1'b0, 0);
-      "backpressure": run_case("small", 1'b0, 1);
+      "residues": begin
+        run_case("residues", 1'b0, 0);
+        // t(X) wraps at 16 integer bits inside every output row, which the RTL's assertions watch.
+        if (!failed)
+          run_case("row_wrap", 1'b0, 0);
+      end
+      "backpressure": begin
+        run_case("small", 1'b0, 1);
+        // The input link pauses inside a last band that no output reads, with a one-band swath pending.
+        if (!failed)
+          run_case("pause_neg45", 1'b0, 5);
+      end
       "overwrite": begin
         run_case("workload_neg45", 1'b0, 3);
         if (!failed)
@@ -2267,6 +2437,8 @@ module overfall_tb;
         // when the swath ends (design review DR31).
         if (!failed)
           run_case("workload_pos45", 1'b0, 4);
+        if (!failed)
+          test_column_limit();
       end
       "registers": test_registers();
       "resets": test_resets();

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs the chip bench with the RTL's concurrent assertions enabled. The sign-off bench check builds without
-# --assert, so the BIST_EN quiet-cycle and seven-cycle read assertions are only evaluated here.
+# --assert, although Verilator 5.046 evaluates concurrent assertions there too.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,10 +28,12 @@ if ! verilator --binary --timing --assert -j "$JOBS" -DFUNCTIONAL -Wno-fatal -Wn
 fi
 
 # RUNS
-# The pixel runs exercise the read-latency assertion, mbist the quiet cycles around BIST_EN.
+# The pixel runs exercise the read-latency assertion and the row walk (residues ends with a column shift that wraps),
+# mbist the quiet cycles around BIST_EN.
 passed=0
 failed=0
-for run in "+test=workload" "+test=workload_negative" "+test=backpressure" "+test=mbist" "+test=resets +seed=1"; do
+for run in "+test=workload" "+test=workload_negative" "+test=residues" "+test=backpressure" "+test=mbist" \
+    "+test=resets +seed=1"; do
   log="$BUILD/$(echo "$run" | tr -c 'a-z0-9=\n' '_').log"
   "$BUILD/obj/overfall_tb" $run +period_ns=8.695 > "$log" 2>&1
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
