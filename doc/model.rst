@@ -97,7 +97,7 @@ The narrowest rows are rare at small skew. In the swath at sheet column 0 at 0.3
 Cases
 -----
 
-``python3 model/make_cases.py`` writes ``tests/cases/`` in about 20 s, from fixed seeds. ``counts.hex`` holds 32-bit
+``python3 model/make_cases.py`` writes ``tests/cases/`` in about 26 s, from fixed seeds. ``counts.hex`` holds 32-bit
 words, the other files 16-bit words. Each swath's settings are 31 writes in address order, one for each byte of
 ``CONTROL``, ``BACKGROUND``, ``BANDS`` and the six shear registers, then the commit 0x0501. Output words cover all
 128 columns, including those past W, where many pixels come from the line buffer's ``BACKGROUND``.
@@ -149,6 +149,45 @@ words, the other files 16-bit words. Each swath's settings are 31 writes in addr
      - One page narrower than a position, so three of the band's four positions are empty. The mbist run takes it
        before test mode, to leave the transposer's output read pointer away from 0.
      - 327
+     - 2,048
+   * - ``back_to_back``
+     - 33.09, then 0
+     - 5 and 1
+     - The swath of ``settings_for_swath(33.09, 232, 5, centre=(110, 89))`` with every position empty, whose last
+       two bands serve no output column, then one band at base 0 with a page tile in every position
+     - 2,086
+     - 12,288
+   * - ``long_neg45``
+     - -45, then 0
+     - 16 and 1
+     - The swath of ``settings_for_swath(-45, 580, 16, centre=(700, 256))``, whose last three bands serve no output
+       column, with a page tile in every position and a second in position 1, then one band as above
+     - 43,261
+     - 34,816
+   * - ``pause_neg45``
+     - -45, then 0
+     - 8 and 1
+     - ``workload_neg45``, whose last band serves no output column, then one band as above
+     - 16,659
+     - 18,432
+   * - ``zero_pending``
+     - 0
+     - 1 and 0
+     - One band as above, then the same set with ``BANDS`` 0
+     - 2,061
+     - 2,048
+   * - ``column_limit``
+     - none
+     - 8, 8 and 4
+     - ``COLUMN_STEP`` 0.71875 (``DIRECTION`` 1), -0.71875 (``DIRECTION`` 0) and 0.75 with ``ROW2_STEP`` 0x0003_EAB3.
+       Each band's base is the window start M of its middle row, and every position holds a page tile.
+     - 41,220
+     - 40,960
+   * - ``row_wrap``
+     - none
+     - 1
+     - ``COLUMN_OFFSET`` 32,704 and ``COLUMN_STEP`` 1, so t(X) wraps at 16 integer bits in every output row
+     - 2,061
      - 2,048
 
 Tests

@@ -61,6 +61,20 @@ Cases
      - +45 degrees, 24 bands of three page strips, for the overwrite rule with links at full rate
    * - ``sparse``
      - One band at 2 degrees with a page narrower than a position, so three of its four positions are empty
+   * - ``back_to_back``
+     - 5 bands of empty positions at 33.09 degrees whose last two serve no output column, then one band of page
+       tiles with no skew
+   * - ``long_neg45``
+     - -45 degrees, 16 bands whose last three serve no output column, a page tile in every position and a second in
+       position 1, then one band with no skew
+   * - ``pause_neg45``
+     - ``workload_neg45``, whose last band serves no output column, then one band with no skew
+   * - ``zero_pending``
+     - One band with no skew, then a set of 0 bands
+   * - ``column_limit``
+     - 8 bands at ``COLUMN_STEP`` 0.71875 (``DIRECTION`` 1) and -0.71875 (``DIRECTION`` 0), then 4 bands at 0.75
+   * - ``row_wrap``
+     - One band whose column shift t(X) wraps from 32,767 to -32,768 between columns 63 and 64
 
 Bench runs
 ----------
@@ -75,25 +89,28 @@ Bench runs
        between consecutive output rows from the swath's first output row on) and ``FIGURE pixels_per_clock 2``;
        the activity for power and fails when row_cycles x P is over 160
    * - ``+test=workload_negative``
-     - ``workload_neg45`` bit-exact, with its row_cycles
+     - ``workload_neg45`` bit-exact, with its row_cycles, then ``long_neg45`` (see "Revision D bench")
    * - ``+test=turns``
-     - ``turns`` bit-exact
+     - ``turns`` bit-exact, then ``back_to_back`` bit-exact with both links at full rate
    * - ``+test=residues``
-     - ``residues`` bit-exact
+     - ``residues`` bit-exact, then ``row_wrap`` bit-exact
    * - ``+test=backpressure``
-     - ``small`` bit-exact with random ``lo_ready`` and gaps in ``li_valid``
+     - ``small`` bit-exact with random ``lo_ready`` and gaps in ``li_valid``, then ``pause_neg45`` bit-exact with the
+       input link held inside the first swath's last band
    * - ``+test=overwrite``
      - ``workload_neg45`` then ``workload_pos45`` bit-exact, with ``lo_ready`` low for 2 to 6 us between bursts of
        up to 80 ``lo_clk`` cycles, so that row shear 1 waits on the overwrite rule at many pairs of the column pass,
        then ``overwrite_pos45`` bit-exact with both links at full rate, then ``workload_pos45`` bit-exact with the
        input link paused on 70% of ``li_clk`` edges up to the last band, so that row shear 1 falls behind the column
-       pass (the pauses end before the last band, which keeps the case clear of DR31)
+       pass (the pauses end before the last band, which keeps the case clear of DR31), then the ``COLUMN_STEP``
+       limit: five rejected commits and ``column_limit`` bit-exact
    * - ``+test=registers``
      - Every register's reset value, access type and width, the settings written again from the top address down
        and read back, unmapped addresses, the error response, commits rejected while pending and in core reset (also
        one whose setup phase follows a fall of ``rst_n``), ``irq``. ``rst_n`` is released so that an ``apb_pclk``
        edge falls between the next two ``clk_core`` edges, and a ``STATUS`` read two ``apb_pclk`` periods after that
-       edge must still show ``CORE_RESET``.
+       edge must still show ``CORE_RESET``. Then ``zero_pending`` eight times, each of which must set ``SWATH_DONE``
+       and ``irq``.
    * - ``+test=resets +seed=1`` and ``+seed=2``
      - Each reset alone in mid-traffic (``rst_n`` also while page tiles stream through the transposer, in each swath
        of ``small``), an access in the first cycle after each reset ends, resets at their minimum length alone and
@@ -373,14 +390,14 @@ clearance rule can pass there as the RTL stands.
 Early swath end
 ---------------
 
-A swath ends on its output count alone. The column pass waits for a tap only where the tap lies inside its row's
-window, and for a band's base until the base has come. A band that serves no read, whose base the specification's
-rule places 200 columns away, is therefore waited for only until its first beat, and the rest of it can still be on
-the input link when the swath's last output word leaves. The sequencer then ends the swath. With a set pending it
-starts the next swath at once and reads the words left over as that swath's band and position words. The new
-settings reach the rotation unit while row shear 1 and the column shear still hold the old swath, and ``closed``
-follows the new band count. This is how ``closed`` rises inside a segment in the core. Revision B changes neither the
-swath end nor the rotation unit, and behaves the same.
+In the RTL of revisions A to C1 a swath ends on its output count alone. The column pass waits for a tap only where the
+tap lies inside its row's window, and for a band's base until the base has come. A band that serves no read, whose base
+the specification's rule places 200 columns away, is therefore waited for only until its first beat, and the rest of it
+can still be on the input link when the swath's last output word leaves. The sequencer then ends the swath. With a set
+pending it starts the next swath at once and reads the words left over as that swath's band and position words. The new
+settings reach the rotation unit while row shear 1 and the column shear still hold the old swath, and ``closed`` follows
+the new band count. This is how ``closed`` rises inside a segment in the core. Revision B changes neither the swath end
+nor the rotation unit, and behaves the same.
 
 It was first shown with a copy of the main bench that was built outside the repository and not committed, and the
 table below gives those runs. The copy can hold the input link from a given word for a given time, and a monitor
@@ -407,20 +424,14 @@ four empty positions), and the link was held from word 14,595, after the first p
        the same runs on B. In every run the design with the mutant stops at the same input and output word as A,
        with the same words, so the mutant does not show at the ports.
 
-The committed test ``make fault-dr31`` (``tests/faults/dr31.sh``) keeps the fault as a failing test. It applies
-``tests/faults/dr31_bench.patch`` to the chip bench (the link hold, a case ``link_pause`` that runs
-``workload_neg45`` twice, and the monitor of the rule and of each swath end), writes the case from the reference
-model (``tests/faults/dr31_case.py``) and builds the bench on the RTL of ``design.json`` (revision A) with the RTL's
-assertions enabled. A control run with no hold must pass, or the test reports itself broken. The second run holds
-the link for 100 us from input word 14,595 and fails: the first swath ends with 14,595 words taken, and the second
-gives no output word until the progress watch stops the run (input word 14,855, output word 16,384 of 32,768). The
-test prints ``PASS dr31`` only when both swaths are bit-exact with the hold, and is not part of ``make ci``, which
-must pass. It was run on A only; the table's runs on B came from the uncommitted copy.
+The main bench now holds this case in its ``backpressure`` run (``pause_neg45``, see "Revision D bench"). The link
+is held from word 14,595 until the first swath's last output word has left, and a one-band swath is pending behind
+it. The ``turns`` and ``workload_negative`` runs show the same early end with no pause at all, in a swath whose last
+two or three bands serve no output column.
 
 The interface document sets no limit on a pause of the input link, so the stimulus is legal and the fault is the
-design's. It affects any swath whose last positions hold nothing that a read waits for. A swath end that also waits
-until the rotation unit has written the swath's last beat would remove this case. No such change has been made, and
-whether the clearance rule could then be proved has not been checked.
+design's. It affects any swath whose last positions hold nothing that a read waits for. Whether the clearance rule
+can be proved once the swath end waits for the swath's input has not been checked.
 
 Assertions
 ----------
@@ -604,3 +615,107 @@ The reasons for 21, 95, 108 and 112 come from probe builds of the bench that wer
 are from ``signoff run signoff/overfall_metal.toml --only mutants --seed 2`` on C1's copy with the new bench. A
 mutant that reversed the priority of a ``BIST_END`` set over a write-1 clear in the same cycle would survive if it
 were drawn, because APB writes cannot be timed to that cycle from the pins, as for the other interrupt bits.
+
+Revision D bench
+----------------
+
+Revision D mends four faults of revisions A to C1 (design review DR31 to DR34). The bench checks each of them inside
+the twelve runs, at the pins and with the model's output words, and each check fails on the RTL of revision C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 38 30
+
+   * - Fault
+     - Run and case
+     - Check
+     - On C1's RTL
+   * - DR31 with no pause
+     - ``turns``, ``back_to_back``
+     - The first swath's 25 input words are offered at once, with the one-band set committed behind it. Both swaths
+       bit-exact.
+     - The second swath gives no output word: ``no link word moved for 300 us (input word 2086 of 2086, output word
+       10240 of 12288)``
+   * - DR31 with no swath behind
+     - ``workload_negative``, ``long_neg45``
+     - The 16-band swath bit-exact. When ``BUSY`` reads 0, all 41,200 of its input words have been taken, and
+       ``li_ready`` is high four ``li_clk`` cycles later. The one-band swath committed after it is bit-exact.
+     - ``swath 0 ended with 38995 of its 41200 input words taken``
+   * - DR31 with a pause
+     - ``backpressure``, ``pause_neg45``
+     - The input link is held after band 7's first position word (word 14,594) until output word 16,384 has been
+       taken at the pins, with the one-band set pending. Both swaths bit-exact.
+     - ``no link word moved for 300 us (input word 15131 of 16659, output word 16384 of 18432)``
+   * - DR32, lost ``SWATH_DONE``
+     - ``registers``, ``zero_pending``
+     - Eight tries of the one-band swath with a set of 0 bands committed behind it. After each, ``STATUS`` reads
+       0x00, ``IRQ_STATUS`` reads 0x01 within ten reads and ``irq`` is high. ``IRQ_STATUS`` is cleared while the swath
+       waits for its input, since a mended design may report an end after a clear that came before it.
+     - ``SWATH_DONE and irq missing after 7 of 8 tries``
+   * - DR33, line-buffer limit
+     - ``overwrite``, ``column_limit``
+     - Five commits rejected, then the case's three swaths bit-exact
+     - ``a commit of 8 bands at COLUMN_STEP 00c00000 was accepted``
+   * - DR34, row wrap
+     - ``residues``, ``row_wrap``
+     - Bit-exact with no RTL assertion
+     - ``Assertion failed in overfall_tb.dut.u_core.u_rotate.u_colshear.u_pairs`` (line 685, "ROW LOW CHANGE") at
+       509.2 us
+
+The cases come from ``model/make_cases.py``, which stops if a case loses the unserved bands that it relies on.
+
+- ``back_to_back`` is the swath of ``settings_for_swath(33.09, 232, 5, centre=(110, 89))`` with bases 195, 196, 151, -49
+  and -49, whose positions are all empty, followed by one band at base 0 with a page tile in every position and
+  ``BACKGROUND`` 0x33.
+- ``long_neg45`` is the swath of ``settings_for_swath(-45, 580, 16, centre=(700, 256))``, whose last three bands take
+  base 169. On C1's RTL its 32,768 output words leave while 2,205 of its input words are still on the link, and ``BUSY``
+  has fallen.
+- ``pause_neg45`` holds the link in the bench's link mode 5. Words from the held word on are offered only once the
+  output count has reached the first swath's end, so the hold lasts as long as the design needs to send that swath and
+  no fixed time is assumed. The case is the one that the earlier ``make fault-dr31`` test held for 100 us, with the
+  second swath cut to one band.
+- In ``zero_pending`` the input of try n starts 5n ns plus up to 10 ns after ``IRQ_STATUS`` is cleared, so the two swath
+  ends fall at different points of the ``apb_pclk`` period. On C1's RTL only an ``apb_pclk`` edge between the two ends,
+  8.7 ns apart, lets the bit through, and only try 7 passed.
+- The rejected commits start from the first swath of ``column_limit`` and change ``BANDS`` and ``COLUMN_STEP``: 8 and
+  0x00C0_0000 (the failing case of DR33), 8 and 0xFF40_0000, 5 and 0x00B8_0001, 300 and
+  0xFF47_FFFF, and 1023 and 0x0100_0000. After each, ``apb_pslverr`` is high, ``STATUS`` reads 0x00, ``IRQ_STATUS`` 0x02
+  with ``irq`` high, and the written bytes read back.
+- ``column_limit`` takes ``COLUMN_OFFSET`` -48 at the positive steps and +48 at the negative one, ``ROW2_STEP``
+  0x0003_EAB3 and no row shear 1. Each band's base is the window start M of its middle row (-2 for bands 0 to 3, -4 for
+  bands 4 to 7), so at 0.71875 and 0.75 every read with weight lies 0 to 127 columns from its window start, and at
+  -0.71875 from -2 to 129.
+- ``row_wrap`` has ``BACKGROUND`` 0 and reads rows far outside the swath, so every output word is 0 whatever the row
+  walk does. The check is the RTL's assertion. Verilator 5.046 evaluates concurrent assertions without ``--assert`` too,
+  so the sign-off bench check fails on it as well as ``tests/run_assertions.sh``, which now runs ``residues``.
+
+With revision D's RTL and its ``REVISION`` and ``IDCODE`` values, ``signoff run signoff/overfall.toml --only
+design,bench -j 3`` passed all twelve runs in 75 s, build included, and ``tests/run_assertions.sh`` passed its six
+runs. On C1's RTL that script fails ``residues`` on the assertion and ``workload_negative`` and ``backpressure`` on
+their DR31 checks. The twelve runs simulate for 17.8 s together, against 12.3 s before the new cases. The runs that
+gained a case took these wall times, with other jobs running on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, C1's RTL (s)
+     - With the new case, D's RTL (s)
+   * - ``workload_negative``
+     - 0.38
+     - 1.03
+   * - ``turns``
+     - 0.28
+     - 0.54
+   * - ``residues``
+     - 0.18
+     - 0.53
+   * - ``backpressure``
+     - 0.30
+     - 0.68
+   * - ``overwrite``
+     - 4.36
+     - 6.40
+   * - ``registers``
+     - 0.11
+     - 0.57

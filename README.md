@@ -125,10 +125,13 @@ Open:
 - The frozen check counts a cell with no signal connection as removed, though base_layers finds it in place. C1's
   edit therefore keeps every tie net loaded (it moves one input of a free spare onto a tie net that would be left
   empty); r27's and r28's C1 had two such tie cells.
-- DR31 (every revision): a swath can end before its input has all been read when the input link pauses inside a
-  swath and a band is read by no output. Not fixed; the integration notes ask the controller not to pause the link
-  within a swath. `make fault-dr31` keeps it as a failing test (run on A's RTL: the control run passes, and with the
-  link held for 100 us inside the first of two swaths the second gives no output word). It is not part of `make ci`.
+- DR31 (every revision): a swath can end before its input has all been read when its last bands are read by no
+  output, with or without a pause of the input link, so the integration notes' rule of no pause within a swath does
+  not avoid it. Not fixed. The bench holds it as failing checks in its `turns`, `workload_negative` and
+  `backpressure` runs, and three further faults of the RTL in `rtl/` in its `registers` (a lost `SWATH_DONE` when
+  two swath ends are one `clk_core` cycle apart), `overwrite` (the line buffer stalls for good at `COLUMN_STEP` 0.75
+  in a swath of 8 bands) and `residues` runs (the column shear's row walk across the 16-bit wrap). These six runs
+  fail on the RTL in `rtl/`, as the verification plan gives under "Revision D bench".
 - Mutant 111 stays a listed miss: its clearance rule is false in the core because of DR31, so it cannot be proved
   there, and the design fails in the same way with or without the mutant.
 - A second mutant draw (`--seed 2`) on C1's copy missed the bars (23 of 30, 13 of 20 in control). The bench's new
@@ -147,7 +150,7 @@ Open:
 - `duplicates` pairs C1's edit script with B's (the lookup procedures), C's stage with B's commit step (placement
   and rerouting), the new proof harness with the other harnesses and the unit wiring, and, as before, B's repair
   with A's ECO script and flow/clock_groups.tcl with flow/test_clock.tcl. The kit's simulation model list stands
-  in five test scripts, `tests/faults/dr31.sh` among them. B's and A's scripts keep their content so
+  in four test scripts. B's and A's scripts keep their content so
   that their stages stay up to date.
 
 ## Documents
@@ -180,7 +183,6 @@ the four, then each revision's full sign-off, shift IR runs (`make ir-shift`) an
 (`make signoff-scripts`), A with B and then C with C1. With every stage up to date it takes 2 h 10 min at
 THREADS=16 (r27 and r30). From an empty build folder add A's stages (r20: 2 h 54 min for A alone at 8 threads)
 and B's, C's and C1's (C's took 11 minutes and C1's 13 after its synthesis, at 8 threads in r25).
-`make fault-dr31` runs the failing test of known fault DR31.
 
 ## Test command
 
