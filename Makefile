@@ -78,7 +78,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
+.PHONY: all synth floorplan pdn scan place chains cts output_link test_clock shift_hold grt route eco eco_fix final views views-only gds gds-stream scan-chains picture early check-flow check-floorplan ci signoff clean
 
 all: place
 
@@ -130,8 +130,13 @@ eco: route
 	$(call stage,eco,$(FLOW_BUILD)/route.stamp flow/setup.tcl flow/corners.tcl flow/clock_groups.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_record.tcl flow/eco_commit.tcl flow/eco_shift.tcl $(SDC) $(SHIFT_SDC),$(ECO_SETTINGS),$(ECO_ROUNDS))
 	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/eco_summary.txt
 
-final: eco
-	$(call stage,final,$(FLOW_BUILD)/eco.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
+# A last round on the extracted database that only sizes cells (flow/eco_fix.tcl).
+eco_fix: eco
+	$(call stage,eco_fix,$(FLOW_BUILD)/eco.stamp flow/setup.tcl flow/corners.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco_fix.tcl flow/eco_record.tcl flow/eco_commit.tcl $(SDC),$(ECO_SETTINGS) ECO_FIX_SETUP_MARGIN ECO_FIX_SLEW ECO_FIX_BUFFER,( ECO_TARGET=eco_fix $(OPENROAD) flow/eco_fix.tcl && EXTRACT_STAGE=eco_fix $(OPENROAD) flow/extract.tcl ))
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/reports/eco_fix_summary.txt
+
+final: eco_fix
+	$(call stage,final,$(FLOW_BUILD)/eco_fix.stamp flow/setup.tcl flow/final.tcl,$(ROUTE_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 # Hand-off views of the final database in $(FLOW_BUILD)/views: parasitics and a timing view for each sign-off
 # corner, one session a corner, the abstract, both netlists, the constraints of every mode and the filled GDS.

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage eco
+load_stage eco_fix
 set block [ord::get_db_block]
 file mkdir $build_dir/final
 
