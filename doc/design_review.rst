@@ -299,15 +299,15 @@ stages of C and C1 run at commit 09214f1.
      - C1's design and bench checks.
    * - DR31
      - A swath ends when its output word count is reached. A band that no output reads is waited for only at its
-       first beat, so with the input link paused the last output word can leave while the rest of that band is
-       still to come. The sequencer then ends the swath, and a pending set takes the leftover input words as the
+       first beat, so with or without a pause of the input link the last output word can leave while the rest of
+       that band is still to come. The sequencer then ends the swath, and a pending set takes the leftover input words as the
        next swath's first. Row shear 1 then sees ``closed`` rise inside a segment, which is why mutant 111's
        clearance rule does not hold in the core of revisions A to C1.
      - High
      - Fixed in revision D. A swath ends only once its last output word has entered the output link's FIFO and all
        of its own input words have been read from the link and gone through row shear 1 into the line buffer,
        whatever the input link's pauses.
-     - The bench, see the verification plan, "Revision D bench". Not run yet.
+     - The bench, see the verification plan, "Revision D bench".
 
 Revision D
 ----------
@@ -330,7 +330,7 @@ Revision D mends DR31 and the three further faults of revisions A to C1 given be
      - Medium
      - The toggle has an acknowledge from the APB side. One toggle is in flight at a time, and ends that come
        meanwhile are sent as one more toggle, so every swath end sets ``SWATH_DONE``.
-     - The bench, see the verification plan, "Revision D bench". Not run yet.
+     - The bench, see the verification plan, "Revision D bench".
    * - DR33
      - A swath of 8 bands at ``COLUMN_STEP`` 0.75. In a swath of more than 128 rows one output row reads about
        127 x 0.75 + 2 rows at once, and a band that arrives position by position needs up to 31 rows more, so
@@ -340,7 +340,7 @@ Revision D mends DR31 and the three further faults of revisions A to C1 given be
        rejected like any rejected commit, and the specification's range says so. The chip does not process such a
        swath but rejects it. 0.71875 leaves room above sin 45 degrees (0.7071), so every rotation within 45
        degrees is accepted, and swaths of up to four bands take any ``COLUMN_STEP`` from -1 to 1.
-     - The bench, see the verification plan, "Revision D bench". Not run yet.
+     - The bench, see the verification plan, "Revision D bench".
    * - DR34
      - t(X) wraps from 32767 to -32768 along an output row. The two rows of a pair can then lie on either side of
        the 16-bit wrap, and the signed compare that picks the pair's low row takes the higher one, so the row walk
@@ -348,4 +348,4 @@ Revision D mends DR31 and the three further faults of revisions A to C1 given be
      - Low
      - Rows of the column shear wrap at 16 bits, as every sum wraps at 40, and the pair's low row is chosen by the
        sign of the 16-bit difference of its two rows.
-     - The bench, see the verification plan, "Revision D bench". Not run yet.
+     - The bench, see the verification plan, "Revision D bench".

@@ -288,17 +288,15 @@ Each check was also seen to fail outside its ``assertRaises``: the drift check w
 W + 2, the window distance with a base moved 400 columns, the unserved band with every base moved by ``FAR``, and the
 case test on a copy of ``turns`` with one output bit flipped.
 
-Revision B
+Mirror bit
 ----------
 
-``eco/mirror/model.patch`` gives revision B's copy of the model the mirror bit. ``take_position`` reads bit [12] of
-tile word 0, and ``turn_source`` and ``turn_target`` take it as a fourth argument that reverses the page column after
-the turn. ``Page`` has a ``mirror`` field, which ``Page.source`` applies to the page's own width, and the packer sets
-bit [12] from it. With the bit clear every function gives revision A's result, and the patched generator writes every
-case of ``tests/cases/`` bit for bit as committed.
+The model has revision B's mirror bit. ``take_position`` reads bit [12] of tile word 0, and ``turn_source`` and
+``turn_target`` take it as a fourth argument that reverses the page column after the turn. ``Page`` has a ``mirror``
+field, which ``Page.source`` applies to the page's own width, and the packer sets bit [12] from it. With the bit clear
+every function gives revision A's result.
 
-The patched ``make_cases.py`` writes the ``mirror`` case only when it is named, into the folder that ``--folder``
-gives (``make mirror-cases`` writes it to ``eco/mirror/cases/``). It builds page tiles directly rather than from a
+``make_cases.py`` writes the ``mirror`` case with the others. It builds page tiles directly rather than from a
 sheet, so that it can send clips with odd edges and empty clips.
 
 .. list-table::
@@ -319,8 +317,7 @@ sheet, so that it can send clips with odd edges and empty clips.
      - 6,035
      - 8,192
 
-The patched ``test_model.py`` adds four tests to the 19, and runs from the project root because it reads
-``eco/mirror/cases/``. ``python3 build/mirror/src/model/test_model.py`` runs the 23 in about 70 s.
+Four tests of ``test_model.py`` cover the mirror bit.
 
 - ``test_eight_orientations`` checks every sheet pixel of a full tile against the interface document's table of
   eight orientations, that the eight images differ, and that ``mirror`` 0 gives the quarter turn alone.
@@ -331,5 +328,5 @@ The patched ``test_model.py`` adds four tests to the 19, and runs from the proje
 - ``test_mirror_case`` reproduces the ``mirror`` case word for word, and checks that it holds all eight orientations
   in both directions, odd clips, empty clips and positions with two page tiles.
 
-The new tests failed on the unpatched model, on a copy whose ``turn_target`` reverses the page row instead of the
+These tests failed on a model without the bit, on a copy whose ``turn_target`` reverses the page row instead of the
 column, and on a copy of the ``mirror`` case with one output bit flipped.

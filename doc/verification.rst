@@ -387,49 +387,16 @@ Revision D removes the early swath end that broke it there, but no proof of the 
 Early swath end
 ---------------
 
-In the RTL of revisions A to C1 a swath ends on its output count alone. The column pass waits for a tap only where the
-tap lies inside its row's window, and for a band's base until the base has come. A band that serves no read, whose base
-the specification's rule places 200 columns away, is therefore waited for only until its first beat, and the rest of it
-can still be on the input link when the swath's last output word leaves. The sequencer then ends the swath. With a set
-pending it starts the next swath at once and reads the words left over as that swath's band and position words. The new
-settings reach the rotation unit while row shear 1 and the column shear still hold the old swath, and ``closed`` follows
-the new band count. This is how ``closed`` rises inside a segment in the core. Revision B changes neither the swath end
-nor the rotation unit, and behaves the same.
+In the RTL of revisions A to C1 a swath ends on its output count alone. A band that serves no read is waited for only
+until its first beat, so the rest of it can still be on the input link when the swath's last output word leaves, and a
+pending set then reads the leftover words as its own. The new settings reach the rotation unit while row shear 1 and
+the column shear still hold the old swath, which is how ``closed`` rises inside a segment in those cores and why mutant
+111's clearance rule is false there.
 
-It was first shown with a copy of the main bench that was built outside the repository and not committed, and the
-table below gives those runs. The copy can hold the input link from a given word for a given time, and a monitor
-bound to row shear 1 reports each break of the clearance rule. Band 7 of ``workload_neg45`` serves no read. It is five words from word 14,593 (the band word and
-four empty positions), and the link was held from word 14,595, after the first position word.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Input link held
-     - Result
-   * - ``workload_neg45``
-     - from word 14,595 to the end
-     - All 16,384 output words are bit-exact and the swath ends at 287.9 us, with row shear 1 inside band 7 and the
-       column shear active. The chip has taken 14,595 of 14,598 input words.
-   * - ``workload_neg45`` twice, on A and on B
-     - 100 us from word 14,595
-     - The first swath ends as above. The second gives no output word, and the progress watch stops the run with
-       14,855 input words taken.
-   * - ``workload_neg45``, then its first seven bands as a second swath, on A, on A with mutant 111 and on B
-     - 66.0 to 79.5 us from word 14,595, in steps of 0.5 us
-     - The rule breaks at the first swath's end in 6 of the 28 runs on A (68.0 to 71.0 us, except 69.5 us) and in
-       the same runs on B. In every run the design with the mutant stops at the same input and output word as A,
-       with the same words, so the mutant does not show at the ports.
-
-The main bench now holds this case in its ``backpressure`` run (``pause_neg45``, see "Revision D bench"). The link
-is held from word 14,595 until the first swath's last output word has left, and a one-band swath is pending behind
-it. The ``turns`` and ``workload_negative`` runs show the same early end with no pause at all, in a swath whose last
-two or three bands serve no output column.
-
-The interface document sets no limit on a pause of the input link, so the stimulus is legal and the fault is the
-design's. It affects any swath whose last positions hold nothing that a read waits for. A swath end that also waits
-until the rotation unit has written the swath's last beat would remove this case. Revision D makes that change, and
-whether the clearance rule can then be proved in its core has not been checked.
+Revision D ends a swath only once its own input has gone through row shear 1 and the column shear has closed it (the
+specification, "Sequencer"). The ``turns``, ``workload_negative`` and ``backpressure`` runs check the end with no pause,
+with no swath behind and with a pause of the link (see "Revision D bench"). Whether the clearance rule can now be
+proved in the core has not been checked, and mutant 111 still survives the default draw.
 
 Assertions
 ----------

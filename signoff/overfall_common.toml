@@ -51,8 +51,8 @@ name = ["u_pad_li_ready/pad", "u_pad_lo_clk/pad", "u_pad_lo_valid/pad", "u_pad_l
 reason = "The board loads these output pads with 3 pF (link), 10 pF (APB, irq, and lo_data in scan test) and 8 pF (jtag_tdo, the TAP header), above their Liberty max_capacitance (2.1 pF at the slow corner, 6.5 pF at the fast one) but inside their delay tables, which reach 15 pF for the output pads and 10 pF, with their own pin, for the tri-state pad behind jtag_tdo."
 
 [[timing.offset]]
-name = ["u_core.u_link_rx.captured_*_reg", "u_core.u_link_rx.link_ready_reg", "u_core.u_link_tx.link_data[*]_reg", "u_core.u_link_tx.link_valid_reg", "u_core.u_link_tx.skid_*_reg", "u_core.u_link_tx.u_fifo.read_data[*]_reg"]
-reason = "li_clk has two trees that are not balanced to each other: a shallow west tree for link receive and li_ready, and an east tree for link transmit and the lo_clk forward. Their port registers are clocked apart from the clock's mean arrival by design, and the link budgets count from the pins. In test mode the east tree's flops, whose FIFO read side ends scan chains, follow the east trunk."
+name = ["u_core.u_link_rx.captured_*_reg", "u_core.u_link_rx.link_ready_reg", "u_core.u_link_rx.u_fifo.storage[*]_reg", "u_core.u_link_west_reset_sync.second_stage_reg", "u_core.u_link_tx.link_data[*]_reg", "u_core.u_link_tx.link_valid_reg", "u_core.u_link_tx.skid_*_reg", "u_core.u_link_tx.u_fifo.read_data[*]_reg"]
+reason = "li_clk has two trees that are not balanced to each other: a shallow west tree for link receive and li_ready, and an east tree for link transmit and the lo_clk forward. Their port registers are clocked apart from the clock's mean arrival by design, and the link budgets count from the pins. A scan chain that starts in the west link domain takes its first flop's scan input from li_data, so a receive FIFO word flop or the west reset synchronizer can be a port register too. In test mode the east tree's flops, whose FIFO read side ends scan chains, follow the east trunk."
 
 [[timing.offset]]
 name = ["u_core.u_tap.tdo_reg", "u_core.u_tap.tdo_enable_reg"]
