@@ -569,7 +569,8 @@ that its sign-off judged. Their other views were not compared one by one as A's 
 
 Not checked:
 
-- revision D's views, which no run has yet compared with the files that its sign-off judges
+- revision D's views other than the GDS, which is byte for byte the file that its sign-off judged in r34 and r35
+  (the SHA-256 in sign-off's report), written by ``make views-only`` on r33's final database
 
 - the models' setup and hold checks at the inputs, and the models in any timer other than OpenSTA
 - the abstract in any tool but OpenROAD, whose obstructions are the layout's shapes widened and merged by the tool's

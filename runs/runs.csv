@@ -36,3 +36,6 @@ r29,2026-12-25,16d7f9a (make metal and make signoff-c1 from a clean checkout; st
 r30,2026-12-26,cf516cf (make signoff from a clean checkout; all stages up to date),signoff (A with B; C with C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF OPEN for A (28 passed); B (29); C (29) and C1 (29) with only the tool: rows; frozen B 5 of 5; C 9 of 9; C1 6 of 6 with base_layers; goals C 912 cells and 549 nets; C1 0 cells and 64 nets; own scripts and IR table pass on all four; every figure equal to r27's and r29's; 2 h 10 min at 16 threads
 r31,2026-12-26,cf516cf (signoff run --release on r30's build of C1),signoff (release C1),0.173,0.000,0.055,0 (global route),0,904239,54.8,SIGNOFF FAIL: 30 checks passed; only routing's top_layer fails (a release takes no pending row); goals (0 cells; 64 nets) and record pass; 27 min
 r32,2026-12-26,b9fc784 with the new bench (bench checks on r30's netlists),bench (mutants; gatesim),n/a,n/a,n/a,n/a,n/a,n/a,n/a,new checks in the main bench's twelve runs; seed-2 draw on C1 from 23 of 30 and 13 of 20 to 28 of 30 and 14 of 20; gatesim 24 of 24 on A; B; C and C1; default draw on A 29 of 30 and 19 of 20; full sign-off not run with the new bench
+r33,2026-12-26,77254f5 (RTL of revision D; make gds from an empty build folder) then 31fee10 (eco_fix),gds,0.144,0.000,0.074,0 (global route),0,888579,54.4,revision D laid out from its RTL; three functional ECO rounds left ready_held at -0.654 ns behind sg13g2_nand3_1 gates on 290 um wires; the new eco_fix stage (29 buffers at slow drivers) gives +0.144 ns; six eco_fix tries recorded; about 1 h 36 min at 12 threads
+r34,2026-12-26,31fee10 (make signoff on r33's build),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF FAIL (27 passed): clocks port_skew li_clk 0.631 ns at a receive FIFO flop that heads a scan chain; routing's top_layer under its tool: row; shift IR table passes (whole 0.419%; worst group 3 0.833%); own scripts pass; about 1 h 10 min at 14 threads
+r35,2026-12-26,4399774 (signoff run on r33's build after the li_clk offset list fix),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF OPEN (28 passed) with only the tool: row; clocks 44 of 44; functional IR 1.227%; 87.0 mW; 40 min at 12 threads

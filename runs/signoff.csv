@@ -1,21 +1,21 @@
 name,figure,value
 overfall,bench_pixels_per_clock,2
 overfall,bench_row_cycles,74
-overfall,cell_area_um2,888310
+overfall,cell_area_um2,888579
 overfall,core_area_um2,5.61761e+06
 overfall,die_area_um2,9.7969e+06
-overfall,excepted_endpoints,15780
+overfall,excepted_endpoints,15856
 overfall,exceptions,29
-overfall,hold_slack_ns,0.055759
+overfall,hold_slack_ns,0.080032
 overfall,max_delays_ns,8
 overfall,multicycles,2
 overfall,period_ns,8.695
-overfall,power_mw,85.465
+overfall,power_mw,86.9607
 overfall,row_cycles_x_p,148
-overfall,setup_slack_ns,0.17492
-overfall,synth_cells,40092
-overfall,timed_endpoints,84928
-overfall,wire_length_um,3.82607e+06
+overfall,setup_slack_ns,0.144333
+overfall,synth_cells,40280
+overfall,timed_endpoints,85118
+overfall,wire_length_um,3.79407e+06
 overfall-metal,bench_pixels_per_clock,2
 overfall-metal,bench_row_cycles,74
 overfall-metal,cell_area_um2,904239
