@@ -39,3 +39,4 @@ r32,2026-12-26,b9fc784 with the new bench (bench checks on r30's netlists),bench
 r33,2026-12-26,77254f5 (RTL of revision D; make gds from an empty build folder) then 31fee10 (eco_fix),gds,0.144,0.000,0.074,0 (global route),0,888579,54.4,revision D laid out from its RTL; three functional ECO rounds left ready_held at -0.654 ns behind sg13g2_nand3_1 gates on 290 um wires; the new eco_fix stage (29 buffers at slow drivers) gives +0.144 ns; six eco_fix tries recorded; about 1 h 36 min at 12 threads
 r34,2026-12-26,31fee10 (make signoff on r33's build),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF FAIL (27 passed): clocks port_skew li_clk 0.631 ns at a receive FIFO flop that heads a scan chain; routing's top_layer under its tool: row; shift IR table passes (whole 0.419%; worst group 3 0.833%); own scripts pass; about 1 h 10 min at 14 threads
 r35,2026-12-26,4399774 (signoff run on r33's build after the li_clk offset list fix),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF OPEN (28 passed) with only the tool: row; clocks 44 of 44; functional IR 1.227%; 87.0 mW; 40 min at 12 threads
+r36,2026-12-26,f977da3 (signoff run --only mutants --seed 2 on D's RTL),mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,seed-2 draw on revision D: 93.3% over all modules and 70.0% in control (bars 85 and 70); survivors 7; 21; 92; 95; 99; 103; 108 and 109 (input_open inverted; redundant with input_busy in every traced case); 454 s at 4 threads

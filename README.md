@@ -104,7 +104,14 @@ Open:
   swath reads at once, so running it would take a larger buffer or a reordering of the band's positions.
 - Mutant 111 stays a listed miss. Its clearance rule was false in the cores of A to C1 because of DR31; whether it can
   now be proved in D's core has not been checked.
-- The second mutant draw (`--seed 2`) has not been run on D's RTL. On C1's it gave 28 of 30 and 14 of 20 in control.
+- The second mutant draw (`signoff run signoff/overfall.toml --only mutants --seed 2`, r36) gives 93.3% over all
+  modules and 70.0% in control on D's RTL, which meets the control bar with no margin. Survivors 7 (a transfer that
+  the APB protocol does not allow) and 92, 95, 99, 103 and 108 (not shown at the pins) are those of C1's draw.
+  Survivor 21 (the rotation unit's `empty` stuck at 1) and the new survivor 109 (`input_open` inverted) are left
+  without a test: row shear 1 stays active from a swath's first beat to its last and the column shear from its first
+  write until it closes the swath, so in every case that we traced `input_busy` already holds the swath end that
+  `input_open` also holds, and the rotation unit is empty whenever the sequencer is idle. Neither redundancy is proved,
+  and the flag stays in the design.
 - Revision D has no spare-cell islands, since it is a new layout and C's islands were placed on C's database. The
   spare stage runs at commit 09214f1.
 - The setup margin is +0.144 ns, and the functional ECO rounds do not converge on their own: each reroute put the
