@@ -31,8 +31,8 @@ revision is signed off by the command, whose only sign-off is `SIGNOFF PASS`.**
 ## Targets and results
 
 Revision D's figures are from r35 (the sign-off command at commit 4399774 on r33's build) and from r34's shift IR
-runs and own scripts on the same build. Revision C1's are from r30 (commit cf516cf), as in release 1.2; A's, B's and
-C's are in `runs/r30.rst` and in the results notes of release 1.2.
+runs and own scripts on the same build. Revision C1's are from r30 (commit cf516cf), as in release 1.2. A's, B's and
+C's are in `runs/r30.rst`, in B's and C's results notes and in A's `doc/results.rst` at commit 09214f1.
 
 | Target | Specification | D (r34, r35) | C1 (r30) |
 |---|---|---|---|
