@@ -120,7 +120,9 @@ Open:
   `settings_for_swath(-30, 3726, 8, centre=(4290, 8))`, gets column bases whose reads lie 3,782 to 3,790 columns from
   their window start, outside the operating range, against the specification's statement that every rotation within
   45 degrees lies inside it. For the operating range's last row, the lower end of its set of output rows is not
-  bounded where a segment has no read inside row y - 129's window.
+  bounded where a segment has no read inside row y - 129's window. The interface's "by the fourth rising edge"
+  after `apb_presetn` and "two rising `jtag_tck` edges" after `jtag_trst_n` hold for a reset release that meets the
+  synchronizer's timing, and a release close to a clock edge can take one edge more.
 - The core is not reset after memory BIST (a plan deviation since release 1.0).
 - `duplicates` pairs the set-up of `flow/eco_fix.tcl` with those of `flow/eco.tcl`, `flow/global_route.tcl` and
   `flow/mirror_repair.tcl`, and, as before, B's repair with A's ECO script, C1's edit script with B's and
