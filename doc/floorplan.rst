@@ -202,6 +202,16 @@ a VSS bar would cross a VDD side, as it did with the pad order of r10. We do not
 ``add_pdn_ring -connect_to_pads``, because its bars join every pad and cut back every strap that meets one of them,
 short of the ring. In r01 that left 9 of 16 VDD TopMetal2 straps and the notch's TopMetal2 VDD strap off the ring.
 
+The pass that puts in the bars' TopVia2 arrays would also lay arrays inside the kit's cells, wherever a supply net
+has TopMetal1 under TopMetal2: over the whole of each supply pad's bond pad, and over a VDD pad's core supply rail.
+Both cells join those two metals with TopVia2 cuts of their own, and an array over them merges with those cuts into
+shapes that break the kit's TopVia2 width and space rules (TV2.a, TV2.b) and put cuts under the bond pad's opening.
+``flow/pdn.tcl`` therefore removes every TopVia2 array that overlaps a TopMetal2 pin of its own net inside a pad or
+bond pad: a bar that reaches such a pin is joined to it on TopMetal2 already. A VSS bar on TopMetal2 keeps its vias
+onto a VSS pad's TopMetal1 rail, where the pad has no TopMetal2 and no TopVia2. The sign-off command holds the kit's
+cells as black boxes and does not see this; ``make kit-drc`` runs the kit's decks on the layout around them (see the
+verification plan, "Sign-off scripts of our own").
+
 The limit is 2% of static drop at 1.25 times the higher load, so 1.6% at each load, 19.2 mV on a 1.2 V rail. The
 load is about 36 mW of flop clock power (OpenSTA at the typical corner with its default activity), 24 mW of RAM
 access (36 pJ a read and 42 pJ a write at the typical corner, about six accesses a cycle) and 25 mW of logic and

@@ -409,9 +409,9 @@ Both are concurrent assertions in the RTL of the unit that owns the signals.
 Sign-off scripts of our own
 ---------------------------
 
-``make signoff-scripts`` runs three scripts on the final netlist, database and scan chain description of
+``make signoff-scripts`` runs these scripts on the final netlist, database, GDS and scan chain description of
 ``FLOW_BUILD``, and fails if any of them fails. Each prints one PASS or FAIL line. A missing file or tool, a crash or
-a time-out counts as a failure.
+a time-out counts as a failure. The pin list check and its probe are described in the integration notes ("Pin list").
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,10 @@ a time-out counts as a failure.
      - ``flow/check_layout.tcl``
      - Hold buffers under 8% of cell area, utilization over the notched core, notch keep-out, chain lengths within
        2% traced in the database, and the description against the traced chains
+   * - ``kit-drc``
+     - ``flow/kit_drc.py`` (KLayout, the kit's ``run_drc.py``)
+     - The kit's main deck, its extra rules (``sg13g2_maximal.drc``), off-grid and angle rules on the GDS around
+       the kit's pads, bond pads, corners, pad-row fillers and RAMs, which the sign-off command holds as black boxes
 
 The scan bench uses cell models that Yosys writes from the slow Liberty, with our own model of the scan clock gate.
 Before each capture edge it reads the D pin of every chained flop. After the edge every flop of that group must hold
@@ -442,7 +446,19 @@ in the same time step.
 
 Each script was seen to fail on a bad input: a netlist with two flops of one chain swapped, a description with a
 wrong length, scan enables of one group wired to another group, an unknown value forced on ``irq``, the TAP's resets
-tied off, a hold-area limit set low, a database with flops cut out of a chain, and a cell moved into the notch.
+tied off, a hold-area limit set low, a database with flops cut out of a chain, a cell moved into the notch, and a
+GDS with a TopVia2 cut laid half over a VDD pad's own (``make kit-drc-probe``, ``tests/kit_drc/probe.sh``, which runs
+in ``make signoff-scripts`` and also checks that the final GDS passes around the same pad).
+
+The kit DRC check cuts each of those cells out of the GDS with 20 um of the layout around it, keeping the hierarchy,
+and runs ``run_drc.py`` on the cut without its density rules, which have no meaning on a cut; the sign-off command
+judges density on the whole die. The decks run in the kit's deep mode and report a marker once for each cell, with
+one example placement, so the script repeats each marker at every placement of its cell (and a cell variant of one
+orientation at the placements of that orientation). The same decks run on a second cut of the same windows that
+holds the kit's cells alone. A marker counts unless the second cut gives the same marker (such as a bond pad against
+its pad cell, ``Pad.fR``, and the bond pad's own cuts under its opening, ``Pad.kR``), or it comes within 5 um of the
+cut's edge, where the cut slices shapes. Both kinds are listed with their counts in
+``build/ownchecks/kit_drc/kit_drc.txt``.
 
 Limits of these checks:
 
@@ -451,6 +467,8 @@ Limits of these checks:
 - The reset bench judges the outputs only. A reset missing from logic that settles from known inputs is not found.
 - The chain trace passes buffers and delay cells only, so an inverter in a chain reads as a break.
 - The notch check looks at instances and supply shapes, not at signal wires.
+- The kit DRC check sees only the cut windows. A rule whose reach is longer than the 5 um edge band could be broken
+  by a sliced shape and not be counted, and a fault of the kit's cells alone is listed, not counted.
 
 Revision B bench
 ----------------

@@ -165,6 +165,87 @@ define_pdn_grid -name pads -existing
 add_pdn_connect -grid pads -layers {TopMetal1 TopMetal2}
 pdngen
 
+# VIAS INSIDE PADS
+# The pads grid puts a TopVia2 array wherever a supply net has TopMetal1 and TopMetal2 on top of each other, and
+# that includes the metal inside the kit's cells: the whole of a supply pad's bond pad and a VDD pad's core supply
+# rail. Both cells join their own TopMetal1 and TopMetal2 there with TopVia2 of their own, and an array laid over
+# those merges with them into cuts that break the kit's TopVia2 width and space rules (TV2.a, TV2.b). Wherever a
+# cell has a TopMetal2 pin of the via's net, a bar or pin that touches it is joined on TopMetal2 already, so every
+# TopVia2 array that overlaps such a pin is removed. A VSS bar on TopMetal2 still gets its vias onto a VSS pad's
+# TopMetal1 rail, since that pad has no TopMetal2 on its rail.
+# A box of a master, in the design's coordinates (the master turned by the instance's orientation and moved to the
+# instance's place).
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set place [$inst getBBox]
+  set corners {}
+  foreach {x y} [list [lindex $box 0] [lindex $box 1] [lindex $box 2] [lindex $box 3]] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      MX { lappend corners $x [expr {$height - $y}] }
+      MY { lappend corners [expr {$width - $x}] $y }
+      R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
+      R90 { lappend corners [expr {$height - $y}] $x }
+      R270 { lappend corners $y [expr {$width - $x}] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
+      default { error "pdn: orientation [$inst getOrient] of [$inst getName]" }
+    }
+  }
+  lassign $corners x1 y1 x2 y2
+  return [list [expr {[$place xMin] + min($x1, $x2)}] [expr {[$place yMin] + min($y1, $y2)}] \
+    [expr {[$place xMin] + max($x1, $x2)}] [expr {[$place yMin] + max($y1, $y2)}]]
+}
+
+proc top_pin_boxes {net_name} {
+  set boxes {}
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isPad] && ![string match bondpad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq "" || [[$geometry getTechLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        lappend boxes [placed_box $inst [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
+      }
+    }
+  }
+  return $boxes
+}
+
+foreach net_name {VDD VSS} {
+  set pins [top_pin_boxes $net_name]
+  set removed 0
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  puts "pdn: $removed $net_name TopVia2 arrays over a TopMetal2 pin inside a pad or bond pad removed"
+}
+
 foreach obstruction $keep_out {
   odb::dbObstruction_destroy $obstruction
 }

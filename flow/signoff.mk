@@ -15,9 +15,19 @@ PIN_LIST_CHECK = FLOW_BUILD=$(FLOW_BUILD) CHECKS_BUILD=$(CHECKS_BUILD) THREADS=$
 	bash tests/pin_list/run_check.sh
 PIN_LIST_PROBE = CHECKS_BUILD=$(CHECKS_BUILD) PYTHON=$(PYTHON) bash tests/pin_list/probe.sh
 
-.PHONY: signoff-scripts scan-sim reset-xcheck check-layout check-layout-probe check-pin-list
+# The kit's DRC decks on the layout around the kit's pads, bond pads, corners, pad-row fillers and RAMs, which the
+# sign-off command holds as black boxes (flow/kit_drc.py). The probe must see the check fail on a copy of the GDS
+# with one TopVia2 cut laid half over a VDD pad's own, and pass on the GDS around the same pad.
+KIT_DRC = mkdir -p $(CHECKS_BUILD) && $(PYTHON_EXE) flow/kit_drc.py --gds $(GDS) --top $(DESIGN_TOP) \
+	--out $(CHECKS_BUILD)/kit_drc --mp $(THREADS) --threads 1 > $(CHECKS_BUILD)/kit_drc.log 2>&1; \
+	kit_status=$$?; sed -n '/^The kit/,$$p' $(CHECKS_BUILD)/kit_drc.log; grep '^kit_drc: FAIL' $(CHECKS_BUILD)/kit_drc.log; \
+	[ $$kit_status -eq 0 ]
+KIT_DRC_PROBE = GDS=$(GDS) DESIGN_TOP=$(DESIGN_TOP) CHECKS_BUILD=$(CHECKS_BUILD) PYTHON_EXE=$(PYTHON_EXE) \
+	THREADS=$(THREADS) bash tests/kit_drc/probe.sh
 
-# The scripts read the final netlist, database and chain description of FLOW_BUILD and build nothing of the flow.
+.PHONY: signoff-scripts scan-sim reset-xcheck check-layout check-layout-probe check-pin-list kit-drc kit-drc-probe
+
+# The scripts read the final netlist, database, GDS and chain description of FLOW_BUILD and build nothing of the flow.
 # Every script runs, and the target fails at the end if any failed.
 signoff-scripts:
 	@status=0; \
@@ -27,7 +37,15 @@ signoff-scripts:
 	$(MAKE) --no-print-directory check-layout-probe || status=1; \
 	$(PIN_LIST_CHECK) || status=1; \
 	$(PIN_LIST_PROBE) || status=1; \
+	$(KIT_DRC) || status=1; \
+	$(KIT_DRC_PROBE) || status=1; \
 	exit $$status
+
+kit-drc:
+	@$(KIT_DRC)
+
+kit-drc-probe:
+	@$(KIT_DRC_PROBE)
 
 check-pin-list:
 	@$(PIN_LIST_CHECK)
