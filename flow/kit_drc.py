@@ -22,6 +22,7 @@ summary DIR/kit_drc.txt. Exit 0 only if no counted marker is left.
 """
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -223,9 +224,14 @@ def main():
         gds = os.path.join(args.out, f"{name}.gds")
         boxes = write_cut(layout, cell, windows, gds)
         print(f"kit_drc: {sum(counts.values())} kit cells in {boxes} boxes, cut to {gds}", flush=True)
-    for name in cuts:
-        found[name] = run_decks(os.path.join(args.out, f"{name}.gds"), os.path.join(args.out, f"{name}_drc"),
-                                args.mp, args.threads)
+    # The two cuts run side by side, each with half of the parallel deck runs.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(cuts)) as pool:
+        futures = {name: pool.submit(run_decks, os.path.join(args.out, f"{name}.gds"),
+                                     os.path.join(args.out, f"{name}_drc"), max(1, args.mp // len(cuts)),
+                                     args.threads)
+                   for name in cuts}
+        for name, future in futures.items():
+            found[name] = future.result()
 
     # The band inside the cut's edge, where the cut slices shapes.
     edge_band = windows - windows.sized(-int(round(args.edge / dbu)))
