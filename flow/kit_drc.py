@@ -156,6 +156,9 @@ def read_markers(report, layout):
 
 def run_decks(gds, run_dir, mp, threads):
     """Runs the kit's run_drc.py on gds; returns its markers. Fails on any deck that did not end."""
+    # run_drc.py runs in the deck's folder, so its paths must be absolute.
+    gds = os.path.abspath(gds)
+    run_dir = os.path.abspath(run_dir)
     deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
     os.makedirs(run_dir, exist_ok=True)
     for old in glob.glob(os.path.join(run_dir, "*")):
