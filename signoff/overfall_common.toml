@@ -4,7 +4,7 @@ odb = "$flow_build/final/overfall.odb"
 gds = "$flow_build/final/overfall.gds"
 
 [decks]
-extra_rules = false                # over 10,000 cells, as the release judges it; the extra rules took over an hour in r10
+extra_rules = true                 # the kit's sg13g2_maximal.drc too, which a release over 10,000 cells leaves out; over an hour in r10
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
