@@ -259,4 +259,4 @@ results:
 	$(PYTHON) flow/results.py --run "$(RESULTS_RUN)" --commit "$(RESULTS_COMMIT)" --signoff $(RESULTS_SIGNOFF)/full \
 	  --ir $(addprefix $(RESULTS_SIGNOFF)/ir_,$(patsubst shift_%,%,$(IR_CONFIGS))) --checks $(CHECKS_BUILD) \
 	  --layout-log $(CHECKS_BUILD)/check_layout.log --flow $(FLOW_BUILD) --top $(DESIGN_TOP) --revision D \
-	  --out doc/results.rst
+	  $(if $(RESULTS_KIT_DRC),--kit-drc $(RESULTS_KIT_DRC)) --out doc/results.rst

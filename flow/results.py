@@ -533,16 +533,20 @@ def read_verdict(path, pattern, detail):
     return verdicts[-1], details[-1]
 
 
-def read_simulations(checks):
+def read_simulations(checks, kit_drc_path=None):
     scan = read_verdict(os.path.join(checks, "scan", "sim.log"), r"^SCAN SIM (PASS|FAIL)",
                         r"^(flops \d+, shift cycles \d+, errors \d+)")
     xcheck = read_verdict(os.path.join(checks, "xcheck", "sim.log"), r"^XCHECK (PASS|FAIL)",
                           r"^(samples \d+, unknown \d+.*)$")
-    return scan, xcheck
+    kit_drc_path = kit_drc_path or os.path.join(checks, "kit_drc", "kit_drc.txt")
+    kit_drc = read_verdict(kit_drc_path, r"^kit_drc: (PASS|FAIL)", r"^(Counted markers: \d+)$")
+    cells = read_verdict(kit_drc_path, r"^kit_drc: (PASS|FAIL)", r"^Kit cells cut out: (.*)$")[1]
+    kit_drc = (kit_drc[0], f"{kit_drc[1]}; cells cut out: {cells}")
+    return scan, xcheck, kit_drc
 
 
 def own_section(simulations, layout):
-    scan, xcheck = simulations
+    scan, xcheck, kit_drc = simulations
     verdict = layout["verdict"][0]
     failures = layout["failures"]
     detail = "; ".join(failures) if failures else "every item passed"
@@ -550,10 +554,11 @@ def own_section(simulations, layout):
         ["Scan shift and capture simulation", scan[0], escaped(scan[1])],
         ["Reset X check", xcheck[0], escaped(xcheck[1])],
         ["Layout check", verdict, escaped(detail)],
+        ["The kit's decks around the kit's cells", kit_drc[0], escaped(kit_drc[1])],
     ]
     lines = ["Own checks", "----------", ""]
     lines += ["These scripts of the project cover what the sign-off command does not measure. Each reads the final "
-              "netlist or database.", ""]
+              "netlist, database or GDS.", ""]
     lines += table("Own checks", ["Check", "Verdict", "Detail"], rows)
     return lines
 
@@ -604,6 +609,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off command's output folder")
     parser.add_argument("--ir", required=True, nargs="+", help="the shift IR runs' output folders")
     parser.add_argument("--checks", required=True, help="the own checks' output folder")
+    parser.add_argument("--kit-drc", help="the kit DRC check's summary, if not the one in the checks folder")
     parser.add_argument("--layout-log", required=True, help="the layout check's output")
     parser.add_argument("--flow", required=True, help="the flow's build folder")
     parser.add_argument("--top", required=True)
@@ -643,7 +649,7 @@ def main():
 
     die = section(read_die, arguments.flow, arguments.top)
     density = section(read_density, arguments.signoff)
-    simulations = section(read_simulations, arguments.checks)
+    simulations = section(read_simulations, arguments.checks, arguments.kit_drc)
     body = []
     body += section(timing_section, full)
     body += section(ir_section, full, shift_reports, os.path.join(arguments.flow, "scan_chains.txt"))

@@ -40,3 +40,7 @@ r33,2026-12-26,77254f5 (RTL of revision D; make gds from an empty build folder) 
 r34,2026-12-26,31fee10 (make signoff on r33's build),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF FAIL (27 passed): clocks port_skew li_clk 0.631 ns at a receive FIFO flop that heads a scan chain; routing's top_layer under its tool: row; shift IR table passes (whole 0.419%; worst group 3 0.833%); own scripts pass; about 1 h 10 min at 14 threads
 r35,2026-12-26,4399774 (signoff run on r33's build after the li_clk offset list fix),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF OPEN (28 passed) with only the tool: row; clocks 44 of 44; functional IR 1.227%; 87.0 mW; 40 min at 12 threads
 r36,2026-12-26,f977da3 (signoff run --only mutants --seed 2 on D's RTL),mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,seed-2 draw on revision D: 93.3% over all modules and 70.0% in control (bars 85 and 70); survivors 7; 21; 92; 95; 99; 103; 108 and 109 (input_open inverted; redundant with input_busy in every traced case); 454 s at 4 threads
+r37,2026-12-27,b618612 (make gds from an empty build folder; pads grid lays no TopVia2 inside pads or bond pads),gds,0.144,0.000,0.074,0 (global route),0,888579,54.4,15 TopVia2 arrays removed inside supply pads and bond pads (10 VDD; 5 VSS); every stage figure as r33; route and eco slower beside kit DRC trials; about 2 h 10 min at 12 threads from pdn
+r38,2026-12-27,3fa5a8c (make signoff on r37's build; own scripts with 5ae0b1e's kit_drc.py),signoff,0.144,0.000,0.080,0 (global route),0,888579,54.4,SIGNOFF OPEN (29 passed) with only the tool: row; DRC main deck only; LVS 27 of 27; functional IR 1.230%; shift 0.421% whole and 0.834% group 3; scan sim; xcheck; layout and pin list checks and probes pass; kit DRC over the RAMs not ended at landing
+r39,2026-12-27,50cd22e (signoff run --only drc with the kit's extra rules on r37's GDS),drc,n/a,n/a,n/a,n/a,0,n/a,n/a,drc 3 of 3 items with sg13g2_maximal.drc in 4473 s at -j 4
+r40,2026-12-27,5ae0b1e (flow/kit_drc.py around the pad ring on r37's GDS),kit-drc,n/a,n/a,n/a,n/a,0,n/a,n/a,kit_drc PASS: 0 counted markers around 473 pads; bond pads; corners and fillers; 15364 markers of the kit's cells alone and 7034 at the cut's edge listed; 9 min at 12 deck runs; probe passes on r37's GDS
